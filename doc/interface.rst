@@ -1,0 +1,578 @@
+Interface
+=========
+
+The engine keeps shadow copies of signal words in host memory. The receive
+pipeline presents every update that it has written to host memory, the host
+arms waits on words, and the engine sends a notification when a word meets
+the condition of its wait. The host side also snoops words that a processor
+wrote, and answers the engine's refill requests. This note gives what is seen
+at the ports and registers of ``pws_engine`` and of its partition
+``pws_slice``, in enough detail to verify either from it.
+
+Conventions
+-----------
+
+* Every port is synchronous to ``clk`` (``core_clk``, 830 MHz) except the
+  ``s_axi_`` ports, which are synchronous to ``axi_aclk`` (``axi_clk``,
+  415 MHz, divided by two from the same source and rising with every other
+  rising edge of ``clk``).
+* A transfer takes place on a rising edge at which ``valid`` and ``ready``
+  are both high. Once ``valid`` is high it stays high, with its payload
+  unchanged, until the transfer. ``ready`` may depend on ``valid``. A sender
+  never waits for ``ready`` before raising ``valid``.
+* Addresses are word addresses: bits [47:3] of the 48-bit byte address of an
+  8-byte signal word.
+* All values are unsigned 64-bit integers, and ``ADD`` wraps modulo 2^64.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 6 66
+
+   * - port
+     - dir
+     - bits
+     - use
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``axi_aclk``
+     - in
+     - 1
+     - AXI4-Lite clock, ``clk`` divided by two
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, asynchronous
+   * - ``axi_aresetn``
+     - in
+     - 1
+     - AXI reset, active low, asynchronous
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - scan shift enable and test mode, low in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 9
+     - scan chains, eight on ``core_clk`` and chain 8 on ``axi_clk``
+   * - ``upd0_valid``, ``upd0_ready``
+     - in, out
+     - 1
+     - update port 0 handshake (west)
+   * - ``upd0_op``
+     - in
+     - 1
+     - 0 ``SET``, 1 ``ADD``
+   * - ``upd0_addr``
+     - in
+     - 45
+     - word address
+   * - ``upd0_operand``
+     - in
+     - 64
+     - value to set or to add
+   * - ``upd1_*``
+     - 
+     - 
+     - update port 1, as port 0
+   * - ``arm_valid``, ``arm_ready``
+     - in, out
+     - 1
+     - wait-arm handshake (east)
+   * - ``arm_addr``
+     - in
+     - 45
+     - word address
+   * - ``arm_cond``
+     - in
+     - 2
+     - 0 ``EQ``, 1 ``GE``, 2 ``NE``, 3 ``MASKED``
+   * - ``arm_operand``
+     - in
+     - 64
+     - wait operand
+   * - ``arm_index``
+     - in
+     - 16
+     - notification index, returned in the notification
+   * - ``ntf_valid``, ``ntf_ready``
+     - out, in
+     - 1
+     - notification handshake (east)
+   * - ``ntf_index``
+     - out
+     - 16
+     - index of the wait
+   * - ``ntf_status``
+     - out
+     - 2
+     - 0 ``FIRED``, 1 ``SET_FULL``, 2 ``RETRY``, 3 ``REPLACED``
+   * - ``ntf_value``
+     - out
+     - 46
+     - bits [45:0] of the word's value for ``FIRED``, zero otherwise
+   * - ``snp_valid``, ``snp_ready``
+     - in, out
+     - 1
+     - snoop handshake (east)
+   * - ``snp_addr``, ``snp_id``
+     - in
+     - 45, 12
+     - snooped word and the snoop's id
+   * - ``snp_rsp_valid``, ``snp_rsp_ready``
+     - out, in
+     - 1
+     - snoop response handshake
+   * - ``snp_rsp_id``
+     - out
+     - 12
+     - id of the snoop answered
+   * - ``snp_rsp_hit``, ``snp_rsp_armed``, ``snp_rsp_filling``
+     - out
+     - 1
+     - the word was cached, held an armed wait, was being refilled
+   * - ``rfq_valid``, ``rfq_ready``
+     - out, in
+     - 1
+     - refill request handshake (east)
+   * - ``rfq_id``
+     - out
+     - 11
+     - {generation [10:7], slice [6:4], entry [3:0]}
+   * - ``rfq_addr``
+     - out
+     - 45
+     - word to read from host memory
+   * - ``rfd_valid``, ``rfd_ready``
+     - in, out
+     - 1
+     - refill data handshake (east)
+   * - ``rfd_id``
+     - in
+     - 11
+     - the ``rfq_id`` of the request answered
+   * - ``rfd_data``
+     - in
+     - 64
+     - the word read from host memory
+   * - ``s_axi_*``
+     - 
+     - 
+     - AXI4-Lite target, 12-bit address, 32-bit data, no ``prot`` signals
+       (north)
+
+Address hash
+------------
+
+The slice of a word is the XOR fold of its word address into three bits,
+with bit 9 left out: slice bit *k* is the XOR of every address bit *i* with
+*i* mod 3 = *k* and *i* != 9. The tag is address bits [44:8], and the set is
+bits [7:0] XOR the tag folded into eight bits (set bit *k* is bit *k* XOR
+every bit *i* >= 8 with (*i* - 8) mod 8 = *k*). The map from an address to
+its 11 bits of slice and set has full rank, also over the addresses of a
+64-byte or 4 KB stride, so every set of every slice is reachable.
+``rtl/pws_pkg.sv`` holds the functions ``slice_of``, ``set_of`` and
+``tag_of``.
+
+Cache and waits
+---------------
+
+Each slice caches up to 1,024 words in 256 sets of four ways. A way holds one
+word, its line state, and at most one wait (condition, operand, index and an
+armed bit).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - state
+     - meaning
+   * - ``INVALID``
+     - the way holds nothing
+   * - ``VALID``
+     - the word's value is held and equals host memory once every update
+       accepted for it has been applied
+   * - ``FILLING``
+     - the word's value is being read from host memory; the way always
+       holds an armed wait. Either a refill entry is outstanding for it, or
+       its refetch is pending and will be issued when an entry frees
+
+Conditions, with *v* the word's value and *w* the wait operand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - met when
+   * - ``EQ``
+     - *v* = *w*
+   * - ``GE``
+     - *v* >= *w*, unsigned
+   * - ``NE``
+     - *v* != *w*
+   * - ``MASKED``
+     - (*v* AND *w*) = *w*
+
+A wait is evaluated against every value that its word takes while the way is
+``VALID`` (after each update, so a run of ``ADD``\ s is evaluated at every
+intermediate value), when it is armed on a ``VALID`` way, and on the value
+that a refill installs. Values that the word takes in host memory while its
+way is ``FILLING`` are not seen, so an ``EQ`` wait on a value that is passed
+during a refill may never fire. ``GE`` and ``MASKED`` suit counters and
+flags that only grow. A wait fires at most once: the armed bit is cleared and
+one ``FIRED`` notification carries its index and the value that met it.
+
+Updates
+-------
+
+``upd0`` and ``upd1`` take ``SET`` and ``ADD``. The receive pipeline writes
+each update to host memory itself and presents it only once that write is
+ordered ahead of any later read of the word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - the word's way is
+     - outcome
+   * - ``VALID``
+     - the value is set or added to, and an armed wait is evaluated on the
+       new value
+   * - ``FILLING``, refill outstanding
+     - the update is dropped and the refill entry is marked raced
+   * - ``FILLING``, refetch pending
+     - the update is dropped (the refetch, issued later, includes it)
+   * - not cached
+     - the update is dropped; updates never allocate
+
+Both ports sustain one transfer a cycle each when the addresses spread over
+the slices. A port stalls (``ready`` low) when the request queue of the
+slice that its word maps to is full.
+
+Wait-arm
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - the word's way is
+     - outcome
+   * - ``VALID``, no armed wait
+     - the wait is evaluated at once on the cached value. If it is met,
+       ``FIRED`` is sent and nothing is stored; otherwise it is stored armed
+   * - ``VALID``, armed
+     - the old wait is dropped with ``REPLACED`` (its own index), then the
+       new one is handled as above
+   * - ``FILLING``
+     - the old wait is dropped with ``REPLACED`` and the new one is stored,
+       to be evaluated on the refill's value
+   * - not cached, a way of the set unarmed
+     - a way is chosen: the lowest ``INVALID`` way, else the pseudo-LRU way
+       among the unarmed ``VALID`` ways. It becomes ``FILLING`` with the
+       wait stored. If a refill entry is free, a refill request is issued;
+       otherwise the refetch is marked pending, as after a snoop
+   * - not cached, all four ways armed
+     - ``SET_FULL`` is sent at once with the arm's index, and nothing is
+       stored
+
+Only ``REPLACED`` comes ahead of ``FIRED`` for one arm. The pseudo-LRU is a
+three-bit tree for each set, updated on every hit and allocation. The choice
+of way is visible only in which words later miss, so a testbench need not
+predict it.
+
+Snoops
+------
+
+A snoop invalidates a word that a processor wrote in host memory. The top
+accepts at most one snoop every two cycles, and ``snp_ready`` depends on
+nothing but reset, that pacing, and room for the responses (it falls only
+while ``snp_rsp_ready`` is low). It never waits for refill entries, refill
+data or notifications.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - the word's way is
+     - outcome
+   * - ``VALID``, no armed wait
+     - the way becomes ``INVALID``
+   * - ``VALID``, armed
+     - the way becomes ``FILLING`` with its refetch pending; the wait is kept
+   * - ``FILLING``, refill outstanding
+     - the refill entry is marked raced
+   * - ``FILLING``, refetch pending
+     - nothing changes
+   * - not cached
+     - nothing changes
+
+The response carries the snoop's id, ``hit`` (the word was ``VALID`` or
+``FILLING``), ``armed`` and ``filling`` (both as before the snoop). With
+``snp_rsp_ready`` high, the response is valid at most 10 cycles after the
+cycle in which the snoop was accepted, whichever slice it maps to and whether
+that slice is idle, clock-gated or busy. Responses leave in the order in which
+the snoops were accepted.
+
+Refills
+-------
+
+Each slice has ``REFILL_DEPTH`` refill entries (8). A refill request carries
+the word's address and an id made of the reset generation, the slice and the
+entry. The host answers every request that it accepted with exactly one
+transfer on ``rfd`` with the same id, in any order and after any delay. The
+host presents refill data only after every update that the data includes has
+been accepted on ``upd0`` or ``upd1``. A refill issued after an update was
+accepted returns a value that includes that update.
+
+When refill data is accepted:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - case
+     - outcome
+   * - id of an earlier reset generation
+     - the data is dropped
+   * - entry not raced
+     - the way becomes ``VALID`` with the data and the wait is evaluated on
+       it; the entry is freed
+   * - entry raced, fewer raced returns than the limit
+     - the data is dropped and the refill request is issued again from the
+       same entry
+   * - entry raced, raced returns reach the limit
+     - the wait is dropped with ``RETRY``, the way becomes ``INVALID`` and the
+       entry is freed
+
+The limit is the ``RETRY_LIMIT`` field of ``CTRL`` (2 after reset; 0 acts
+as 1), so traffic can hold a wait only for a bounded number of refills. A
+pending refetch is issued as soon as an entry is free, in any order among the
+pending sets.
+
+Order
+-----
+
+* Updates, arms and refill data to one slice reach the cache in the order in
+  which they were accepted at the engine's ports. Within one cycle the order
+  is ``upd0``, ``upd1``, ``arm``, ``rfd``: an update accepted in the same
+  cycle as refill data counts as earlier and marks that refill raced.
+* Snoops may overtake updates and arms accepted before them. Either order
+  gives one of the outcomes above, and both are allowed.
+* Across slices, and across different words of one slice, notifications and
+  refill requests leave in any order. For one wait, ``REPLACED`` or
+  ``RETRY`` ends it, and no later notification carries its index unless the
+  host arms it again.
+* Two arms of one word in flight: the later replaces the earlier, with
+  ``REPLACED`` for the earlier.
+
+Resets
+------
+
+``rst_n`` and ``axi_aresetn`` are asynchronous inputs, each synchronized in
+its own domain and used as a synchronous reset. Each must stay low for at
+least four cycles of its own clock.
+
+A core reset alone (``rst_n`` low) clears every line, wait, refill entry,
+pending refetch and queue, every notification and refill request not yet
+sent, and the control registers, and it changes the reset generation. The
+tag memories are SRAM, so after ``rst_n`` rises every slice sweeps its 256
+sets to ``INVALID``. The reset ends when the sweep ends, at most 270 cycles
+after ``rst_n`` rises. Until then ``upd0_ready``, ``upd1_ready``,
+``arm_ready``, ``snp_ready``, ``rfd_ready``, ``s_axi_awready``,
+``s_axi_wready`` and ``s_axi_arready`` are low and ``ntf_valid``,
+``rfq_valid`` and ``snp_rsp_valid`` are low. A transfer presented in the
+first cycle after the reset ends is accepted. Refill data for a request
+issued before the reset carries the old generation and is accepted and
+dropped. An AXI transaction in progress when a core reset starts is answered
+with ``SLVERR`` and has no effect.
+
+An AXI reset alone (``axi_aresetn`` low) aborts the AXI transaction in
+progress, with no response, and leaves the control registers and all traffic
+alone. A write whose address and data were both accepted before the reset may
+or may not take effect. While the AXI reset lasts, and for the two cycles of
+its synchronizer, the ``s_axi_`` ready and valid outputs are low.
+
+Control registers
+-----------------
+
+The registers live in the core domain and are reached over AXI4-Lite. Reads
+and writes of unmapped offsets complete with ``OKAY``, reads return zero and
+writes are ignored. One transaction is served at a time; when a read and a
+write are both presented, the write is served first. ``wstrb`` selects the
+bytes written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 16 8 14 53
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5057_5331
+     - identification
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x0000_0201
+     - [0] ``GATE_EN``: idle slices may have their clock stopped;
+       [9:8] ``RETRY_LIMIT``
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] ``READY``: the core reset has ended; [15:8] ``idle`` of slices 0
+       to 7
+   * - 0x010
+     - ``UPDATES``
+     - RW
+     - 0
+     - updates accepted on both ports
+   * - 0x014
+     - ``UPDATE_HITS``
+     - RW
+     - 0
+     - updates applied to a ``VALID`` word
+   * - 0x018
+     - ``MERGES``
+     - RW
+     - 0
+     - ``ADD``\ s forwarded from the one before
+   * - 0x01C
+     - ``FIRES``
+     - RW
+     - 0
+     - ``FIRED`` notifications
+   * - 0x020
+     - ``SET_FULLS``
+     - RW
+     - 0
+     - ``SET_FULL`` notifications
+   * - 0x024
+     - ``RETRIES``
+     - RW
+     - 0
+     - ``RETRY`` notifications
+   * - 0x028
+     - ``REFILLS``
+     - RW
+     - 0
+     - refill requests issued, reissues included
+   * - 0x02C
+     - ``SNOOP_HITS``
+     - RW
+     - 0
+     - snoops with ``hit``
+   * - 0x030
+     - ``ARMS``
+     - RW
+     - 0
+     - arms accepted
+   * - 0x034
+     - ``SNOOPS``
+     - RW
+     - 0
+     - snoops accepted
+
+Counters are 32 bits and wrap. A write of any value clears a counter, and an
+event in the same cycle as the clear is lost. ``MERGES`` depends on timing
+and is for performance monitoring only.
+
+Slice partition ports
+---------------------
+
+``pws_slice`` is a hardened partition placed eight times. Every port is
+registered at its boundary. Its ports lie on one edge, facing the spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 6 64
+
+   * - port
+     - dir
+     - bits
+     - use
+   * - ``clk``
+     - in
+     - 1
+     - the slice's gated clock from its column
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous core reset from a column register
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 
+     - 1, 1, 4, 4
+     - scan
+   * - ``req_valid``, ``req_ready``
+     - in, out
+     - 1
+     - request handshake
+   * - ``req_kind``
+     - in
+     - 2
+     - 0 ``SET``, 1 ``ADD``, 2 ``ARM``
+   * - ``req_addr``, ``req_operand``
+     - in
+     - 45, 64
+     - word address; update operand or wait operand
+   * - ``req_cond``, ``req_index``
+     - in
+     - 2, 16
+     - wait condition and index, for ``ARM``
+   * - ``snp_valid``, ``snp_addr``, ``snp_id``
+     - in
+     - 1, 45, 12
+     - snoop, no handshake; at least two cycles apart
+   * - ``snp_rsp_valid``, ``_id``, ``_hit``, ``_armed``, ``_filling``
+     - out
+     - 1, 12, 1, 1, 1
+     - response, in the fourth cycle after the snoop's
+   * - ``rfq_valid``, ``rfq_ready``, ``rfq_entry``, ``rfq_addr``
+     - out, in, out, out
+     - 1, 1, 4, 45
+     - refill request
+   * - ``rfd_valid``, ``rfd_ready``, ``rfd_entry``, ``rfd_data``
+     - in, out, in, in
+     - 1, 1, 4, 64
+     - refill data for the current generation
+   * - ``ntf_valid``, ``ntf_ready``, ``ntf_index``, ``ntf_status``, ``ntf_value``
+     - out, in, out, out, out
+     - 1, 1, 16, 2, 46
+     - notification
+   * - ``cfg_retry_limit``
+     - in
+     - 2
+     - ``CTRL.RETRY_LIMIT``
+   * - ``stat_*``
+     - out
+     - 1 each
+     - one-cycle event pulses: ``update_hit``, ``update_miss``, ``merge``,
+       ``fire``, ``set_full``, ``retry``, ``refill``, ``snoop_hit``
+   * - ``idle``
+     - out
+     - 1
+     - the slice needs no clock edge to make progress
+
+The column presents refill data to a slice only after every request accepted
+at the engine's ports in the same or an earlier cycle has been accepted by
+the slice. Inside the slice, refill data accepted in the same cycle as a
+request is therefore the earlier of the two. The generation is checked at
+the top, so the slice sees only current refill data.
+
+``idle`` is high when the slice holds no operation in its intake or pipeline,
+no notification or refill request waits at its outputs, and no pending
+refetch could be issued now. Outstanding refills do not count. It is low
+during reset and the sweep. The column stops a slice's clock only while
+``idle`` is high, ``CTRL.GATE_EN`` is set and no transfer was presented in
+the last three cycles, and it restarts the clock one cycle before it presents
+any transfer, snoops included.
