@@ -168,13 +168,14 @@ Top-level ports
 Address hash
 ------------
 
-The slice of a word is the XOR fold of its word address into three bits,
-with bit 9 left out: slice bit *k* is the XOR of every address bit *i* with
-*i* mod 3 = *k* and *i* != 9. The tag is address bits [44:8], and the set is
-bits [7:0] XOR the tag folded into eight bits (set bit *k* is bit *k* XOR
-every bit *i* >= 8 with (*i* - 8) mod 8 = *k*). The map from an address to
-its 11 bits of slice and set has full rank, also over the addresses of a
-64-byte or 4 KB stride, so every set of every slice is reachable.
+The slice of a word is a three-bit XOR fold of its word address: address
+bit *i* goes into slice bit *i* mod 3, and every fifth bit (*i* mod 5 = 0)
+goes also into slice bit (*i* + 1) mod 3. The tag is address bits [44:8], and
+the set is bits [7:0] XOR the tag folded into eight bits (set bit *k* is bit
+*k* XOR every bit *i* >= 8 with (*i* - 8) mod 8 = *k*). Any 11 consecutive
+address bits map one to one onto the 11 bits of slice and set, so 2,048
+words at any power-of-two stride, 64 bytes and 4 KB among them, land on
+2,048 different sets.
 ``rtl/pws_pkg.sv`` holds the functions ``slice_of``, ``set_of`` and
 ``tag_of``.
 
@@ -382,11 +383,16 @@ pending refetch and queue, every notification and refill request not yet
 sent, and the control registers, and it changes the reset generation. The
 tag memories are SRAM, so after ``rst_n`` rises every slice sweeps its 256
 sets to ``INVALID``. The reset ends when the sweep ends, at most 270 cycles
-after ``rst_n`` rises. Until then ``upd0_ready``, ``upd1_ready``,
-``arm_ready``, ``snp_ready``, ``rfd_ready``, ``s_axi_awready``,
-``s_axi_wready`` and ``s_axi_arready`` are low and ``ntf_valid``,
-``rfq_valid`` and ``snp_rsp_valid`` are low. A transfer presented in the
-first cycle after the reset ends is accepted. Refill data for a request
+after ``rst_n`` rises.
+
+The reset acts once its synchronizer has passed it on. From the fourth
+rising edge of ``clk`` after ``rst_n`` falls until the reset ends,
+``upd0_ready``, ``upd1_ready``, ``arm_ready``, ``snp_ready``, ``rfd_ready``,
+``ntf_valid``, ``rfq_valid`` and ``snp_rsp_valid`` are low, and so are
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` from the next
+rising edge of ``axi_aclk``. A transfer taken in the first three cycles after
+``rst_n`` falls may be lost. A transfer presented in the first cycle after
+the reset ends is accepted. Refill data for a request
 issued before the reset carries the old generation and is accepted and
 dropped. An AXI transaction in progress when a core reset starts is answered
 with ``SLVERR`` and has no effect.
@@ -394,8 +400,10 @@ with ``SLVERR`` and has no effect.
 An AXI reset alone (``axi_aresetn`` low) aborts the AXI transaction in
 progress, with no response, and leaves the control registers and all traffic
 alone. A write whose address and data were both accepted before the reset may
-or may not take effect. While the AXI reset lasts, and for the two cycles of
-its synchronizer, the ``s_axi_`` ready and valid outputs are low.
+or may not take effect. The ``s_axi_`` ready and valid outputs are low from
+the third rising edge of ``axi_aclk`` after ``axi_aresetn`` falls until the
+second after it rises, and a transfer presented after that edge is
+accepted.
 
 Control registers
 -----------------

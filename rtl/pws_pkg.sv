@@ -54,15 +54,19 @@ package pws_pkg;
     LINE_FILLING = 2'd2
   } line_state_t;
 
-  // Bit 9 is left out of the slice fold. With it, the parity of the slice
-  // number equals the parity of the set number, and each slice could reach
-  // only half of its sets.
+  // Every address bit goes into slice bit (i mod 3), and every fifth bit also
+  // into the next slice bit. With a plain fold the parity of the slice number
+  // equals the parity of the set, and each slice reaches only half its sets.
+  // With the extra taps, any 11 consecutive address bits map one to one onto
+  // the slice and set, so 2,048 words at any power-of-two stride land on
+  // 2,048 different sets.
   function automatic logic [SLICE_W-1:0] slice_of(input logic [ADDR_W-1:0] addr);
     logic [SLICE_W-1:0] fold;
     fold = '0;
     for (int bit_index = 0; bit_index < ADDR_W; bit_index++) begin
-      if (bit_index != 9) begin
-        fold[bit_index % SLICE_W] ^= addr[bit_index];
+      fold[bit_index % SLICE_W] ^= addr[bit_index];
+      if (bit_index % 5 == 0) begin
+        fold[(bit_index + 1) % SLICE_W] ^= addr[bit_index];
       end
     end
     return fold;
