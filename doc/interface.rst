@@ -385,17 +385,20 @@ tag memories are SRAM, so after ``rst_n`` rises every slice sweeps its 256
 sets to ``INVALID``. The reset ends when the sweep ends, at most 270 cycles
 after ``rst_n`` rises.
 
-The reset acts once its synchronizer has passed it on. From the fourth
-rising edge of ``clk`` after ``rst_n`` falls until the reset ends,
-``upd0_ready``, ``upd1_ready``, ``arm_ready``, ``snp_ready``, ``rfd_ready``,
-``ntf_valid``, ``rfq_valid`` and ``snp_rsp_valid`` are low, and so are
-``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` from the next
-rising edge of ``axi_aclk``. A transfer taken in the first three cycles after
-``rst_n`` falls may be lost. A transfer presented in the first cycle after
-the reset ends is accepted. Refill data for a request
+The reset acts once its synchronizer has passed it on. Transfers at the
+first four rising edges of ``clk`` after ``rst_n`` falls may take place and
+may be lost. From the fifth edge until the reset ends, no transfer takes place
+on any port: at those edges ``upd0_ready``, ``upd1_ready``, ``arm_ready``,
+``snp_ready``, ``rfd_ready``, ``ntf_valid``, ``rfq_valid`` and
+``snp_rsp_valid`` are low, and so are ``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` at every edge of ``axi_aclk`` after the fifth edge of
+``clk``. A transfer presented in the first cycle after the reset ends is
+accepted. Refill data for a request
 issued before the reset carries the old generation and is accepted and
-dropped. An AXI transaction in progress when a core reset starts is answered
-with ``SLVERR`` and has no effect.
+dropped. An AXI transaction in progress when a core reset acts is answered
+with ``OKAY`` if its register access was made before the reset acted, and
+with ``SLVERR`` and no effect otherwise. Either way the registers hold their
+reset values once the reset ends.
 
 An AXI reset alone (``axi_aresetn`` low) aborts the AXI transaction in
 progress, with no response, and leaves the control registers and all traffic

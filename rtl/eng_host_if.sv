@@ -152,11 +152,11 @@ module eng_host_if
   logic [NUM_SLICES-1:0] rfd_free;
   logic [NUM_SLICES-1:0] rfd_free_now;
 
-  always_ff @(posedge clk) begin
-    if (reset_pending && !core_reset) begin
-      generation <= generation + GEN_W'(1);
-    end
-  end
+  eng_generation u_generation (
+    .clk        (clk),
+    .step       (reset_pending & ~core_reset),
+    .generation (generation)
+  );
 
   assign rfd_transfer = rfd_valid & rfd_ready_q;
   assign rfd_current  = (rfd_id[RFD_ID_W-1 -: GEN_W] == generation);

@@ -1,0 +1,1991 @@
+package pws_bench_pkg;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import pws_pkg::*;
+  import pws_ref_model_pkg::*;
+  import pws_host_pkg::*;
+  import axi_lite_master_pkg::*;
+
+  event core_fall;                             // every falling edge of clk; tests act there
+
+  typedef struct {
+    logic                   rst_n;
+    logic                   axi_aclk;
+    logic                   upd0_valid;
+    logic                   upd0_ready;
+    logic                   upd1_valid;
+    logic                   upd1_ready;
+    logic                   arm_valid;
+    logic                   arm_ready;
+    logic                   snp_valid;
+    logic                   snp_ready;
+    logic [SNP_ID_W-1:0]    snp_id;
+    logic                   rfd_valid;
+    logic                   rfd_ready;
+    logic                   ntf_valid;
+    logic                   ntf_ready;
+    logic [INDEX_W-1:0]     ntf_index;
+    logic [1:0]             ntf_status;
+    logic [NTF_VALUE_W-1:0] ntf_value;
+    logic                   rfq_valid;
+    logic                   rfq_ready;
+    logic [RFD_ID_W-1:0]    rfq_id;
+    logic [ADDR_W-1:0]      rfq_addr;
+    logic                   snp_rsp_valid;
+    logic                   snp_rsp_ready;
+    logic [SNP_ID_W-1:0]    snp_rsp_id;
+    logic                   snp_rsp_hit;
+    logic                   snp_rsp_armed;
+    logic                   snp_rsp_filling;
+    logic                   axi_aresetn;
+    logic                   s_axi_arvalid;
+    axi_sample_t            axi;
+  } core_sample_t;
+
+  localparam longint WATCHDOG_CYCLES = 300000;
+  localparam word_t  NEVER           = 64'hDEAD_BEEF_0000_0000;   // operand of waits that must not fire
+  localparam word_t  STALE           = 64'h0BAD_0BAD_0BAD_0BAD;   // refill data that must be dropped
+
+  // REGISTER MAP
+  localparam logic [11:0] REG_ID          = 12'h000;
+  localparam logic [11:0] REG_CTRL        = 12'h004;
+  localparam logic [11:0] REG_STATUS      = 12'h008;
+  localparam logic [11:0] REG_UPDATES     = 12'h010;
+  localparam logic [11:0] REG_UPDATE_HITS = 12'h014;
+  localparam logic [11:0] REG_MERGES      = 12'h018;
+  localparam logic [11:0] REG_FIRES       = 12'h01C;
+  localparam logic [11:0] REG_SET_FULLS   = 12'h020;
+  localparam logic [11:0] REG_RETRIES     = 12'h024;
+  localparam logic [11:0] REG_REFILLS     = 12'h028;
+  localparam logic [11:0] REG_SNOOP_HITS  = 12'h02C;
+  localparam logic [11:0] REG_ARMS        = 12'h030;
+  localparam logic [11:0] REG_SNOOPS      = 12'h034;
+  localparam logic [31:0] ID_VALUE        = 32'h5057_5331;
+  localparam logic [31:0] CTRL_RESET      = 32'h0000_0201;
+  localparam logic [31:0] CTRL_FIELDS     = 32'h0000_0301;
+
+  typedef struct {
+    bit     op;
+    addr_t  addr;
+    word_t  operand;
+    longint not_before;                        // earliest edge of the transfer
+    bit     unordered;                         // free of the host's ordering rules
+  } update_item_t;
+
+  typedef struct {
+    addr_t      addr;
+    logic [1:0] cond;
+    word_t      operand;
+    int         index;
+    longint     not_before;
+    bit         unordered;
+  } arm_item_t;
+
+  typedef struct {
+    addr_t  addr;
+    bit     write;
+    word_t  value;
+    longint not_before;
+    bit     unordered;
+  } snoop_item_t;
+
+  typedef enum int {TRAFFIC_NONE, TRAFFIC_WORKLOAD, TRAFFIC_RANDOM} traffic_t;
+
+  // TESTBENCH
+  // edge_step() sees, checks and drives every transfer at each rising edge of
+  // clk, in one fixed order, so that a run is the same in every simulator.
+  // The tests act at falling edges.
+  class pws_bench;
+    pws_ref_model   model;
+    pws_host        host;
+    axi_lite_master axi;
+    ready_pattern   response_pattern;
+    real            period_ns;
+    longint         cycle;
+    string          test_name;
+    int unsigned    seed = 1;
+    bit             trace;                     // +trace prints every transfer
+
+    // RESET LEVELS, APPLIED AT THE NEXT FALLING EDGE
+    bit rst_n_level;
+    bit axi_aresetn_level;
+
+    // DRIVEN TRANSFERS
+    update_item_t update_queue [2][$];
+    arm_item_t    arm_queue [$];
+    snoop_item_t  snoop_queue [$];
+    bit           update_presented [2];
+    update_item_t update_slot [2] = '{default: '{default: '0}};
+    longint       update_present_cycle [2];
+    bit           arm_presented;
+    arm_item_t    arm_slot = '{default: '0};
+    bit           snoop_presented;
+    snoop_item_t  snoop_slot = '{default: '0};
+    logic [SNP_ID_W-1:0] snoop_slot_id = '0;
+    logic [SNP_ID_W-1:0] next_snoop_id = '0;
+    bit           snoop_response_ready;
+
+    // RECORDS FOR DIRECTED TESTS
+    longint     update_accept_cycle [addr_t];
+    longint     update_stall_of [addr_t];      // cycles the last update of the word waited
+    longint     arm_accept_cycle [int];
+    longint     snoop_accept_cycle [addr_t];
+    logic [2:0] snoop_result [addr_t];         // hit, armed, filling of the last response
+    int         responses_for [addr_t];
+    int         update_stall_cycles [2];
+    longint     last_activity_cycle;
+    int         snoop_latency_worst;
+    int         snoop_latency_count;
+
+    // RESET STATE
+    bit     core_reset_falling;                // rst_n low, the reset not acting yet
+    bit     core_reset_active;
+    longint core_reset_act_cycle;
+    real    core_reset_act_time;
+    bit     core_reset_seen_low;
+    longint core_reset_fall_cycle;
+    longint core_reset_rise_cycle;
+    real    core_reset_end_time;
+    int     core_resets;
+    int     reset_ready_edges;                 // edges with a ready high during the reset
+    int     reset_valid_edges;
+    int     axi_edges_after_reset;
+    int     axi_edges_in_reset;
+    int     axi_edges_total;
+    bit     axi_reset_seen;
+    int     ar_accept_after_reset;             // AXI edges from the end of the AXI reset
+    real    ar_accept_time;
+    real    aw_accept_time;
+    real    write_response_time;
+    real    core_reset_fall_time;
+
+    // CHECK STATE
+    longint last_snoop_accept = -100;
+    longint response_stall_cycle = -100;
+    longint latency_reported_cycle = -1;
+    bit     ntf_held;
+    logic [INDEX_W+2+NTF_VALUE_W-1:0] ntf_held_payload;
+    bit     rfq_held;
+    logic [RFD_ID_W+ADDR_W-1:0] rfq_held_payload;
+    bit     response_held;
+    logic [SNP_ID_W+2:0] response_held_payload;
+
+    // TRAFFIC GENERATORS
+    traffic_t traffic = TRAFFIC_NONE;
+    addr_t    working_set [NUM_SLICES][$];
+    addr_t    crowded_set [NUM_SLICES][$];     // words of one set, more than its ways
+    int       update_percent       = 100;
+    int       add_percent          = 60;
+    int       arm_percent          = 3;
+    int       snoop_percent        = 2;
+    int       snoop_write_percent  = 50;
+    int       hot_slice_percent    = 0;
+    int       hot_slice            = 0;
+    int unsigned spread_counter;
+    int       generator_bubbles;
+    int unsigned next_key = 1;
+    int       next_index = 1;
+
+    // WORKLOAD MEASUREMENT
+    bit       measuring;
+    longint   window_updates;
+
+    function new(real period);
+      period_ns        = period;
+      model            = new();
+      host             = new(model);
+      axi              = new(model);
+      response_pattern = new();
+    endfunction
+
+    function void mismatch(string port, string expected, string got);
+      model.mismatch(port, expected, got);
+    endfunction
+
+    // CLOCK EDGE
+    function void edge_step(core_sample_t sample);
+      cycle++;
+      model.cycle = cycle;
+      track_core_reset(sample);
+      monitor_core(sample);
+      check_core(sample);
+      if (sample.axi_aclk === 1'b1) axi_step(sample);
+      drive_core();
+    endfunction
+
+    // CORE RESET TRACKING
+    // Nothing is judged until the first reset has reached every register.
+    function longint power_up_grace();
+      return core_resets == 1 ? 8 : 0;
+    endfunction
+
+    function bit any_core_ready(core_sample_t sample);
+      return sample.upd0_ready === 1'b1 || sample.upd1_ready === 1'b1 || sample.arm_ready === 1'b1 ||
+             sample.snp_ready === 1'b1 || sample.rfd_ready === 1'b1;
+    endfunction
+
+    function void check_first_transfer(string port, logic valid, logic ready);
+      if (valid === 1'b1 && ready !== 1'b1) begin
+        mismatch(port, $sformatf("a transfer presented in the first cycle after the reset (cycle %0d) accepted", cycle),
+                 "ready low");
+      end
+    endfunction
+
+    function bit in_core_reset();
+      return core_reset_falling || core_reset_active;
+    endfunction
+
+    // The reset acts at the fifth rising edge of clk after rst_n falls, once
+    // its synchronizer has passed it on. Transfers in the four edges before
+    // may be lost, so the model forgets them at that edge.
+    function void track_core_reset(core_sample_t sample);
+      if (sample.rst_n !== 1'b1 && !in_core_reset()) begin
+        core_reset_falling    = 1'b1;
+        core_reset_fall_cycle = cycle;
+        core_reset_fall_time  = $realtime;
+      end
+      if (core_reset_falling && cycle - core_reset_fall_cycle >= 4) begin
+        core_reset_falling   = 1'b0;
+        core_reset_active    = 1'b1;
+        core_reset_act_cycle = cycle;
+        core_reset_act_time  = $realtime;
+        reset_ready_edges    = 0;
+        reset_valid_edges    = 0;
+        core_resets++;
+        model.core_reset();
+      end
+      if (!core_reset_active) return;
+
+      if (sample.rst_n !== 1'b1) begin
+        core_reset_seen_low = 1'b1;
+        if (any_core_ready(sample) && cycle - core_reset_fall_cycle >= power_up_grace()) begin
+          if (reset_ready_edges == 0) begin
+            mismatch("ready", $sformatf("every core ready low from the fifth edge after rst_n fell (cycle %0d)",
+                                        core_reset_act_cycle),
+                     $sformatf("upd0 %b upd1 %b arm %b snp %b rfd %b at edge %0d after it fell", sample.upd0_ready,
+                               sample.upd1_ready, sample.arm_ready, sample.snp_ready, sample.rfd_ready,
+                               cycle - core_reset_fall_cycle + 1));
+          end
+          reset_ready_edges++;
+        end
+      end else begin
+        if (core_reset_seen_low) begin
+          core_reset_seen_low   = 1'b0;
+          core_reset_rise_cycle = cycle;
+        end
+        if (any_core_ready(sample)) begin
+          if (reset_ready_edges > 1 || reset_valid_edges > 1) begin
+            model.note($sformatf("readies were high at %0d and valids at %0d edges of the reset",
+                                 reset_ready_edges, reset_valid_edges));
+          end
+          core_reset_active   = 1'b0;
+          core_reset_end_time = $realtime;
+          model.note($sformatf("core reset ended %0d cycles after rst_n rose", cycle - core_reset_rise_cycle));
+          if (cycle - core_reset_rise_cycle > SWEEP_CYCLES) begin
+            mismatch("ready", $sformatf("the core reset ended at most %0d cycles after rst_n rose", SWEEP_CYCLES),
+                     $sformatf("%0d cycles", cycle - core_reset_rise_cycle));
+          end
+          check_first_transfer("upd0_ready", sample.upd0_valid, sample.upd0_ready);
+          check_first_transfer("upd1_ready", sample.upd1_valid, sample.upd1_ready);
+          check_first_transfer("arm_ready", sample.arm_valid, sample.arm_ready);
+          check_first_transfer("snp_ready", sample.snp_valid, sample.snp_ready);
+          check_first_transfer("rfd_ready", sample.rfd_valid, sample.rfd_ready);
+          return;
+        end else if (cycle - core_reset_rise_cycle > SWEEP_CYCLES + 30) begin
+          mismatch("ready", $sformatf("the core reset ended at most %0d cycles after rst_n rose", SWEEP_CYCLES),
+                   "no ready high 300 cycles after it rose");
+          core_reset_active = 1'b0;
+          return;
+        end
+      end
+      if (cycle - core_reset_fall_cycle >= power_up_grace() &&
+          (sample.ntf_valid === 1'b1 || sample.rfq_valid === 1'b1 || sample.snp_rsp_valid === 1'b1)) begin
+        if (reset_valid_edges == 0) begin
+          mismatch("valid", $sformatf("ntf_valid, rfq_valid and snp_rsp_valid low from the fifth edge after rst_n fell (cycle %0d)",
+                                      core_reset_act_cycle),
+                   $sformatf("ntf %b rfq %b snp_rsp %b at edge %0d after it fell", sample.ntf_valid, sample.rfq_valid,
+                             sample.snp_rsp_valid, cycle - core_reset_fall_cycle + 1));
+        end
+        reset_valid_edges++;
+      end
+    endfunction
+
+    // TRANSFER MONITOR
+    function void monitor_core(core_sample_t sample);
+      bit    valid;
+      bit    ready;
+      addr_t addr;
+
+      // updates, in acceptance order upd0, upd1, arm, rfd
+      for (int port = 0; port < 2; port++) begin
+        valid = (port == 0) ? sample.upd0_valid : sample.upd1_valid;
+        ready = (port == 0) ? sample.upd0_ready === 1'b1 : sample.upd1_ready === 1'b1;
+        if (valid && ready) begin
+          addr = update_slot[port].addr;
+          if (trace) model.note($sformatf("upd%0d %s %h %0d", port, update_slot[port].op ? "ADD" : "SET", addr,
+                                          update_slot[port].operand));
+          model.accept_update(update_slot[port].op, addr, update_slot[port].operand, !core_reset_active);
+          update_accept_cycle[addr] = cycle;
+          update_stall_of[addr]     = cycle - update_present_cycle[port];
+          update_presented[port]    = 1'b0;
+          if (measuring) window_updates++;
+        end else if (valid) begin
+          update_stall_cycles[port]++;
+        end
+      end
+
+      // an arm taken during the core reset is flagged above and then lost
+      if (sample.arm_valid && sample.arm_ready === 1'b1) begin
+        if (trace) model.note($sformatf("arm %h %s %0d index %0d", arm_slot.addr, cond_name(arm_slot.cond),
+                                        arm_slot.operand, arm_slot.index));
+        if (core_reset_active) model.pending_arms[arm_slot.addr]--;
+        else model.accept_arm(arm_slot.addr, arm_slot.cond, arm_slot.operand, arm_slot.index);
+        arm_accept_cycle[arm_slot.index] = cycle;
+        arm_presented = 1'b0;
+      end
+
+      if (sample.rfd_valid && sample.rfd_ready === 1'b1) begin
+        if (trace) model.note($sformatf("rfd %h %h data %0d", host.rfd_id, host.rfd_addr, host.rfd_data));
+        host.rfd_accepted(cycle);
+        last_activity_cycle = cycle;
+      end
+
+      if (sample.snp_valid && sample.snp_ready === 1'b1) begin
+        if (last_snoop_accept == cycle - 1) begin
+          mismatch("snp_ready", "at most one snoop every two cycles",
+                   $sformatf("snoops accepted at %0d and %0d", cycle - 1, cycle));
+        end
+        if (trace) model.note($sformatf("snp %h id %h%s", snoop_slot.addr, sample.snp_id,
+                                        snoop_slot.write ? $sformatf(" after a write of %0d", snoop_slot.value) : ""));
+        // a snoop taken during the core reset is flagged above and gets no response
+        if (core_reset_active) begin
+          if (snoop_slot.write) model.pending_snoop_writes[snoop_slot.addr]--;
+        end else begin
+          model.accept_snoop(sample.snp_id, snoop_slot.addr, snoop_slot.write);
+        end
+        snoop_accept_cycle[snoop_slot.addr] = cycle;
+        last_snoop_accept = cycle;
+        snoop_presented = 1'b0;
+      end
+
+      // engine outputs, which the checks above flag during the core reset and
+      // which mean nothing before the first reset has acted
+      if (core_reset_active || (core_reset_falling && core_resets == 0)) return;
+      if (sample.ntf_valid === 1'b1 && sample.ntf_ready) begin
+        if (trace) model.note($sformatf("ntf index %0d %s %0d", sample.ntf_index, status_name(sample.ntf_status),
+                                        sample.ntf_value));
+        model.notification(sample.ntf_index, sample.ntf_status, sample.ntf_value);
+        last_activity_cycle = cycle;
+      end
+
+      if (sample.rfq_valid === 1'b1 && sample.rfq_ready) begin
+        if (trace) model.note($sformatf("rfq %h %h", sample.rfq_id, sample.rfq_addr));
+        model.refill_request(sample.rfq_id, sample.rfq_addr);
+        host.rfq_accepted(sample.rfq_id, sample.rfq_addr, cycle);
+        last_activity_cycle = cycle;
+      end
+
+      if (sample.snp_rsp_valid === 1'b1 && sample.snp_rsp_ready) begin
+        if (trace) model.note($sformatf("snp_rsp id %h hit %b armed %b filling %b", sample.snp_rsp_id, sample.snp_rsp_hit,
+                                        sample.snp_rsp_armed, sample.snp_rsp_filling));
+        if (model.snoops.size() > 0) begin
+          addr = model.snoops[0].addr;
+          snoop_result[addr]  = {sample.snp_rsp_hit, sample.snp_rsp_armed, sample.snp_rsp_filling};
+          responses_for[addr] = responses_for.exists(addr) ? responses_for[addr] + 1 : 1;
+          if (response_stall_cycle < model.snoops[0].cycle) begin
+            if (cycle - model.snoops[0].cycle > SNOOP_LATENCY) begin
+              mismatch("snp_rsp_valid", $sformatf("the response to snoop %h (cycle %0d) within %0d cycles",
+                                                   model.snoops[0].id, model.snoops[0].cycle, SNOOP_LATENCY),
+                       $sformatf("%0d cycles", cycle - model.snoops[0].cycle));
+            end
+            if (cycle - model.snoops[0].cycle > snoop_latency_worst) snoop_latency_worst = cycle - model.snoops[0].cycle;
+            snoop_latency_count++;
+          end
+        end
+        model.snoop_response(sample.snp_rsp_id, sample.snp_rsp_hit, sample.snp_rsp_armed, sample.snp_rsp_filling);
+        last_activity_cycle = cycle;
+      end
+    endfunction
+
+    // PROTOCOL CHECKS
+    function void check_core(core_sample_t sample);
+      logic [INDEX_W+2+NTF_VALUE_W-1:0] ntf_payload;
+      logic [RFD_ID_W+ADDR_W-1:0]       rfq_payload;
+      logic [SNP_ID_W+2:0]              response_payload;
+
+      if (!sample.snp_rsp_ready) response_stall_cycle = cycle;
+
+      // snoop bound, also for a response that never comes
+      if (model.snoops.size() > 0 && response_stall_cycle < model.snoops[0].cycle &&
+          cycle - model.snoops[0].cycle > SNOOP_LATENCY && latency_reported_cycle != model.snoops[0].cycle) begin
+        latency_reported_cycle = model.snoops[0].cycle;
+        mismatch("snp_rsp_valid", $sformatf("the response to snoop %h (cycle %0d) within %0d cycles",
+                                             model.snoops[0].id, model.snoops[0].cycle, SNOOP_LATENCY),
+                 "none yet");
+      end
+
+      // snp_ready waits for nothing but pacing and room for responses
+      if (!in_core_reset() && sample.snp_valid && sample.snp_ready !== 1'b1 && last_snoop_accept != cycle - 1 &&
+          response_stall_cycle < cycle - 12) begin
+        mismatch("snp_ready", "high one cycle after the last snoop, with the response port free", "low");
+      end
+
+      // payloads hold until the transfer
+      ntf_payload = {sample.ntf_index, sample.ntf_status, sample.ntf_value};
+      rfq_payload = {sample.rfq_id, sample.rfq_addr};
+      response_payload = {sample.snp_rsp_id, sample.snp_rsp_hit, sample.snp_rsp_armed, sample.snp_rsp_filling};
+      if (!in_core_reset()) begin
+        if (ntf_held && (sample.ntf_valid !== 1'b1 || ntf_payload !== ntf_held_payload)) begin
+          mismatch("ntf_valid", $sformatf("valid and payload %h held until the transfer", ntf_held_payload),
+                   $sformatf("valid %b payload %h", sample.ntf_valid, ntf_payload));
+        end
+        if (rfq_held && (sample.rfq_valid !== 1'b1 || rfq_payload !== rfq_held_payload)) begin
+          mismatch("rfq_valid", $sformatf("valid and payload %h held until the transfer", rfq_held_payload),
+                   $sformatf("valid %b payload %h", sample.rfq_valid, rfq_payload));
+        end
+        if (response_held && (sample.snp_rsp_valid !== 1'b1 || response_payload !== response_held_payload)) begin
+          mismatch("snp_rsp_valid", $sformatf("valid and payload %h held until the transfer", response_held_payload),
+                   $sformatf("valid %b payload %h", sample.snp_rsp_valid, response_payload));
+        end
+        if ($isunknown({sample.upd0_ready, sample.upd1_ready, sample.arm_ready, sample.snp_ready, sample.rfd_ready,
+                        sample.ntf_valid, sample.rfq_valid, sample.snp_rsp_valid})) begin
+          mismatch("control", "known ready and valid outputs after reset",
+                   $sformatf("upd0 %b upd1 %b arm %b snp %b rfd %b ntf %b rfq %b rsp %b", sample.upd0_ready,
+                             sample.upd1_ready, sample.arm_ready, sample.snp_ready, sample.rfd_ready, sample.ntf_valid,
+                             sample.rfq_valid, sample.snp_rsp_valid));
+        end
+        if (sample.ntf_valid === 1'b1 && $isunknown(ntf_payload)) begin
+          mismatch("ntf", "a known notification", $sformatf("%h", ntf_payload));
+        end
+        if (sample.rfq_valid === 1'b1 && $isunknown(rfq_payload)) begin
+          mismatch("rfq", "a known refill request", $sformatf("%h", rfq_payload));
+        end
+        if (sample.snp_rsp_valid === 1'b1 && $isunknown(response_payload)) begin
+          mismatch("snp_rsp", "a known snoop response", $sformatf("%h", response_payload));
+        end
+      end
+      ntf_held = sample.ntf_valid === 1'b1 && !sample.ntf_ready && !in_core_reset();
+      ntf_held_payload = ntf_payload;
+      rfq_held = sample.rfq_valid === 1'b1 && !sample.rfq_ready && !in_core_reset();
+      rfq_held_payload = rfq_payload;
+      response_held = sample.snp_rsp_valid === 1'b1 && !sample.snp_rsp_ready && !in_core_reset();
+      response_held_payload = response_payload;
+
+      if (cycle > WATCHDOG_CYCLES) begin
+        mismatch("watchdog", $sformatf("the test done within %0d cycles", WATCHDOG_CYCLES), "still running");
+        finish_run();
+      end
+    endfunction
+
+    // AXI EDGE
+    // axi_aclk rises with this edge of clk.
+    function void axi_step(core_sample_t sample);
+      axi_edges_total++;
+      if (sample.s_axi_arvalid === 1'b1 && sample.axi.arready === 1'b1) begin
+        ar_accept_after_reset = axi_edges_after_reset + 1;
+        ar_accept_time        = $realtime;
+      end
+      if (axi.awvalid && sample.axi.awready === 1'b1) aw_accept_time = $realtime;
+      if (axi.bready && sample.axi.bvalid === 1'b1) write_response_time = $realtime;
+      if (sample.axi_aresetn !== 1'b1) begin
+        axi_edges_after_reset = 0;
+        axi_edges_in_reset++;
+        axi_reset_seen = 1'b1;
+      end else begin
+        axi_edges_after_reset++;
+        axi_edges_in_reset = 0;
+      end
+      // low from the third AXI edge after the fall to the second after the rise
+      if (axi_reset_seen && axi_edges_after_reset <= 2 && axi_edges_total > 4 &&
+          (sample.axi_aresetn === 1'b1 || axi_edges_in_reset >= 3) &&
+          (sample.axi.awready === 1'b1 || sample.axi.wready === 1'b1 || sample.axi.arready === 1'b1 ||
+           sample.axi.bvalid === 1'b1 || sample.axi.rvalid === 1'b1)) begin
+        mismatch("s_axi", "ready and valid outputs low from the third AXI edge after axi_aresetn falls to the second after it rises",
+                 $sformatf("awready %b wready %b arready %b bvalid %b rvalid %b", sample.axi.awready,
+                           sample.axi.wready, sample.axi.arready, sample.axi.bvalid, sample.axi.rvalid));
+      end
+      if (core_reset_active && cycle > core_reset_act_cycle && cycle - core_reset_fall_cycle >= power_up_grace() &&
+          (sample.axi.awready === 1'b1 || sample.axi.wready === 1'b1 || sample.axi.arready === 1'b1)) begin
+        mismatch("s_axi", "awready, wready and arready low from the AXI edge after the core reset acts",
+                 $sformatf("awready %b wready %b arready %b", sample.axi.awready, sample.axi.wready,
+                           sample.axi.arready));
+      end
+      if (axi_edges_after_reset > 2 && $isunknown({sample.axi.awready, sample.axi.wready, sample.axi.arready,
+                                                    sample.axi.bvalid, sample.axi.rvalid})) begin
+        mismatch("s_axi", "known ready and valid outputs", $sformatf("awready %b wready %b arready %b bvalid %b rvalid %b",
+                 sample.axi.awready, sample.axi.wready, sample.axi.arready, sample.axi.bvalid, sample.axi.rvalid));
+      end
+      if (axi_edges_after_reset > 2 && sample.axi.bvalid === 1'b1 && !axi.write_busy) begin
+        mismatch("s_axi_bvalid", "no write response without a write in progress", "bvalid high");
+      end
+      if (axi_edges_after_reset > 2 && sample.axi.rvalid === 1'b1 && !axi.read_busy) begin
+        mismatch("s_axi_rvalid", "no read data without a read in progress", "rvalid high");
+      end
+      axi.edge_step(sample.axi);
+    endfunction
+
+    // DRIVERS
+
+    // The receive pipeline writes host memory when it presents an update. A
+    // word is never presented on both ports at once unless both are ADDs,
+    // which commute, so memory and acceptance order agree.
+    function bit update_order_ok(int port, bit op, addr_t addr);
+      int other;
+      other = 1 - port;
+      if (!model.may_present_update(addr)) return 1'b0;
+      if (update_presented[other] && update_slot[other].addr == addr && !(op && update_slot[other].op)) return 1'b0;
+      return 1'b1;
+    endfunction
+
+    function void drive_update(int port);
+      update_item_t item;
+      if (update_presented[port]) return;
+      if (update_queue[port].size() > 0) begin
+        item = update_queue[port][0];
+        if (item.not_before > cycle + 1) return;
+        if (!item.unordered && !update_order_ok(port, item.op, item.addr)) return;
+        void'(update_queue[port].pop_front());
+      end else if (traffic != TRAFFIC_NONE) begin
+        if (!generate_update(port, item)) return;
+      end else begin
+        return;
+      end
+      model.present_update(item.op, item.addr, item.operand);
+      update_slot[port]          = item;
+      update_presented[port]     = 1'b1;
+      update_present_cycle[port] = cycle + 1;
+    endfunction
+
+    function void drive_arm();
+      arm_item_t item;
+      if (arm_presented) return;
+      if (arm_queue.size() > 0) begin
+        item = arm_queue[0];
+        if (item.not_before > cycle + 1) return;
+        if (!item.unordered && !model.may_present_arm(item.addr)) return;
+        void'(arm_queue.pop_front());
+      end else if (traffic != TRAFFIC_NONE && random_chance(arm_percent)) begin
+        if (!generate_arm(item)) return;
+      end else begin
+        return;
+      end
+      model.present_arm(item.addr);
+      arm_slot      = item;
+      arm_presented = 1'b1;
+    endfunction
+
+    // A snoop models a processor write: host memory is written, then the
+    // word is snooped.
+    function void drive_snoop();
+      snoop_item_t item;
+      if (snoop_presented) return;
+      if (snoop_queue.size() > 0) begin
+        item = snoop_queue[0];
+        if (item.not_before > cycle + 1) return;
+        if (item.write && !item.unordered && !model.may_write_and_snoop(item.addr)) return;
+        void'(snoop_queue.pop_front());
+      end else if (traffic != TRAFFIC_NONE && random_chance(snoop_percent)) begin
+        if (!generate_snoop(item)) return;
+      end else begin
+        return;
+      end
+      if (item.write) model.present_snoop_write(item.addr, item.value);
+      snoop_slot      = item;
+      snoop_slot_id   = next_snoop_id;
+      snoop_presented = 1'b1;
+      next_snoop_id++;
+    endfunction
+
+    function void drive_core();
+      // refill data is chosen before new updates are presented, so its data
+      // never includes them
+      host.step(cycle);
+      drive_update(0);
+      drive_update(1);
+      drive_arm();
+      drive_snoop();
+      snoop_response_ready = response_pattern.next();
+    endfunction
+
+    // TRAFFIC GENERATORS
+    function int unsigned pick_slice();
+      if (traffic == TRAFFIC_WORKLOAD) return spread_counter % NUM_SLICES;
+      if (hot_slice_percent > 0 && random_chance(hot_slice_percent)) return hot_slice;
+      return random_below(NUM_SLICES);
+    endfunction
+
+    function addr_t pick_word(int unsigned slice);
+      return working_set[slice][random_below(working_set[slice].size())];
+    endfunction
+
+    function bit generate_update(int port, output update_item_t item);
+      int unsigned slice;
+      if (traffic == TRAFFIC_RANDOM && !random_chance(update_percent)) return 1'b0;
+      slice = pick_slice();
+      item.op         = random_chance(add_percent);
+      item.operand    = item.op ? word_t'(1 + random_below(4)) : word_t'(random_below(4096));
+      item.not_before = 0;
+      item.unordered  = 1'b0;
+      for (int attempt = 0; attempt < 6; attempt++) begin
+        item.addr = pick_word(slice);
+        if (update_order_ok(port, item.op, item.addr)) begin
+          if (traffic == TRAFFIC_WORKLOAD) spread_counter++;
+          return 1'b1;
+        end
+      end
+      generator_bubbles++;
+      return 1'b0;
+    endfunction
+
+    function int new_index();
+      do begin
+        next_index = (next_index + 1) % 65536;
+      end while (model.index_live(next_index) || next_index == 0);
+      return next_index;
+    endfunction
+
+    function bit generate_arm(output arm_item_t item);
+      word_t value;
+      int unsigned slice;
+      slice = random_below(NUM_SLICES);
+      // waits that hold for long in the crowded set, to fill its ways
+      if (traffic == TRAFFIC_RANDOM && crowded_set[slice].size() > 0 && random_chance(30)) begin
+        item.addr = crowded_set[slice][random_below(crowded_set[slice].size())];
+        if (!model.may_present_arm(item.addr)) return 1'b0;
+        item.cond    = COND_EQ;
+        item.operand = NEVER + random_below(1000);
+      end else begin
+        item.addr = pick_word(slice);
+        if (!model.may_present_arm(item.addr)) return 1'b0;
+        value = model.last_value(item.addr);
+        item.cond = 2'(random_below(4));
+        case (item.cond)
+          COND_EQ: item.operand = value + 1 + random_below(3);
+          COND_GE: item.operand = value + 1 + random_below(600);
+          COND_NE: item.operand = value;
+          default: item.operand = word_t'(1) << random_below(12);
+        endcase
+      end
+      item.index      = new_index();
+      item.not_before = 0;
+      item.unordered  = 1'b0;
+      return 1'b1;
+    endfunction
+
+    function bit generate_snoop(output snoop_item_t item);
+      item.addr       = pick_word(random_below(NUM_SLICES));
+      item.write      = random_chance(snoop_write_percent);
+      item.value      = word_t'(random_below(4096));
+      item.not_before = 0;
+      item.unordered  = 1'b0;
+      if (item.write && !model.may_write_and_snoop(item.addr)) item.write = 1'b0;
+      return 1'b1;
+    endfunction
+
+    function addr_t new_word(int unsigned slice, int unsigned set);
+      next_key++;
+      return address_in(slice, set, next_key);
+    endfunction
+
+    function void build_working_set(int words_per_slice, int crowded_words);
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        working_set[slice].delete();
+        for (int word = 0; word < words_per_slice; word++) begin
+          working_set[slice].push_back(new_word(slice, random_below(256)));
+        end
+        // a crowded set gives SET_FULL and replacement
+        crowded_set[slice].delete();
+        for (int word = 0; word < crowded_words; word++) begin
+          crowded_set[slice].push_back(new_word(slice, 13));
+          working_set[slice].push_back(crowded_set[slice][word]);
+        end
+      end
+    endfunction
+
+    // TEST HELPERS
+    task tick(int count = 1);
+      repeat (count) @(core_fall);
+    endtask
+
+    function void send_update(int port, bit op, addr_t addr, word_t operand, longint not_before = 0,
+                              bit unordered = 1'b0);
+      update_queue[port].push_back('{op: op, addr: addr, operand: operand, not_before: not_before,
+                                     unordered: unordered});
+    endfunction
+
+    function void send_arm(addr_t addr, logic [1:0] cond, word_t operand, int index, longint not_before = 0,
+                           bit unordered = 1'b0);
+      arm_queue.push_back('{addr: addr, cond: cond, operand: operand, index: index, not_before: not_before,
+                            unordered: unordered});
+    endfunction
+
+    function void send_snoop(addr_t addr, bit write = 1'b0, word_t value = 0, longint not_before = 0,
+                             bit unordered = 1'b0);
+      snoop_queue.push_back('{addr: addr, write: write, value: value, not_before: not_before, unordered: unordered});
+    endfunction
+
+    function bit inputs_idle();
+      return update_queue[0].size() == 0 && update_queue[1].size() == 0 && arm_queue.size() == 0 &&
+             snoop_queue.size() == 0 && !update_presented[0] && !update_presented[1] && !arm_presented &&
+             !snoop_presented;
+    endfunction
+
+    task wait_inputs_idle(int timeout = 5000);
+      int waited;
+      for (waited = 0; waited < timeout && !inputs_idle(); waited++) tick();
+      if (!inputs_idle()) begin
+        mismatch("ready", $sformatf("every queued transfer accepted within %0d cycles", timeout),
+                 $sformatf("upd0 %0d upd1 %0d arm %0d snp %0d still waiting",
+                           update_queue[0].size() + update_presented[0], update_queue[1].size() + update_presented[1],
+                           arm_queue.size() + arm_presented, snoop_queue.size() + snoop_presented));
+      end
+    endtask
+
+    task wait_outcome(int index, int timeout, output bit ok);
+      int waited;
+      for (waited = 0; waited < timeout && !model.outcomes.exists(index); waited++) tick();
+      ok = model.outcomes.exists(index);
+    endtask
+
+    task expect_outcome(int index, logic [1:0] status, word_t value, int timeout = 3000, bit check_value = 1'b1);
+      bit ok;
+      wait_outcome(index, timeout, ok);
+      if (!ok) begin
+        mismatch("ntf", $sformatf("%s index %0d value %0d within %0d cycles", status_name(status), index,
+                                  value[NTF_VALUE_W-1:0], timeout), "none");
+      end else if (model.outcomes[index].status != status ||
+                   (check_value && model.outcomes[index].value[NTF_VALUE_W-1:0] != value[NTF_VALUE_W-1:0])) begin
+        mismatch("ntf", $sformatf("%s index %0d value %0d", status_name(status), index, value[NTF_VALUE_W-1:0]),
+                 $sformatf("%s value %0d", status_name(model.outcomes[index].status),
+                           model.outcomes[index].value[NTF_VALUE_W-1:0]));
+      end
+    endtask
+
+    task expect_silent(int index, int cycles);
+      tick(cycles);
+      if (model.outcomes.exists(index)) begin
+        mismatch("ntf", $sformatf("no notification for index %0d", index),
+                 $sformatf("%s value %0d", status_name(model.outcomes[index].status),
+                           model.outcomes[index].value[NTF_VALUE_W-1:0]));
+      end
+    endtask
+
+    function int refill_count(addr_t addr);
+      return model.refill_requests_for.exists(addr) ? model.refill_requests_for[addr] : 0;
+    endfunction
+
+    function int answer_count(addr_t addr);
+      return host.answers_for.exists(addr) ? host.answers_for[addr] : 0;
+    endfunction
+
+    task wait_refills(addr_t addr, int count, int timeout = 2000);
+      int waited;
+      for (waited = 0; waited < timeout && refill_count(addr) < count; waited++) tick();
+      if (refill_count(addr) < count) begin
+        mismatch("rfq", $sformatf("%0d refill requests for %h within %0d cycles", count, addr, timeout),
+                 $sformatf("%0d", refill_count(addr)));
+      end
+    endtask
+
+    task wait_answers(addr_t addr, int count, int timeout = 2000);
+      int waited;
+      for (waited = 0; waited < timeout && answer_count(addr) < count; waited++) tick();
+      if (answer_count(addr) < count) begin
+        mismatch("rfd_ready", $sformatf("%0d refill answers for %h accepted within %0d cycles", count, addr, timeout),
+                 $sformatf("%0d", answer_count(addr)));
+      end
+    endtask
+
+    task wait_response(addr_t addr, int count, int timeout = 200);
+      int waited;
+      for (waited = 0; waited < timeout && (!responses_for.exists(addr) || responses_for[addr] < count); waited++) tick();
+    endtask
+
+    // An armed VALID word: armed on a miss, its refill answered and installed.
+    task prepare_armed(addr_t addr, logic [1:0] cond, word_t operand, int index);
+      int answers;
+      answers = answer_count(addr);
+      send_arm(addr, cond, operand, index);
+      wait_answers(addr, answers + 1);
+      tick(40);
+    endtask
+
+    // An arm on a VALID word, whose wait is stored armed.
+    task prepare_armed_hit(addr_t addr, logic [1:0] cond, word_t operand, int index);
+      send_arm(addr, cond, operand, index);
+      wait_inputs_idle();
+      tick(30);
+    endtask
+
+    // A VALID word with no wait: armed with a wait that fires on the refill.
+    task prepare_cached(addr_t addr);
+      int index;
+      index = new_index();
+      send_arm(addr, COND_GE, 0, index);
+      expect_outcome(index, NTF_FIRED, model.last_value(addr), 3000, 1'b0);
+      tick(10);
+    endtask
+
+    function void open_host();
+      host.hold_all = 1'b0;
+      host.hold_word.delete();
+      host.rfq_pattern.set(100);
+      host.rfd_pattern.set(100);
+      host.ntf_pattern.set(100);
+      host.rfq_pattern.hold = 1'b0;
+      host.rfd_pattern.hold = 1'b0;
+      host.ntf_pattern.hold = 1'b0;
+      host.delay_min = 2;
+      host.delay_max = 12;
+      response_pattern.set(100);
+    endfunction
+
+    // Traffic stops, the host answers everything, and the engine falls quiet.
+    task drain(int timeout = 30000);
+      int waited;
+      traffic = TRAFFIC_NONE;
+      open_host();
+      wait_inputs_idle();
+      for (waited = 0; waited < timeout; waited++) begin
+        tick();
+        if (host.outstanding() == 0 && model.snoops.size() == 0 && cycle - last_activity_cycle > 100 &&
+            !in_core_reset()) break;
+      end
+      if (waited == timeout) begin
+        mismatch("drain", "the engine quiet with every refill answered",
+                 $sformatf("%0d refills outstanding, %0d snoops unanswered, last transfer at cycle %0d",
+                           host.outstanding(), model.snoops.size(), last_activity_cycle));
+      end
+    endtask
+
+    // Inputs presented through a core reset, so that the first cycle after
+    // it shows whether every port accepts at once.
+    function void present_through_reset();
+      addr_t  spare;
+      longint start;
+      start = cycle + 10;
+      spare = new_word(random_below(NUM_SLICES), random_below(256));
+      send_update(0, 1'b0, spare, 1, start);
+      send_update(1, 1'b0, new_word(random_below(NUM_SLICES), random_below(256)), 2, start);
+      send_arm(new_word(random_below(NUM_SLICES), random_below(256)), COND_GE, 0, new_index(), start);
+      send_snoop(spare, 1'b0, 0, start);
+    endfunction
+
+    task core_reset(int low_cycles = 8);
+      rst_n_level = 1'b0;
+      tick(low_cycles + 1);
+      rst_n_level = 1'b1;
+      tick(3);
+      while (in_core_reset()) tick();
+    endtask
+
+    // AXI ACCESS
+    task axi_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF, logic [1:0] expected_resp = 2'b00);
+      int done;
+      done = axi.writes_done + axi.writes.size() + (axi.write_busy ? 1 : 0) + 1;
+      axi.write(addr, data, strb);
+      while (axi.writes_done < done) tick();
+      if (axi.write_timed_out) begin
+        mismatch("s_axi_bvalid", $sformatf("a response to the write of %h", addr), "none");
+      end else if (axi.write_resp !== expected_resp) begin
+        mismatch("s_axi_bresp", $sformatf("%0d for the write of %h", expected_resp, addr), $sformatf("%0d", axi.write_resp));
+      end
+      if (addr == REG_CTRL && strb[1]) model.retry_limit = int'(data[9:8]);
+    endtask
+
+    task axi_read(logic [11:0] addr, output logic [31:0] data);
+      int done;
+      done = axi.reads_done + axi.reads.size() + (axi.read_busy ? 1 : 0) + 1;
+      axi.read(addr);
+      while (axi.reads_done < done) tick();
+      data = axi.read_data;
+      if (axi.read_timed_out) begin
+        mismatch("s_axi_rvalid", $sformatf("a response to the read of %h", addr), "none");
+      end else if (axi.read_resp !== 2'b00) begin
+        mismatch("s_axi_rresp", $sformatf("OKAY for the read of %h", addr), $sformatf("%0d", axi.read_resp));
+      end
+    endtask
+
+    task expect_register(logic [11:0] addr, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF,
+                         string name = "");
+      logic [31:0] data;
+      axi_read(addr, data);
+      if ((data & mask) !== (expected & mask)) begin
+        mismatch("s_axi_rdata", $sformatf("%s (%h) = %h under mask %h", name, addr, expected, mask), $sformatf("%h", data));
+      end
+    endtask
+
+    task check_counters(string when);
+      model.note($sformatf("counters %s: updates %0d arms %0d snoops %0d fires %0d set_fulls %0d retries %0d refills %0d snoop hits %0d",
+                           when, model.count_updates, model.count_arms, model.count_snoops, model.count_fires,
+                           model.count_set_fulls, model.count_retries, model.count_refills, model.count_snoop_hits));
+      expect_register(REG_UPDATES, model.count_updates, 32'hFFFF_FFFF, "UPDATES");
+      expect_register(REG_ARMS, model.count_arms, 32'hFFFF_FFFF, "ARMS");
+      expect_register(REG_SNOOPS, model.count_snoops, 32'hFFFF_FFFF, "SNOOPS");
+      expect_register(REG_FIRES, model.count_fires, 32'hFFFF_FFFF, "FIRES");
+      expect_register(REG_SET_FULLS, model.count_set_fulls, 32'hFFFF_FFFF, "SET_FULLS");
+      expect_register(REG_RETRIES, model.count_retries, 32'hFFFF_FFFF, "RETRIES");
+      expect_register(REG_REFILLS, model.count_refills, 32'hFFFF_FFFF, "REFILLS");
+      expect_register(REG_SNOOP_HITS, model.count_snoop_hits, 32'hFFFF_FFFF, "SNOOP_HITS");
+    endtask
+
+    // TESTS
+
+    // WORKLOAD
+    // Both update ports every cycle, spread over the slices, with waits armed,
+    // arms at a low rate and snoops every few dozen cycles.
+    task test_workload();
+      longint window_start;
+      longint window_end;
+      real    load_start_ns;
+      real    load_end_ns;
+      real    idle_start_ns;
+      real    idle_end_ns;
+      real    gups;
+      int     stall_start [2];
+
+      build_working_set(48, 0);
+      host.rfq_pattern.set(95);
+      host.ntf_pattern.set(95);
+      host.delay_min = 8;
+      host.delay_max = 40;
+
+      // waits armed before the load
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        for (int word = 0; word < 8; word++) begin
+          send_arm(working_set[slice][word], COND_GE, 2000 + random_below(2000), new_index());
+        end
+      end
+      wait_inputs_idle();
+      tick(200);
+
+      traffic             = TRAFFIC_WORKLOAD;
+      arm_percent         = 3;
+      snoop_percent       = 3;
+      snoop_write_percent = 50;
+      add_percent         = 60;
+      tick(300);
+
+      window_start   = cycle;
+      load_start_ns  = $realtime;
+      stall_start[0] = update_stall_cycles[0];
+      stall_start[1] = update_stall_cycles[1];
+      window_updates = 0;
+      measuring      = 1'b1;
+      tick(2400);
+      measuring      = 1'b0;
+      window_end     = cycle;
+      load_end_ns    = $realtime;
+      gups = real'(window_updates) / (real'(window_end - window_start) * period_ns);
+      model.note($sformatf("window of %0d cycles: %0d updates, stalls upd0 %0d upd1 %0d, generator bubbles %0d",
+                           window_end - window_start, window_updates, update_stall_cycles[0] - stall_start[0],
+                           update_stall_cycles[1] - stall_start[1], generator_bubbles));
+      if (gups < 1.66) begin
+        $display("NOTE update rate %0.4f G/s is below the 1.66 target: the update ports stalled", gups);
+      end
+
+      // waits left armed through the idle phase
+      traffic = TRAFFIC_NONE;
+      wait_inputs_idle();
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        for (int word = 8; word < 16; word++) begin
+          send_arm(working_set[slice][word], COND_GE, 64'h0000_0100_0000_0000, new_index());
+        end
+      end
+      drain();
+      idle_start_ns = $realtime;
+      tick(1200);
+      idle_end_ns = $realtime;
+      if (cycle - last_activity_cycle < 1200) begin
+        mismatch("idle", "no transfer during the idle phase", $sformatf("a transfer at cycle %0d", last_activity_cycle));
+      end
+      model.note($sformatf("%0d waits armed through the idle phase", model.live_waits()));
+
+      $display("FIGURE update_gups %0.4f", gups);
+      $display("FIGURE load_start_ns %0.3f", load_start_ns);
+      $display("FIGURE load_end_ns %0.3f", load_end_ns);
+      $display("FIGURE idle_start_ns %0.3f", idle_start_ns);
+      $display("FIGURE idle_end_ns %0.3f", idle_end_ns);
+    endtask
+
+    // ORDER: MERGED ADDS, UPDATE AND REFILL DATA TOGETHER, STALLED UPDATE PORT
+    task test_merged_adds();
+      addr_t  words [4];
+      int     indices [4];
+      longint start;
+      logic [1:0] conds [4] = '{COND_GE, COND_NE, COND_MASKED, COND_EQ};
+      word_t  operands [4]  = '{10, 5, 4, 11};
+      word_t  preloads [4]  = '{8, 5, 0, 8};
+      word_t  expected [4]  = '{10, 6, 4, 11};
+      int     index;
+
+      model.note("merged run of ADDs crossing GE, NE, MASKED and EQ waits");
+      for (int word = 0; word < 4; word++) begin
+        words[word]   = new_word(2, 40 + word);
+        indices[word] = new_index();
+        model.preload(words[word], preloads[word]);
+        prepare_armed(words[word], conds[word], operands[word], indices[word]);
+      end
+      for (int word = 0; word < 4; word++) begin
+        start = cycle + 4;
+        for (int step = 0; step < 6; step++) send_update(0, 1'b1, words[word], 1, start + step);
+        expect_outcome(indices[word], NTF_FIRED, expected[word], 500);
+      end
+      tick(200);
+
+      // both ports on one word in the same cycles
+      index = new_index();
+      prepare_armed_hit(words[0], COND_GE, 20, index);
+      start = cycle + 4;
+      for (int step = 0; step < 4; step++) begin
+        send_update(0, 1'b1, words[0], 1, start + step);
+        send_update(1, 1'b1, words[0], 1, start + step);
+      end
+      expect_outcome(index, NTF_FIRED, 20, 500);
+      tick(200);
+    endtask
+
+
+    task test_update_with_refill();
+      addr_t  addr;
+      int     index;
+      longint target;
+      longint offset;
+      bit     op;
+
+      model.note("update and refill data accepted in the same and adjacent cycles");
+      for (int kind = 0; kind < 2; kind++) begin
+        op = (kind == 0);
+        for (int distance = -3; distance <= 3; distance++) begin
+          addr  = new_word(5, 60 + distance + 8 * kind);
+          index = new_index();
+          model.preload(addr, 10);
+          host.hold(addr);
+          send_arm(addr, COND_GE, 11, index);
+          wait_refills(addr, 1);
+          tick(30);
+          target = cycle + 12;
+          send_update(0, op, addr, op ? 1 : 11, target + distance);
+          while (cycle < target - 2) tick();
+          host.release_word(addr);
+          expect_outcome(index, NTF_FIRED, 11, 1000);
+          offset = update_accept_cycle[addr] - target;
+          model.note($sformatf("%s %0d cycles from the refill data: accepted at %0d, last refill data at %0d",
+                               op ? "ADD" : "SET", distance, offset,
+                               host.answer_cycle.exists(addr) ? host.answer_cycle[addr] - target : -99));
+          tick(60);
+        end
+      end
+    endtask
+
+    task test_stalled_update_port();
+      addr_t  addr;
+      addr_t  flood [2][$];
+      int     index;
+      int     chosen_port;
+      int     chosen_step;
+      longint start;
+      bit     released;
+
+      model.note("refill data waits for an update held on a stalled port");
+      for (int step = 0; step < 60; step++) begin
+        for (int port = 0; port < 2; port++) flood[port].push_back(new_word(6, random_below(256)));
+      end
+
+      // a first flood of two updates a cycle to slice 6 shows where a port stalls
+      start = cycle + 3;
+      for (int step = 0; step < 60; step++) begin
+        for (int port = 0; port < 2; port++) send_update(port, 1'b0, flood[port][step], step, start);
+      end
+      wait_inputs_idle();
+      tick(50);
+      chosen_port = -1;
+      for (int step = 20; step < 60 && chosen_port < 0; step++) begin
+        for (int port = 0; port < 2 && chosen_port < 0; port++) begin
+          if (update_stall_of.exists(flood[port][step]) && update_stall_of[flood[port][step]] > 0) begin
+            chosen_port = port;
+            chosen_step = step;
+          end
+        end
+      end
+      if (chosen_port < 0) begin
+        mismatch("upd0_ready", "a stall in a flood of two updates a cycle to slice 6", "none");
+        return;
+      end
+
+      // the same flood again, with the ADD in place of an update that stalled
+      addr  = new_word(6, 90);
+      index = new_index();
+      model.preload(addr, 10);
+      host.hold(addr);
+      send_arm(addr, COND_GE, 11, index);
+      wait_refills(addr, 1);
+      tick(30);
+      start = cycle + 3;
+      for (int step = 0; step < 60; step++) begin
+        for (int port = 0; port < 2; port++) begin
+          if (port == chosen_port && step == chosen_step) send_update(port, 1'b1, addr, 1, start);
+          else send_update(port, 1'b0, flood[port][step], step, start);
+        end
+      end
+      released = 1'b0;
+      for (int waited = 0; waited < 400 && !released; waited++) begin
+        if (update_presented[chosen_port] && update_slot[chosen_port].addr == addr) begin
+          host.release_word(addr);
+          released = 1'b1;
+        end
+        tick();
+      end
+      wait_inputs_idle();
+      expect_outcome(index, NTF_FIRED, 11, 1000);
+      if (!update_stall_of.exists(addr) || update_stall_of[addr] == 0) begin
+        mismatch($sformatf("upd%0d_ready", chosen_port), "low for the ADD, as for the update it replaced in the same flood",
+                 "the ADD was accepted at once");
+      end else begin
+        model.note($sformatf("the ADD waited %0d cycles on upd%0d", update_stall_of[addr], chosen_port));
+      end
+      if (host.answer_cycle.exists(addr) && host.answer_cycle[addr] <= update_accept_cycle[addr]) begin
+        mismatch("rfd", "refill data after the update it includes", "data before it");
+      end
+      tick(100);
+    endtask
+
+    // ALLOCATION: SET_FULL, REPLACED, REFILL ENTRIES, STRIDES
+    task test_set_full_race();
+      addr_t others [3];
+      addr_t first;
+      addr_t second;
+      int    other_indices [3];
+      int    first_index;
+      int    second_index;
+      longint start;
+
+      model.note("two arm misses to one set with one way free");
+      for (int way = 0; way < 3; way++) begin
+        others[way]        = new_word(1, 77);
+        other_indices[way] = new_index();
+        send_arm(others[way], COND_EQ, NEVER + way, other_indices[way]);
+      end
+      wait_inputs_idle();
+      tick(200);
+      first        = new_word(1, 77);
+      second       = new_word(1, 77);
+      first_index  = new_index();
+      second_index = new_index();
+      start = cycle + 3;
+      send_arm(first, COND_EQ, NEVER + 10, first_index, start);
+      send_arm(second, COND_EQ, NEVER + 11, second_index, start + 1);
+      expect_outcome(second_index, NTF_SET_FULL, 0, 500);
+      expect_silent(first_index, 200);
+
+      // every stored wait still works
+      send_update(0, 1'b0, first, NEVER + 10);
+      expect_outcome(first_index, NTF_FIRED, NEVER + 10, 500);
+      for (int way = 0; way < 3; way++) begin
+        send_update(1, 1'b0, others[way], NEVER + way);
+        expect_outcome(other_indices[way], NTF_FIRED, NEVER + way, 500);
+      end
+      tick(100);
+    endtask
+
+    task test_replaced();
+      addr_t  addr;
+      int     first;
+      int     second;
+      int     third;
+      longint start;
+
+      model.note("REPLACED on a VALID word, on a FILLING word and in flight");
+      addr   = new_word(3, 21);
+      first  = new_index();
+      second = new_index();
+      third  = new_index();
+      model.preload(addr, 50);
+      prepare_armed(addr, COND_GE, 100, first);
+      send_arm(addr, COND_GE, 200, second);
+      expect_outcome(first, NTF_REPLACED, 0, 500);
+      expect_silent(second, 50);
+      send_arm(addr, COND_GE, 0, third);
+      expect_outcome(second, NTF_REPLACED, 0, 500);
+      expect_outcome(third, NTF_FIRED, 50, 500);
+      if (model.outcomes.exists(second) && model.outcomes.exists(third) &&
+          model.outcomes[second].cycle > model.outcomes[third].cycle) begin
+        mismatch("ntf", $sformatf("REPLACED index %0d ahead of FIRED index %0d", second, third), "FIRED first");
+      end
+
+      addr   = new_word(3, 22);
+      first  = new_index();
+      second = new_index();
+      model.preload(addr, 7);
+      host.hold(addr);
+      send_arm(addr, COND_GE, 100, first);
+      wait_refills(addr, 1);
+      send_arm(addr, COND_GE, 5, second);
+      expect_outcome(first, NTF_REPLACED, 0, 500);
+      host.release_word(addr);
+      expect_outcome(second, NTF_FIRED, 7, 500);
+
+      addr   = new_word(3, 23);
+      first  = new_index();
+      second = new_index();
+      model.preload(addr, 9);
+      start = cycle + 3;
+      send_arm(addr, COND_GE, 100, first, start);
+      send_arm(addr, COND_EQ, 9, second, start + 1);
+      expect_outcome(first, NTF_REPLACED, 0, 500);
+      expect_outcome(second, NTF_FIRED, 9, 500);
+      if (refill_count(addr) > 1) begin
+        mismatch("rfq", $sformatf("one refill for %h with two arms in flight", addr), $sformatf("%0d", refill_count(addr)));
+      end
+      tick(100);
+    endtask
+
+    task test_refill_entries_busy();
+      addr_t  trigger;
+      addr_t  missing [9];
+      int     missing_indices [9];
+      int     trigger_index;
+
+      model.note("a ninth arm miss while every refill entry is busy");
+      trigger       = new_word(4, 3);
+      trigger_index = new_index();
+      prepare_armed(trigger, COND_GE, 100, trigger_index);
+
+      for (int entry = 0; entry < 9; entry++) begin
+        missing[entry]         = new_word(4, 100 + entry);
+        missing_indices[entry] = new_index();
+        host.hold(missing[entry]);
+      end
+      for (int entry = 0; entry < 8; entry++) send_arm(missing[entry], COND_EQ, NEVER + entry, missing_indices[entry]);
+      for (int entry = 0; entry < 8; entry++) wait_refills(missing[entry], 1, 500);
+      send_arm(missing[8], COND_EQ, NEVER + 8, missing_indices[8]);
+      wait_inputs_idle();
+      tick(60);
+      if (refill_count(missing[8]) != 0) begin
+        mismatch("rfq", "no refill for the ninth miss while eight entries are busy", "a request");
+      end
+
+      // an update to the slice is not held up
+      send_update(0, 1'b0, trigger, 100);
+      expect_outcome(trigger_index, NTF_FIRED, 100, 300);
+
+      // the first answer frees an entry for the pending refetch
+      host.release_word(missing[0]);
+      wait_answers(missing[0], 1, 300);
+      wait_refills(missing[8], 1, 300);
+      for (int entry = 1; entry < 9; entry++) host.release_word(missing[entry]);
+      for (int entry = 0; entry < 9; entry++) wait_answers(missing[entry], 1, 1000);
+      tick(60);
+      for (int entry = 0; entry < 9; entry++) begin
+        send_update(entry % 2, 1'b0, missing[entry], NEVER + entry);
+      end
+      for (int entry = 0; entry < 9; entry++) begin
+        expect_outcome(missing_indices[entry], NTF_FIRED, NEVER + entry, 500);
+      end
+      tick(100);
+    endtask
+
+    // Arms at a 64-byte or 4 KB stride fill all four ways of every set they
+    // touch; only a fifth arm to a set gets SET_FULL.
+    task test_stride(int unsigned shift, int sets, ref bit used_pairs [int unsigned]);
+      addr_t base;
+      addr_t addr;
+      int unsigned pair;
+      int    chosen_count;
+      int    fill_indices [$];
+      int    full_indices [$];
+      addr_t buckets [int unsigned][$];
+      int    order [$];
+      addr_t fill_words [$];
+      addr_t full_words [$];
+      int    index;
+
+      base = 45'h0A5C_0000_0000 & ~((45'd1 << (shift + 14)) - 1);
+      for (int step = 0; step < 16384; step++) begin
+        addr = base + (addr_t'(step) << shift);
+        pair = slice_and_set(addr);
+        buckets[pair].push_back(addr);
+      end
+      model.note($sformatf("word stride %0d: %0d slice and set pairs reached, arming four words in %0d of them",
+                           1 << shift, buckets.num(), sets));
+
+      chosen_count = 0;
+      order.delete();
+      foreach (buckets[key]) begin
+        if (chosen_count < sets && !used_pairs.exists(key) && random_chance(10)) begin
+          used_pairs[key] = 1'b1;
+          order.push_back(int'(key));
+          chosen_count++;
+        end
+      end
+
+      // the four of each set, then a fifth to each, in stride order
+      fill_words.delete();
+      full_words.delete();
+      foreach (order[position]) begin
+        for (int way = 0; way < NUM_WAYS; way++) fill_words.push_back(buckets[order[position]][way]);
+        full_words.push_back(buckets[order[position]][NUM_WAYS]);
+      end
+      fill_words.sort();
+      full_words.sort();
+      foreach (fill_words[position]) begin
+        index = new_index();
+        fill_indices.push_back(index);
+        send_arm(fill_words[position], COND_EQ, NEVER, index);
+      end
+      foreach (full_words[position]) begin
+        index = new_index();
+        full_indices.push_back(index);
+        send_arm(full_words[position], COND_EQ, NEVER, index);
+      end
+      wait_inputs_idle(20000);
+      foreach (full_indices[position]) expect_outcome(full_indices[position], NTF_SET_FULL, 0, 3000);
+      tick(100);
+      foreach (fill_indices[position]) begin
+        if (model.outcomes.exists(fill_indices[position])) begin
+          mismatch("ntf", $sformatf("no notification for index %0d, one of four arms to its set", fill_indices[position]),
+                   status_name(model.outcomes[fill_indices[position]].status));
+          break;
+        end
+      end
+    endtask
+
+    task test_strides();
+      bit    used_pairs [int unsigned];
+      addr_t base;
+      addr_t probe;
+      int    reached;
+      for (int trial = 0; trial < 4096; trial++) begin
+        probe = {random_next(), random_next()};
+        if (!hash_agrees(probe)) begin
+          mismatch("hash", $sformatf("the model's slice and set of %h equal to pws_pkg's", probe),
+                   $sformatf("slice %0d set %0d against %0d and %0d", hash_slice(probe), hash_set(probe),
+                             slice_of(probe), set_of(probe)));
+          break;
+        end
+      end
+      // 2048 words at any power-of-two stride reach every slice and set pair
+      for (int shift = 0; shift <= ADDR_W - 11; shift++) begin
+        base = addr_t'({random_next(), random_next()}) & ~(addr_t'(2047) << shift);
+        reached = pairs_reached(base, shift, 2048);
+        if (reached != 2048) begin
+          mismatch("hash", $sformatf("all 2048 slice and set pairs reached by 2048 words at a word stride of 2**%0d",
+                                     shift), $sformatf("%0d pairs", reached));
+        end
+      end
+      host.delay_min = 2;
+      host.delay_max = 10;
+      test_stride(3, 64, used_pairs);
+      test_stride(9, 64, used_pairs);
+    endtask
+
+    // SNOOPS AND RACES
+    task test_snoop_after_arm();
+      addr_t  addr;
+      int     index;
+      longint start;
+
+      model.note("snoop 0 to 6 cycles after an arm, on a cached and on an uncached word");
+      for (int cached = 0; cached < 2; cached++) begin
+        for (int gap = 0; gap <= 6; gap++) begin
+          addr = new_word(gap % NUM_SLICES, 30 + gap);
+          model.preload(addr, 5);
+          if (cached) prepare_cached(addr);
+          index = new_index();
+          start = cycle + 6;
+          send_arm(addr, COND_GE, 100, index, start);
+          send_snoop(addr, 1'b1, 100, start + gap, 1'b1);
+          expect_outcome(index, NTF_FIRED, 100, 1000);
+          wait_response(addr, 1);
+          if (snoop_accept_cycle.exists(addr) && arm_accept_cycle.exists(index) &&
+              snoop_accept_cycle[addr] - arm_accept_cycle[index] != gap) begin
+            model.note($sformatf("gap %0d came out as %0d", gap, snoop_accept_cycle[addr] - arm_accept_cycle[index]));
+          end
+          if (cached && snoop_result.exists(addr) && snoop_result[addr][2] !== 1'b1) begin
+            mismatch("snp_rsp_hit", $sformatf("1 for the cached word %h", addr), "0");
+          end
+          tick(40);
+        end
+      end
+    endtask
+
+    task test_snoop_after_fire();
+      addr_t  addr;
+      int     index;
+      int     again;
+      longint start;
+
+      model.note("snoop 0 to 6 cycles after an update that fires");
+      for (int gap = 0; gap <= 6; gap++) begin
+        addr  = new_word((gap + 3) % NUM_SLICES, 50 + gap);
+        index = new_index();
+        model.preload(addr, 5);
+        prepare_armed(addr, COND_GE, 10, index);
+        start = cycle + 6;
+        send_update(0, 1'b1, addr, 5, start);
+        send_snoop(addr, 1'b0, 0, start + gap);
+        expect_outcome(index, NTF_FIRED, 10, 1000);
+        tick(150);
+
+        // the word still works
+        again = new_index();
+        send_arm(addr, COND_GE, 11, again);
+        wait_inputs_idle();
+        tick(60);
+        send_update(1, 1'b1, addr, 1);
+        expect_outcome(again, NTF_FIRED, 11, 1000);
+        tick(40);
+      end
+    endtask
+
+    task test_snoop_overtakes_refill();
+      addr_t addr;
+      int    index;
+
+      model.note("snoop of a FILLING word, then the old data returns");
+      addr  = new_word(2, 200);
+      index = new_index();
+      model.preload(addr, 3);
+      host.hold(addr);
+      send_arm(addr, COND_GE, 5, index);
+      wait_refills(addr, 1);
+      host.forced_data[addr] = 3;
+      send_snoop(addr, 1'b1, 7);
+      wait_response(addr, 1);
+      if (!snoop_result.exists(addr) || snoop_result[addr] !== 3'b111) begin
+        mismatch("snp_rsp", $sformatf("hit, armed and filling for %h", addr),
+                 snoop_result.exists(addr) ? $sformatf("%b", snoop_result[addr]) : "no response");
+      end
+      host.release_word(addr);
+      wait_answers(addr, 1);
+      wait_refills(addr, 2, 500);
+      expect_outcome(index, NTF_FIRED, 7, 1000);
+      tick(60);
+    endtask
+
+    // Races each outstanding refill with an update or a snoop until the limit.
+    task race_to_retry(int limit, bit by_snoop, int slice, int set);
+      addr_t addr;
+      int    index;
+      int    again;
+
+      addr  = new_word(slice, set);
+      index = new_index();
+      host.hold(addr);
+      send_arm(addr, COND_GE, 1000, index);
+      for (int round = 1; round <= limit; round++) begin
+        wait_refills(addr, round, 500);
+        tick(4);
+        if (by_snoop) send_snoop(addr);
+        else send_update(round % 2, 1'b1, addr, 1);
+        wait_inputs_idle();
+        tick(4);
+        host.release_word(addr);
+        wait_answers(addr, round, 500);
+        host.hold(addr);
+      end
+      expect_outcome(index, NTF_RETRY, 0, 500);
+      host.release_word(addr);
+      tick(40);
+      if (refill_count(addr) != limit) begin
+        mismatch("rfq", $sformatf("%0d refills for %h with a limit of %0d", limit, addr, limit),
+                 $sformatf("%0d", refill_count(addr)));
+      end
+
+      // the way was freed: a new arm misses and refills
+      again = new_index();
+      send_arm(addr, COND_GE, 0, again);
+      expect_outcome(again, NTF_FIRED, model.last_value(addr), 1000);
+      if (refill_count(addr) != limit + 1) begin
+        mismatch("rfq", $sformatf("a new refill for %h after RETRY", addr), $sformatf("%0d in all", refill_count(addr)));
+      end
+      tick(40);
+    endtask
+
+    task test_retry();
+      model.note("RETRY after two raced returns");
+      race_to_retry(2, 1'b0, 5, 210);
+      race_to_retry(2, 1'b1, 6, 211);
+    endtask
+
+    // GATED SLICES
+    task test_gated_slice();
+      addr_t addr;
+      int    index;
+
+      model.note("single snoop, refill and update to an idle gated slice");
+      addr  = new_word(7, 5);
+      index = new_index();
+      prepare_armed(addr, COND_GE, 50, index);
+      tick(80);
+      send_snoop(addr, 1'b1, 60);
+      expect_outcome(index, NTF_FIRED, 60, 400);
+
+      addr  = new_word(7, 6);
+      index = new_index();
+      model.preload(addr, 4);
+      host.hold(addr);
+      send_arm(addr, COND_GE, 0, index);
+      wait_refills(addr, 1);
+      tick(80);
+      host.release_word(addr);
+      expect_outcome(index, NTF_FIRED, 4, 200);
+
+      addr  = new_word(7, 7);
+      index = new_index();
+      prepare_armed(addr, COND_GE, 5, index);
+      tick(80);
+      for (int step = 0; step < 5; step++) send_update(0, 1'b1, addr, 1, cycle + 2 + step);
+      expect_outcome(index, NTF_FIRED, 5, 200);
+
+      addr  = new_word(7, 8);
+      index = new_index();
+      prepare_armed(addr, COND_EQ, 9, index);
+      tick(80);
+      send_update(1, 1'b0, addr, 9);
+      expect_outcome(index, NTF_FIRED, 9, 200);
+      tick(40);
+    endtask
+
+    task test_snoop_stream_west();
+      addr_t armed_words [$];
+      addr_t cached_words [$];
+      addr_t cold_words [$];
+      addr_t addr;
+      int    index;
+      longint start;
+
+      model.note("snoops every two cycles to slice 0, gated and then busy");
+      for (int word = 0; word < 8; word++) begin
+        addr = new_word(0, 16 * word + 1);
+        armed_words.push_back(addr);
+        send_arm(addr, COND_GE, 64'h1_0000_0000, new_index());
+        cached_words.push_back(new_word(0, 16 * word + 2));
+        cold_words.push_back(new_word(0, 16 * word + 3));
+      end
+      foreach (cached_words[word]) prepare_cached(cached_words[word]);
+      drain();
+      tick(80);
+
+      start = cycle + 2;
+      for (int snoop = 0; snoop < 240; snoop++) begin
+        case (snoop % 3)
+          0:       addr = armed_words[random_below(8)];
+          1:       addr = cached_words[random_below(8)];
+          default: addr = cold_words[random_below(8)];
+        endcase
+        send_snoop(addr, 1'b0, 0, start + 2 * snoop);
+        if (snoop >= 80 && snoop < 200) begin
+          send_update(0, 1'b1, armed_words[snoop % 8], 1, start + 2 * snoop);
+          send_update(1, 1'b1, cold_words[snoop % 8], 1, start + 2 * snoop);
+          if (snoop % 10 == 0) send_arm(cold_words[(snoop / 10) % 8], COND_GE, 64'h1_0000_0000, new_index());
+        end
+      end
+      wait_inputs_idle();
+      drain();
+      model.note($sformatf("worst snoop latency %0d cycles over %0d snoops", snoop_latency_worst, snoop_latency_count));
+    endtask
+
+    task test_snoop_storm();
+      addr_t  words [16];
+      int     indices [16];
+      addr_t  other;
+      longint start;
+
+      model.note("snoop storm on armed words of slice 3 with refill data and notifications stalled");
+      for (int word = 0; word < 16; word++) begin
+        words[word]   = new_word(3, 7 * word + 2);
+        indices[word] = new_index();
+        send_arm(words[word], COND_GE, 100, indices[word]);
+      end
+      drain();
+
+      host.hold_all         = 1'b1;
+      host.ntf_pattern.hold = 1'b1;
+      start = cycle + 2;
+      for (int word = 0; word < 16; word++) begin
+        send_snoop(words[word], 1'b1, 100 + word, start + 4 * word);
+        other = new_word((word % 7) + (word % 7 >= 3 ? 1 : 0), random_below(256));
+        send_snoop(other, 1'b0, 0, start + 4 * word + 2);
+      end
+      wait_inputs_idle();
+      tick(200);
+      for (int word = 0; word < 16; word++) begin
+        if (!snoop_result.exists(words[word]) || snoop_result[words[word]] !== 3'b110) begin
+          mismatch("snp_rsp", $sformatf("hit and armed, not filling, for the armed VALID word %h", words[word]),
+                   snoop_result.exists(words[word]) ? $sformatf("%b", snoop_result[words[word]]) : "no response");
+        end
+      end
+      host.hold_all         = 1'b0;
+      host.ntf_pattern.hold = 1'b0;
+      for (int word = 0; word < 16; word++) expect_outcome(indices[word], NTF_FIRED, 100 + word, 2000);
+      tick(60);
+    endtask
+
+    // CORE RESET
+    task test_core_reset();
+      addr_t held [4];
+      addr_t fresh [4];
+      int    fresh_indices [4];
+      int    reads_before;
+      logic [31:0] data;
+
+      model.note("core reset in mid-traffic with refills outstanding");
+      build_working_set(12, 2);
+      traffic        = TRAFFIC_RANDOM;
+      update_percent = 60;
+      arm_percent    = 8;
+      snoop_percent  = 4;
+      host.delay_min = 20;
+      host.delay_max = 120;
+      for (int word = 0; word < 4; word++) begin
+        held[word] = new_word(word, 150 + word);
+        host.hold(held[word]);
+        send_arm(held[word], COND_GE, 0, new_index());
+      end
+      tick(600);
+      for (int word = 0; word < 4; word++) wait_refills(held[word], 1, 500);
+
+      // a read presented once the reset acts, held until it ends
+      reads_before = axi.reads_done;
+      rst_n_level = 1'b0;
+      tick(8);
+      axi.read(REG_STATUS);
+      tick(6);
+      rst_n_level = 1'b1;
+      tick(3);
+      while (in_core_reset()) tick();
+      while (axi.reads_done == reads_before) tick();
+      if (axi.read_timed_out) mismatch("s_axi_rvalid", "the read held through the core reset answered", "a time-out");
+      if (axi.read_data[0] !== 1'b1) begin
+        mismatch("s_axi_rdata", "STATUS.READY set in a read accepted after the reset", $sformatf("%h", axi.read_data));
+      end
+      if (ar_accept_time < core_reset_end_time || ar_accept_time - core_reset_end_time > period_ns + 0.01) begin
+        mismatch("s_axi_arready", $sformatf("a read held through the core reset accepted at the first AXI edge after it (%0.3f ns)",
+                                            core_reset_end_time), $sformatf("accepted at %0.3f ns", ar_accept_time));
+      end
+      model.retry_limit = 2;
+      expect_register(REG_CTRL, CTRL_RESET, CTRL_FIELDS, "CTRL after the core reset");
+
+      // old data for the old requests, after new requests took the entries
+      for (int word = 0; word < 4; word++) begin
+        fresh[word]         = new_word(word, 160 + word);
+        fresh_indices[word] = new_index();
+        host.hold(fresh[word]);
+        send_arm(fresh[word], COND_EQ, STALE, fresh_indices[word]);
+      end
+      for (int word = 0; word < 4; word++) wait_refills(fresh[word], 1, 500);
+      for (int word = 0; word < 4; word++) begin
+        host.forced_data[held[word]] = STALE;
+        host.release_word(held[word]);
+      end
+      for (int word = 0; word < 4; word++) wait_answers(held[word], 1, 500);
+      model.note($sformatf("%0d answers from before the reset accepted", host.stale_answers));
+      tick(40);
+      for (int word = 0; word < 4; word++) host.release_word(fresh[word]);
+      for (int word = 0; word < 4; word++) wait_answers(fresh[word], 1, 500);
+      tick(60);
+      for (int word = 0; word < 4; word++) begin
+        if (model.outcomes.exists(fresh_indices[word])) begin
+          mismatch("ntf", $sformatf("no notification for index %0d", fresh_indices[word]),
+                   $sformatf("%s value %h", status_name(model.outcomes[fresh_indices[word]].status),
+                             model.outcomes[fresh_indices[word]].value));
+        end
+      end
+      tick(600);
+      drain();
+      check_counters("after the core reset");
+    endtask
+
+    // A write still in progress when a core reset acts is answered OKAY if
+    // its register access came first, else SLVERR with no effect. One answered before is undone by the reset, and one
+    // taken after the reset ends takes effect. The reset comes 0 to 5 cycles
+    // after the write is presented.
+    task test_write_cut_by_reset();
+      int writes_before;
+      int cut;
+      bit taken_after;
+      bit done_before;
+
+      model.note("AXI writes around the start of a core reset");
+      cut = 0;
+      for (int offset = 0; offset < 6; offset++) begin
+        writes_before = axi.writes_done;
+        axi.write(REG_CTRL, 32'h0000_0300, 4'hF);
+        tick(offset);
+        core_reset(6);
+        while (axi.writes_done == writes_before) tick();
+        taken_after = aw_accept_time >= core_reset_end_time;
+        done_before = write_response_time <= core_reset_act_time;
+        if (axi.write_timed_out) begin
+          mismatch("s_axi_bvalid", "a response to the write around the core reset", "a time-out");
+        end else if (!taken_after && !done_before) begin
+          cut++;
+          if (axi.write_resp !== 2'b10 && axi.write_resp !== 2'b00) begin
+            mismatch("s_axi_bresp", $sformatf("OKAY or SLVERR for a write taken at %0.3f ns, in progress when the core reset acted at %0.3f ns",
+                                              aw_accept_time, core_reset_act_time),
+                     $sformatf("%0d at %0.3f ns", axi.write_resp, write_response_time));
+          end
+        end else if (axi.write_resp !== 2'b00) begin
+          mismatch("s_axi_bresp", $sformatf("OKAY for a write %s", taken_after ? "taken after the core reset" : "done before the core reset acted"),
+                   $sformatf("%0d", axi.write_resp));
+        end
+        if (taken_after) begin
+          model.retry_limit = 3;
+          expect_register(REG_CTRL, 32'h0000_0300, CTRL_FIELDS, "CTRL written after the core reset");
+        end else begin
+          model.retry_limit = 2;
+          expect_register(REG_CTRL, CTRL_RESET, CTRL_FIELDS, "CTRL after the core reset");
+        end
+      end
+      model.note($sformatf("%0d of 6 writes were in progress when the reset acted", cut));
+      axi_write(REG_CTRL, CTRL_RESET);
+    endtask
+
+    // REGISTERS AND THE AXI RESET
+    task test_registers();
+      logic [31:0] read_data;
+      int          writes_before;
+      int          reads_before;
+      logic [11:0] counters [10] = '{REG_UPDATES, REG_UPDATE_HITS, REG_MERGES, REG_FIRES, REG_SET_FULLS,
+                                    REG_RETRIES, REG_REFILLS, REG_SNOOP_HITS, REG_ARMS, REG_SNOOPS};
+
+      model.note("register reset values");
+      drain();
+      expect_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+      expect_register(REG_CTRL, CTRL_RESET, CTRL_FIELDS, "CTRL");
+      expect_register(REG_STATUS, 32'h0000_FF01, 32'h0000_FF01, "STATUS");
+      foreach (counters[position]) expect_register(counters[position], 0, 32'hFFFF_FFFF, "counter");
+      expect_register(12'h00C, 0, 32'hFFFF_FFFF, "unmapped");
+      expect_register(12'h038, 0, 32'hFFFF_FFFF, "unmapped");
+      expect_register(12'hFFC, 0, 32'hFFFF_FFFF, "unmapped");
+
+      model.note("CTRL writes with byte strobes");
+      axi_write(12'h040, 32'hFFFF_FFFF);
+      axi_write(REG_ID, 32'h0);
+      expect_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+      expect_register(REG_CTRL, CTRL_RESET, CTRL_FIELDS, "CTRL after unmapped writes");
+      axi_write(REG_CTRL, 32'hFFFF_FF00, 4'b0010);
+      expect_register(REG_CTRL, 32'h0000_0301, CTRL_FIELDS, "CTRL after a byte 1 write");
+      axi_write(REG_CTRL, 32'h0000_0000, 4'b0001);
+      expect_register(REG_CTRL, 32'h0000_0300, CTRL_FIELDS, "CTRL after a byte 0 write");
+      axi_write(REG_CTRL, 32'hFFFF_FFFF, 4'b0000);
+      expect_register(REG_CTRL, 32'h0000_0300, CTRL_FIELDS, "CTRL after a write with no strobe");
+      axi_write(REG_CTRL, 32'h0000_0201, 4'b1100);
+      expect_register(REG_CTRL, 32'h0000_0300, CTRL_FIELDS, "CTRL after a write of bytes 2 and 3");
+
+      // a read and a write presented together: the write first
+      writes_before = axi.writes_done;
+      reads_before  = axi.reads_done;
+      axi.write(REG_CTRL, 32'h0000_0200, 4'hF);
+      axi.read(REG_CTRL);
+      while (axi.writes_done == writes_before || axi.reads_done == reads_before) tick();
+      read_data = axi.read_data;
+      model.retry_limit = 2;
+      if ((read_data & CTRL_FIELDS) !== 32'h0000_0200) begin
+        mismatch("s_axi_rdata", "CTRL = 200, the write served ahead of the read", $sformatf("%h", read_data));
+      end
+    endtask
+
+    task test_counters_without_gating();
+      logic [11:0] cleared [8] = '{REG_UPDATES, REG_ARMS, REG_SNOOPS, REG_FIRES, REG_SET_FULLS, REG_RETRIES,
+                                   REG_REFILLS, REG_SNOOP_HITS};
+      addr_t cached;
+
+      model.note("traffic with CTRL.GATE_EN clear, and the counters");
+      axi_write(REG_CTRL, 32'h0000_0200);
+      build_working_set(10, 6);
+      traffic             = TRAFFIC_RANDOM;
+      update_percent      = 70;
+      arm_percent         = 10;
+      snoop_percent       = 5;
+      host.delay_min      = 2;
+      host.delay_max      = 60;
+      tick(1500);
+      drain();
+      check_counters("without gating");
+      expect_register(REG_STATUS, 32'h0000_FF01, 32'h0000_FF01, "STATUS when quiet");
+
+      foreach (cleared[position]) axi_write(cleared[position], 32'hFFFF_FFFF);
+      axi_write(REG_UPDATE_HITS, 32'h1234_5678);
+      axi_write(REG_MERGES, 32'h0);
+      model.clear_counts();
+      check_counters("after clearing");
+      expect_register(REG_UPDATE_HITS, 0, 32'hFFFF_FFFF, "UPDATE_HITS after clearing");
+      expect_register(REG_MERGES, 0, 32'hFFFF_FFFF, "MERGES after clearing");
+
+      // updates to a VALID word are hits, updates to words not cached are not
+      cached = new_word(2, 9);
+      prepare_cached(cached);
+      for (int step = 0; step < 5; step++) send_update(step % 2, 1'b0, cached, step, cycle + 10 * step + 2);
+      for (int step = 0; step < 3; step++) send_update(step % 2, 1'b1, new_word(step, 9), 1, cycle + 10 * step + 5);
+      drain();
+      expect_register(REG_UPDATE_HITS, 5, 32'hFFFF_FFFF, "UPDATE_HITS after five updates of a VALID word");
+      check_counters("after the hits");
+      axi_write(REG_CTRL, 32'h0000_0201);
+    endtask
+
+    task test_retry_limits();
+      model.note("RETRY_LIMIT of 1, 0 and 3");
+      axi_write(REG_CTRL, 32'h0000_0101);
+      race_to_retry(1, 1'b0, 1, 220);
+      axi_write(REG_CTRL, 32'h0000_0001);
+      race_to_retry(1, 1'b1, 2, 221);
+      axi_write(REG_CTRL, 32'h0000_0301);
+      race_to_retry(3, 1'b0, 4, 222);
+      axi_write(REG_CTRL, 32'h0000_0201);
+    endtask
+
+    task test_axi_reset();
+      int reads_before;
+
+      model.note("AXI reset alone in mid-traffic");
+      axi_write(REG_CTRL, 32'h0000_0301);
+      build_working_set(10, 2);
+      traffic        = TRAFFIC_RANDOM;
+      update_percent = 70;
+      arm_percent    = 6;
+      snoop_percent  = 4;
+      tick(300);
+
+      // a write with its address and no data when the reset comes, and a read
+      // presented once the outputs are low
+      axi.write_address_only(REG_CTRL);
+      tick(8);
+      axi_aresetn_level = 1'b0;
+      tick(2);
+      axi.abandon();
+      tick(8);
+      reads_before = axi.reads_done;
+      axi.read(REG_CTRL);
+      tick(8);
+      axi_aresetn_level = 1'b1;
+      while (axi.reads_done == reads_before) tick();
+      model.note($sformatf("read presented during the AXI reset accepted at edge %0d after it rose", ar_accept_after_reset));
+      if (ar_accept_after_reset != 3) begin
+        mismatch("s_axi_arready", "the read accepted in the first cycle after the AXI reset (edge 3 after the rise)",
+                 $sformatf("edge %0d", ar_accept_after_reset));
+      end
+      if ((axi.read_data & CTRL_FIELDS) !== 32'h0000_0301) begin
+        mismatch("s_axi_rdata", "CTRL = 301 kept through the AXI reset", $sformatf("%h", axi.read_data));
+      end
+
+      // the aborted write address is gone: data of a new write goes to its own address
+      axi_write(12'h040, 32'h0000_0000);
+      expect_register(REG_CTRL, 32'h0000_0301, CTRL_FIELDS, "CTRL after a write that followed the aborted one");
+      tick(600);
+      drain();
+      check_counters("after the AXI reset");
+      axi_write(REG_CTRL, 32'h0000_0201);
+    endtask
+
+    // RANDOM MIX
+    task test_random();
+      int phases;
+      build_working_set(6, 6);
+      traffic             = TRAFFIC_RANDOM;
+      host.rfq_pattern.set(85, 2, 5, 60);
+      host.rfd_pattern.set(90, 2, 5, 80);
+      host.ntf_pattern.set(85, 2, 5, 60);
+      host.delay_min      = 1;
+      host.delay_max      = 100;
+      if (seed % 2 == 0) response_pattern.set(95, 1, 2, 12);
+      phases = 8;
+      for (int phase = 0; phase < phases; phase++) begin
+        update_percent      = 30 + random_below(70);
+        add_percent         = 40 + random_below(50);
+        arm_percent         = 2 + random_below(15);
+        snoop_percent       = 1 + random_below(10);
+        snoop_write_percent = random_below(100);
+        hot_slice_percent   = random_below(3) == 0 ? 60 : 0;
+        hot_slice           = random_below(NUM_SLICES);
+        tick(900);
+        if (seed % 2 == 0 && phase == 3) begin
+          model.note("core reset in the random mix");
+          present_through_reset();
+          core_reset(4 + random_below(8));
+        end
+      end
+      drain();
+      check_counters("after the random mix");
+    endtask
+
+    // RUN
+    function void finish_run();
+      if (model.errors > 0) begin
+        $display("BENCH FAIL: %0d mismatches in test %s", model.errors, test_name);
+      end else begin
+        $display("BENCH PASS");
+      end
+      $finish;
+    endfunction
+
+    task run();
+      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+      void'($value$plusargs("seed=%d", seed));
+      trace = $test$plusargs("trace");
+      random_seed(seed);
+      next_key = seed * 100000;
+      open_host();
+
+      // reset both domains, with inputs presented throughout
+      if (test_name != "axi") present_through_reset();
+      tick(13);
+      axi_aresetn_level = 1'b1;
+      rst_n_level       = 1'b1;
+      tick(3);
+      while (in_core_reset()) tick();
+      wait_inputs_idle();
+      tick(20);
+
+      case (test_name)
+        "workload": test_workload();
+        "order": begin
+          test_merged_adds();
+          test_update_with_refill();
+          test_stalled_update_port();
+        end
+        "allocate": begin
+          test_set_full_race();
+          test_replaced();
+          test_refill_entries_busy();
+          test_strides();
+        end
+        "snoop": begin
+          test_snoop_after_arm();
+          test_snoop_after_fire();
+          test_snoop_overtakes_refill();
+          test_retry();
+        end
+        "gating": begin
+          test_gated_slice();
+          test_snoop_stream_west();
+          test_snoop_storm();
+        end
+        "reset": begin
+          test_core_reset();
+          test_write_cut_by_reset();
+        end
+        "axi": begin
+          test_registers();
+          test_counters_without_gating();
+          test_retry_limits();
+          test_axi_reset();
+        end
+        "random": test_random();
+        default: mismatch("plusargs", "a known +test name", test_name);
+      endcase
+
+      drain();
+      model.final_check();
+      if (host.outstanding() != 0) begin
+        mismatch("rfd", "every refill request answered", $sformatf("%0d outstanding", host.outstanding()));
+      end
+      $display("FIGURE cycles %0d", cycle);
+      finish_run();
+    endtask
+
+  endclass
+
+endpackage
