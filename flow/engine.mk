@@ -1,0 +1,59 @@
+# ----------------------------------------------------------------------------
+# ENGINE
+# The top sees the slice through its views, from SLICE_VIEWS.
+ENGINE_BUILD   ?= $(PROJECT_DIR)/build/pws_engine
+ENGINE_RTL     ?= $(RTL_DIR)/pws_pkg.sv $(sort $(filter-out $(RTL_DIR)/pws_pkg.sv $(RTL_DIR)/pws_slice.sv \
+  $(RTL_DIR)/slice_%.sv $(RTL_DIR)/tag_ram.sv $(RTL_DIR)/data_ram.sv,$(wildcard $(RTL_DIR)/*.sv)))
+ENGINE_SDC     := $(PROJECT_DIR)/constraints/pws_engine.sdc
+ENGINE_RESULTS  = $(ENGINE_BUILD)/results/asap7/pws_engine/base
+ENGINE_REPORTS  = $(ENGINE_BUILD)/reports/asap7/pws_engine/base
+ENGINE_NETLIST  = $(ENGINE_RESULTS)/1_2_yosys.v
+SLICE_LEF       = $(SLICE_VIEWS)/pws_slice.lef
+SLICE_SLOW_LIB  = $(SLICE_VIEWS)/pws_slice_slow.lib
+SLICE_FAST_LIB  = $(SLICE_VIEWS)/pws_slice_fast.lib
+
+ENGINE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_DIR)/flow/pws_engine/config.mk WORK_HOME=$(ENGINE_BUILD) \
+  NUM_CORES=$(FLOW_THREADS) $(ORFS_TOOL_VARS) DONT_USE_CELLS='$(DONT_USE)' \
+  PWS_SDC_FILE=$(ENGINE_SDC) SLICE_LEF=$(SLICE_LEF) SLICE_SLOW_LIB=$(SLICE_SLOW_LIB) SLICE_FAST_LIB=$(SLICE_FAST_LIB) \
+  -o $(ENGINE_RESULTS)/1_2_yosys.v -o $(ENGINE_RESULTS)/1_2_yosys.sdc
+
+$(ENGINE_BUILD)/synth.inputs: FORCE
+	$(call content_stamp,$@,$(ENGINE_RTL) $(ENGINE_SDC) $(TOOLS_DIR)synth.tcl $(TOOLS_DIR)tools.mk $(SLICE_SLOW_LIB))
+
+$(ENGINE_NETLIST): $(ENGINE_BUILD)/synth.inputs
+	$(call synthesize,pws_engine,$@,$(ENGINE_REPORTS)/synth,$(ENGINE_RESULTS)/1_2_stages)
+	cp $(ENGINE_SDC) $(ENGINE_RESULTS)/1_2_yosys.sdc
+
+.PHONY: engine-synth engine-floorplan engine-place
+engine-synth: export SYNTH_FILES = $(ENGINE_RTL)
+engine-synth: export SYNTH_SDC = $(ENGINE_SDC)
+engine-synth: export SYNTH_LIBS = $(SLOW_CELL_LIBS) $(SLICE_SLOW_LIB)
+engine-synth: export SYNTH_LEFS = $(CELL_LEFS) $(SLICE_LEF)
+engine-synth: $(ENGINE_NETLIST)
+	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/vt_share.py $(ENGINE_NETLIST)
+
+engine-floorplan: engine-synth
+	$(call refresh,$(ENGINE_RESULTS),1_synth,$(ENGINE_NETLIST))
+	$(call refresh,$(ENGINE_RESULTS),2_1_floorplan,$(PROJECT_DIR)/flow/pws_engine/config.mk $(ENGINE_SDC) \
+	  $(FLOW_SCRIPTS)/engine_pins.tcl $(FLOW_SCRIPTS)/scan_swap.tcl)
+	$(ENGINE_FLOW) floorplan
+
+engine-place: engine-floorplan
+	$(call refresh,$(ENGINE_RESULTS),3_3_place_gp,$(FLOW_SCRIPTS)/scan_stitch.tcl)
+	$(call refresh,$(ENGINE_RESULTS),3_4_place_resized,$(FLOW_SCRIPTS)/place_repair.tcl)
+	$(ENGINE_FLOW) place
+	$(MAKE) -f $(FLOW_MAKEFILE) $(ENGINE_RESULTS)/3_place.def
+
+
+ENGINE_TARGETS ?= $(PROJECT_DIR)/flow/pws_engine/floorplan_targets.tcl
+.PHONY: engine-check
+engine-check:
+	CHECK_DEF=$(ENGINE_RESULTS)/3_place.def CHECK_LEFS="$(CELL_LEFS) $(SLICE_LEF)" CHECK_TARGETS=$(ENGINE_TARGETS) \
+	  CHECK_CONFIG=$(PROJECT_DIR)/flow/pws_engine/config.mk $(PNR_RUN) $(PROJECT_DIR)/scripts/check_floorplan.tcl
+	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/vt_share.py $(ENGINE_RESULTS)/3_place.def
+
+ENGINE_ENDS ?= u_update_dist.ready0$$_SDFF_PP0_/D u_slice_6/ntf_ready
+.PHONY: engine-paths
+engine-paths:
+	$(call report_paths,$(ENGINE_RESULTS)/3_place.odb,$(ENGINE_RESULTS)/3_place.sdc,$(SLOW_CELL_LIBS) $(SLICE_SLOW_LIB),$(ENGINE_ENDS))

@@ -1,0 +1,45 @@
+include = "signoff/pws_slice.limits.toml"
+design = "designs/pws_slice.json"
+
+[files]
+synth = "build/pws_slice/results/asap7/pws_slice/base/1_2_yosys.v"
+def = "build/pws_slice/results/asap7/pws_slice/base/6_final.def"
+gds = "build/pws_slice/results/asap7/pws_slice/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pws_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pws_slice.sdc"]
+
+# slice port budgets, derived in doc/budget.rst
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
