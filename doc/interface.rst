@@ -245,14 +245,21 @@ ordered ahead of any later read of the word.
        new value
    * - ``FILLING``, refill outstanding
      - the update is dropped and the refill entry is marked raced
-   * - ``FILLING``, refetch pending
-     - the update is dropped (the refetch, issued later, includes it)
+   * - ``FILLING``, refill not yet sent
+     - the update is dropped (the request, sent later, reads a value that
+       includes it)
    * - not cached
      - the update is dropped; updates never allocate
 
 Both ports sustain one transfer a cycle each when the addresses spread over
-the slices. A port stalls (``ready`` low) when the request queue of the
-slice that its word maps to is full.
+the slices. The readies are registered and count the free places of every
+slice's request queue, so a port stalls (``ready`` low) when some slice
+could not take the worst case of the next cycle, not only when its own
+word's queue is full. Random addresses sustain about 1.8 updates a cycle.
+A slice takes one request a cycle, but an update that reads a way whose
+data memory is being written in that cycle waits one cycle, so updates that
+all fall in one way of a lightly filled cache run at about half a cycle
+each.
 
 Wait-arm
 --------
@@ -281,7 +288,9 @@ Wait-arm
      - ``SET_FULL`` is sent at once with the arm's index, and nothing is
        stored
 
-Only ``REPLACED`` comes ahead of ``FIRED`` for one arm. The pseudo-LRU is a
+Only ``REPLACED`` comes ahead of ``FIRED`` for one arm. An arm whose wait
+fired at once leaves nothing armed, so a later arm of the word replaces
+nothing. The pseudo-LRU is a
 three-bit tree for each set, updated on every hit and allocation. The choice
 of way is visible only in which words later miss, so a testbench need not
 predict it.
@@ -307,7 +316,7 @@ data or notifications.
      - the way becomes ``FILLING`` with its refetch pending; the wait is kept
    * - ``FILLING``, refill outstanding
      - the refill entry is marked raced
-   * - ``FILLING``, refetch pending
+   * - ``FILLING``, refill not yet sent
      - nothing changes
    * - not cached
      - nothing changes
@@ -330,6 +339,11 @@ host presents refill data only after every update that the data includes has
 been accepted on ``upd0`` or ``upd1``. A refill issued after an update was
 accepted returns a value that includes that update.
 
+A refill is outstanding from the cycle in which its request leaves the
+slice for the column until its data reaches the slice. Updates and snoops
+that reach a ``FILLING`` word before its request has left don't mark it
+raced, because the request reads host memory after them.
+
 When refill data is accepted:
 
 .. list-table::
@@ -351,7 +365,8 @@ When refill data is accepted:
        entry is freed
 
 The limit is the ``RETRY_LIMIT`` field of ``CTRL`` (2 after reset; 0 acts
-as 1), so traffic can hold a wait only for a bounded number of refills. A
+as 1), read at each raced return, so traffic can hold a wait only for a
+bounded number of refills. A
 pending refetch is issued as soon as an entry is free, in any order among the
 pending sets.
 
@@ -567,8 +582,11 @@ registered at its boundary. Its ports lie on one edge, facing the spine.
    * - ``stat_*``
      - out
      - 1 each
-     - one-cycle event pulses: ``update_hit``, ``update_miss``, ``merge``,
-       ``fire``, ``set_full``, ``retry``, ``refill``, ``snoop_hit``
+     - one-cycle event pulses: ``update_hit`` (applied to a ``VALID``
+       word), ``update_miss`` (any update not applied), ``merge`` (an
+       ``ADD`` forwarded from the one before), ``fire``, ``set_full``,
+       ``retry``, ``refill`` (a request sent, reissues included),
+       ``snoop_hit``
    * - ``idle``
      - out
      - 1

@@ -154,8 +154,11 @@ pipeline and checked by the pipeline model (``model.rst``):
 * A snoop's state change updates the tag copy of every in-flight operation
   on that set and way, and a pipeline tag write between a snoop's read and
   write updates the snoop's copy.
-* A snoop writes two cycles after its read, so snoops two cycles apart
-  alternate on the tag port, with a bypass to the next snoop's compare.
+* A snoop reads the tag memory once, in the cycle after its port register,
+  and decides from registers a cycle later. Its state change waits in a
+  small buffer of tag writes, which every later lookup and the next snoop
+  read through. Snoops come at least two cycles apart, so one slot of the
+  buffer is enough for them.
 
 Refills and snoops
 ~~~~~~~~~~~~~~~~~~

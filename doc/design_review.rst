@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who got only the requirements and the plan. They worked concrete cases
+through it and reported only faults that they could show. A second reading
+of the plan and the requirements added cases S1 to S3. Each row gives the
+failing case, its severity, the fix now in the plan and the specification,
+and the test or run that covers it. Testbench runs are named by their
+``+test`` argument, and the protocol models by their file in ``model/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Word at 8 with ``GE`` 10 armed, four +1 adds on consecutive cycles.
+       Each add reads armed = 1 at tag read, so the adds reaching 10, 11 and
+       12 all fire.
+     - high
+     - Wait control travels with the value, so a fire clears the armed bit
+       that every younger operation on the word sees.
+     - ``order`` (merged adds across ``GE``, ``NE`` and ``MASKED`` waits); ``pws_pipeline.m``
+   * - R2
+     - Ways 0, 1 and 3 armed, arms to X and Y on consecutive cycles both take
+       way 2. Y overwrites X, X's wait is lost and X's refill can install
+       under Y's tag.
+     - high
+     - An allocating arm holds its set at intake until its tag write lands.
+     - ``allocate`` (back-to-back arm misses into one free way); ``pws_pipeline.m``
+   * - R3
+     - The tag memory has no write mask. An arm's write from its stale copy
+       brings back a line that a snoop invalidated, and a snoop's write from
+       its copy re-arms a wait that just fired.
+     - high
+     - Snoop state changes update the copies of operations in flight, and
+       pipeline writes update the snoop's copy, by set and way.
+     - ``snoop`` (a snoop at each gap from 0 to 6 cycles after an arm and after a fire); ``pws_pipeline.m``
+   * - R4
+     - Refill R1 (value 3) is in flight when the host writes 7 and snoops.
+       R1 installs 3 as valid and a ``GE`` 5 wait never fires.
+     - high
+     - A snoop on a ``FILLING`` line marks its refill entry raced and adds no
+       second entry.
+     - ``snoop`` (a snoop overtaking refill data); ``pws_message.m``
+   * - R5
+     - With one register per column on a shared arbitrated chain, a snoop
+       response from column 0 leaves at cycle 10 or 11, and a collision
+       pushes it to 13.
+     - high
+     - Responses have a path of fixed latency with no arbitration: cycle 7
+       for every column. Snoops write two cycles after they read, with a
+       bypass to the next snoop.
+     - Assertion on every snoop in every run; ``gating`` (snoops every two cycles to slice 0, gated and busy); flat timing of
+       the response path
+   * - R6
+     - The registered ``idle`` still reads idle after the edge that captures
+       a lone snoop, so the gate closes with the snoop inside. With a
+       synchronous reset the gate never lets the reset in.
+     - high
+     - The gate is enabled during reset and sweep, while not idle, and for
+       three cycles after every transfer.
+     - ``gating`` (a lone snoop, refill and last update to a gated slice); four-state check from reset (``make xcheck``)
+   * - R7
+     - A core reset clears no SRAM and no outstanding refill. A stale armed
+       row fires an old index, random rows look fully armed, and a refill
+       returned after reset installs another word's value.
+     - high
+     - A sweep of 256 cycles after reset with every ready low, and refill ids
+       carry a reset generation.
+     - ``reset`` (core reset in mid-traffic, old refill data after it); gate-level runs of the bench from random memory
+       contents
+   * - R8
+     - Eight armed words take every refill entry, and ``snp_ready`` then
+       stays low for a host round trip. At depth 4 the reserve leaves arms
+       no entry.
+     - high
+     - Snoops on armed lines set a refetch-pending bit and a pending vector,
+       and refetches issue as entries free.
+     - ``gating`` (snoop storm with refill data and notifications stalled)
+   * - R9
+     - An update accepted one cycle before refill data waits in the column
+       queue, the data installs the value that already includes it, and the
+       update is added a second time.
+     - high
+     - Refill data reaches tag compare in port-acceptance order with the
+       slice's updates.
+     - ``order`` (updates and refill data in the same and adjacent cycles); ``pws_message.m``
+   * - R10
+     - With the set taken from raw address bits, signals at a 64-byte stride
+       used 32 of 256 sets, and at a 4 KB stride one set a slice.
+     - medium
+     - The set is bits [7:0] XOR the tag folded into eight bits.
+     - ``allocate`` (arms at 64-byte and 4 KB strides)
+   * - R11
+     - With a slice side of 150 um the die is 720 x 360 um and the slice's
+       utilization 51.2%, not 53%.
+     - medium
+     - Slice side 147.4 um (546 rows), die about 710 x 355 um, set again
+       from the first synthesis.
+     - Floorplan check in CI (``scripts/check_floorplan``)
+   * - R12
+     - Request queues for three writers come to about 11,500 cells, so the
+       top is about 18,000 cells against 14,000.
+     - low
+     - The top is counted at first synthesis and its planned size corrected.
+     - First synthesis cell count in ``runs/runs.csv``
+   * - S1
+     - The slice is the 45-bit address folded to three bits, so its parity
+       is the parity of the address, and so is the set's. Slice 0 reaches
+       only the 128 even sets, and holds 512 words.
+     - high
+     - Every fifth address bit also enters a second slice bit. The map from
+       any 11 consecutive address bits to slice and set then has full rank,
+       so 64-byte and 4 KB strides reach every set. (Leaving bit 9 out of
+       the fold was tried first: 2,048 words at a 64-byte stride still fell
+       on 1,024 sets.)
+     - ``allocate`` (strides), and the reference model, which checks that 2,048 words at every power-of-two stride reach 2,048 slice and set pairs
+   * - S2
+     - Eight arms take every entry, a ninth arm misses and waits for an
+       entry, an update queues behind it, and refill data for the first arm
+       must follow that update. The slice hangs.
+     - high
+     - An arm that misses with no free entry marks its way ``FILLING`` with
+       the refetch pending, as a snoop does, and leaves the pipeline.
+     - ``allocate`` (nine arm misses with eight entries, an update and refill data behind them); ``pws_message.m``
+   * - S3
+     - An arm's refill reads X = 1 after the receive pipeline wrote an
+       ``ADD`` of 1 that is still waiting for ``upd0_ready``. The data is
+       accepted first, so no race is seen, and the update is then added
+       again.
+     - high
+     - Refill data is presented only after every update that it includes
+       has been accepted. This is a rule of the host side.
+     - ``order`` (refill data held behind an update that waits for ``upd0_ready``); ``pws_message.m``
