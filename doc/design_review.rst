@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and who got only the requirements and the plan. They worked concrete cases
 through it and reported only faults that they could show. A second reading
-of the plan and the requirements added cases S1 to S3. Each row gives the
+of the plan and the requirements added cases S1 to S3, and the protocol and
+pipeline models (``model.rst``) added M1 and M2. Each row gives the
 failing case, its severity, the fix now in the plan and the specification,
 and the test or run that covers it. Testbench runs are named by their
 ``+test`` argument, and the protocol models by their file in ``model/``.
@@ -138,3 +139,22 @@ and the test or run that covers it. Testbench runs are named by their
      - Refill data is presented only after every update that it includes
        has been accepted. This is a rule of the host side.
      - ``order`` (refill data held behind an update that waits for ``upd0_ready``); ``pws_message.m``
+   * - M1
+     - An arm of X refills and the host reads X = 0. A processor writes
+       X = 2, and before its snoop arrives the receive pipeline writes
+       ``ADD`` 1 and presents it. The data installs 0, the ``ADD`` makes the
+       line 1, and a ``GE`` 1 wait fires on a value that X never held.
+     - high
+     - A host-side rule: an update written after a processor's write to the
+       word is presented only once that write's snoop has been accepted. An
+       update accepted after a snoop never overtakes it.
+     - ``pws_message.m``; ``snoop`` (a snoop one cycle before an ``ADD`` of
+       its word, and in the same cycle)
+   * - M2
+     - Ways all armed, ``SET`` X fires X's wait in cycle 6, and an arm of Y
+       that arrived in cycle 1 reads four armed ways in cycle 2 and answers
+       ``SET_FULL`` although the way is free in port order.
+     - medium
+     - An arm issues only into a set with no earlier operation in flight.
+     - ``pws_pipeline.m``; ``allocate`` (a fire followed by arm misses into
+       the set in each of the next six cycles)

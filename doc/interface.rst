@@ -196,7 +196,7 @@ armed bit).
      - the way holds nothing
    * - ``VALID``
      - the word's value is held and equals host memory once every update
-       accepted for it has been applied
+       written to host memory for it has been accepted and applied
    * - ``FILLING``
      - the word's value is being read from host memory; the way always
        holds an armed wait. Either a refill entry is outstanding for it, or
@@ -378,7 +378,15 @@ Order
   is ``upd0``, ``upd1``, ``arm``, ``rfd``: an update accepted in the same
   cycle as refill data counts as earlier and marks that refill raced.
 * Snoops may overtake updates and arms accepted before them. Either order
-  gives one of the outcomes above, and both are allowed.
+  gives one of the outcomes above, and both are allowed. An update or arm
+  accepted after a snoop never overtakes it.
+* The host side presents an update that the receive pipeline wrote after a
+  processor's write to the same word only once that write's snoop has been
+  accepted. Otherwise the update could reach a cached value that the
+  processor's write has already replaced in host memory.
+* An arm waits at the slice's intake until every earlier operation on its set
+  has been evaluated, so ``SET_FULL`` reflects the set as every earlier
+  update left it.
 * Across slices, and across different words of one slice, notifications and
   refill requests leave in any order. For one wait, ``REPLACED`` or
   ``RETRY`` ends it, and no later notification carries its index unless the

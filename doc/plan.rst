@@ -149,8 +149,11 @@ pipeline and checked by the pipeline model (``model.rst``):
 
 * Wait control travels with the value, so a firing update clears the armed
   bit that every younger operation on that word sees.
-* An arm that allocates a way holds its set at intake until its tag write
-  lands.
+* An arm issues only into a set with no earlier operation in flight, and
+  holds the set until it has been evaluated. The pipeline model showed that
+  holding only the operations behind an arm is not enough: an arm could read
+  four armed ways while an older update was about to fire one of them, and
+  answer ``SET_FULL`` although a way was free in port order.
 * A snoop's state change updates the tag copy of every in-flight operation
   on that set and way, and a pipeline tag write between a snoop's read and
   write updates the snoop's copy.
