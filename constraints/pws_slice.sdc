@@ -64,3 +64,11 @@ set_input_delay {*}$outside -min 0 $inputs
 set outputs [all_outputs]
 set_output_delay {*}$outside -max $budget $outputs
 set_output_delay {*}$outside -min 0 $outputs
+
+# The top returns each slice's notification and refill-request valid to
+# its own ready through the column arbiter in the same cycle, with a long
+# wire each way. These ports get the tighter budget of the budget document.
+if {$mode ne "shift"} {
+    set_output_delay {*}$outside -max 950 [get_ports {ntf_valid rfq_valid}]
+    set_input_delay {*}$outside -max 800 [get_ports {ntf_ready rfq_ready}]
+}

@@ -55,6 +55,49 @@ register that placement puts near the pins, and a register's setup time, so
 it closes with wide margin. The 210 ps margin on the outside belongs to the
 top until flat timing shows the worst context.
 
+Notification and refill-request handshakes
+------------------------------------------
+
+Two handshakes do not fit the rule above. The column's notification and
+refill-request stages take ``ntf_ready`` and ``rfq_ready`` of a slice from
+its own ``ntf_valid`` and ``rfq_valid`` in the same cycle, so the top's path
+runs from a register inside the slice out through the column arbiter and
+back into the slice. On the first views from the routed slice the top
+missed that path by 318 ps (``u_slice_1/ntf_valid`` to
+``u_slice_1/ntf_ready``), because the slice had spent both of its 450 ps
+budgets.
+
+.. list-table:: ``u_slice_1`` notification loop at SS, before the rebudget
+   :header-rows: 1
+
+   * - Part of the path
+     - ps
+   * - Clock to ``ntf_valid`` at the slice pin, after the slice's clock tree
+     - 373
+   * - Column arbiter and wires, out and back
+     - 521
+   * - ``ntf_ready`` pin to the notification queue's registers, with setup
+     - 570
+
+We therefore give these four ports tighter budgets, so that the slice
+hands the top the time that the arbiter and its wires need.
+
+.. list-table:: Tighter budgets, functional mode
+   :header-rows: 1
+
+   * - Ports
+     - External delay (ps)
+     - Left inside the slice (ps)
+   * - ``ntf_valid``, ``rfq_valid`` (outputs)
+     - 950
+     - 218.8
+   * - ``ntf_ready``, ``rfq_ready`` (inputs)
+     - 800
+     - 368.8
+
+The routed slice meets them with 120 ps from its clock to ``ntf_valid`` and
+275 ps from ``ntf_ready`` to its registers, against 373 ps and 540 ps before.
+
 Shift mode
 ----------
 

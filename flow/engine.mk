@@ -11,11 +11,13 @@ ENGINE_NETLIST  = $(ENGINE_RESULTS)/1_2_yosys.v
 SLICE_LEF       = $(SLICE_VIEWS)/pws_slice.lef
 SLICE_SLOW_LIB  = $(SLICE_VIEWS)/pws_slice_slow.lib
 SLICE_FAST_LIB  = $(SLICE_VIEWS)/pws_slice_fast.lib
+SLICE_GDS       = $(SLICE_RESULTS)/6_final.gds
 
 ENGINE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_DIR)/flow/pws_engine/config.mk WORK_HOME=$(ENGINE_BUILD) \
   NUM_CORES=$(FLOW_THREADS) $(ORFS_TOOL_VARS) DONT_USE_CELLS='$(DONT_USE)' \
   PWS_SDC_FILE=$(ENGINE_SDC) SLICE_LEF=$(SLICE_LEF) SLICE_SLOW_LIB=$(SLICE_SLOW_LIB) SLICE_FAST_LIB=$(SLICE_FAST_LIB) \
+  SLICE_GDS=$(SLICE_GDS) \
   -o $(ENGINE_RESULTS)/1_2_yosys.v -o $(ENGINE_RESULTS)/1_2_yosys.sdc
 
 $(ENGINE_BUILD)/synth.inputs: FORCE
@@ -25,7 +27,7 @@ $(ENGINE_NETLIST): $(ENGINE_BUILD)/synth.inputs
 	$(call synthesize,pws_engine,$@,$(ENGINE_REPORTS)/synth,$(ENGINE_RESULTS)/1_2_stages)
 	cp $(ENGINE_SDC) $(ENGINE_RESULTS)/1_2_yosys.sdc
 
-.PHONY: engine-synth engine-floorplan engine-place
+.PHONY: engine-synth engine-floorplan engine-place engine-cts engine-route engine-final
 engine-synth: export SYNTH_FILES = $(ENGINE_RTL)
 engine-synth: export SYNTH_SDC = $(ENGINE_SDC)
 engine-synth: export SYNTH_LIBS = $(SLOW_CELL_LIBS) $(SLICE_SLOW_LIB)
@@ -36,7 +38,8 @@ engine-synth: $(ENGINE_NETLIST)
 engine-floorplan: engine-synth
 	$(call refresh,$(ENGINE_RESULTS),1_synth,$(ENGINE_NETLIST))
 	$(call refresh,$(ENGINE_RESULTS),2_1_floorplan,$(PROJECT_DIR)/flow/pws_engine/config.mk $(ENGINE_SDC) \
-	  $(FLOW_SCRIPTS)/engine_pins.tcl $(FLOW_SCRIPTS)/scan_swap.tcl)
+	  $(FLOW_SCRIPTS)/engine_pins.tcl $(FLOW_SCRIPTS)/engine_macros.tcl $(FLOW_SCRIPTS)/engine_pdn.tcl \
+	  $(FLOW_SCRIPTS)/scan_swap.tcl)
 	$(ENGINE_FLOW) floorplan
 
 engine-place: engine-floorplan
@@ -45,6 +48,21 @@ engine-place: engine-floorplan
 	$(ENGINE_FLOW) place
 	$(MAKE) -f $(FLOW_MAKEFILE) $(ENGINE_RESULTS)/3_place.def
 
+engine-cts: engine-place
+	$(call refresh,$(ENGINE_RESULTS),4_1_cts,$(FLOW_SCRIPTS)/cts_prepare.tcl $(FLOW_SCRIPTS)/cts_repair.tcl $(ENGINE_SDC))
+	$(ENGINE_FLOW) cts
+
+engine-route: engine-cts
+	$(call refresh,$(ENGINE_RESULTS),5_2_route,$(FLOW_SCRIPTS)/route_repair.tcl)
+	$(ENGINE_FLOW) route
+
+engine-final: engine-route
+	$(ENGINE_FLOW) finish
+
+.PHONY: engine-image
+ENGINE_IMAGE_DEF ?= $(ENGINE_RESULTS)/6_final.def
+engine-image:
+	$(call layout_image,$(ENGINE_IMAGE_DEF),$(CELL_LEFS) $(SLICE_LEF),0.8,$(ENGINE_REPORTS)/pws_engine.png)
 
 ENGINE_TARGETS ?= $(PROJECT_DIR)/flow/pws_engine/floorplan_targets.tcl
 .PHONY: engine-check

@@ -75,5 +75,13 @@ define report_paths
 	  $(PNR_RUN) $(FLOW_SCRIPTS)/report_paths.tcl
 endef
 
+# $(call layout_image,DEF,LEFS,MICRONS_PER_PIXEL,PNG): a picture drawn by
+# openroad, which reads the DEF that the router wrote
+define layout_image
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(1) IMAGE_LEFS="$(2)" IMAGE_RESOLUTION=$(3) IMAGE_TARGET=$(4) \
+	  openroad -no_init -threads $(FLOW_THREADS) -exit $(FLOW_SCRIPTS)/layout_image.tcl > $(4).log 2>&1 \
+	  || (tail $(4).log; exit 1)
+endef
+
 include $(PROJECT_DIR)/flow/slice.mk
 include $(PROJECT_DIR)/flow/engine.mk

@@ -51,6 +51,7 @@ slice-cts: slice-place
 	$(SLICE_FLOW) cts
 
 slice-route: slice-cts
+	$(call refresh,$(SLICE_RESULTS),5_2_route,$(FLOW_SCRIPTS)/route_repair.tcl)
 	$(SLICE_FLOW) route
 
 slice-final: slice-route
@@ -79,6 +80,10 @@ slice-abstract:
 	  || { tail -20 $(SLICE_VIEWS)/views_$$corner.log; exit 1; }; \
 	done
 	ls -l $(SLICE_VIEWS)
+
+.PHONY: slice-image
+slice-image:
+	$(call layout_image,$(SLICE_RESULTS)/6_final.def,$(CELL_LEFS) $(MEMORY_LEFS),0.4,$(SLICE_REPORTS)/pws_slice.png)
 
 # ----------------------------------------------------------------------------
 # CHECKS

@@ -11,3 +11,14 @@ engine-04,2026-12-20,pws_engine,placement,-80.17,-435.39,-10.48,,,181722,33569,"
 slice-06,2026-12-20,pws_slice,placement,57.65,0,5.89,,,12504,27086,"RTL as of 15:35; synthesis 23911 cells, 4810 registers; 57.5% of the core; SLVT 1.3% placed; CI run of 78 s: CI, floorplan and both equivalence checks pass"
 slice-07,2026-12-20,pws_slice,clock tree,38.67,0,10.11,,,12581,,"RTL as of 15:50; synthesis 24167 cells, 4813 registers; placed +69.79 ps; CI, floorplan and equivalence checks pass; views for the top written from this stage"
 engine-05,2026-12-20,pws_engine,placement,67.14,0,-10.48,,,181794,34428,"RTL as of 15:50 and slice views of slice-07 (estimate); synthesis 23522 cells, 6210 registers; hold not repaired before the tree; SLVT 5.8%; floorplan check passes"
+slice-08,2026-12-20,pws_slice,global route,38.67,0,10.11,39178 (stopped),,12581,,"PLACE_DENSITY 0.62; cells packed into the core's centre and global routing stopped on congestion (GRT-0232) after repair"
+slice-09,2026-12-20,pws_slice,GDS,68.47,0,13.67,0,4,,,"PLACE_DENSITY 0.45; 4 M4 spacing markers where tag and data memories abut; 37 pins over the slew limit (to 687 ps) after extraction, unrepaired"
+slice-10,2026-12-20,pws_slice,GDS,20.68,0,10.18,0,0,12884,31205,"two M4 tracks between tag and data memories; repair on extracted parasitics after detailed routing; figures from the final SPEF read at each corner"
+slice-11,2026-12-20,pws_slice,GDS,24.07,0,11.89,0,0,12879,33329,"budgets of 950 ps on ntf_valid and rfq_valid and 800 ps on ntf_ready and rfq_ready; synthesis 23918 cells; tree 215 to 220 ps; global route -4.8 ps before detailed routing; views for the top from this run"
+engine-06,2026-12-20,pws_engine,clock tree,-318.14,,10.09,,,,,"slice views of slice-10; u_slice_1/ntf_valid to u_slice_1/ntf_ready through the column arbiter, and rfq_ready alike; led to the slice rebudget of slice-11; axi_clk tree delayed by 14 buffers to the core tree's registers"
+engine-07,2026-12-20,pws_engine,placement,-569.64,,,,,,,"column logic held to the spine under its slices by inclusive regions; the cells piled at the region edges; regions dropped"
+engine-08,2026-12-20,pws_engine,global route,,,,1046280 (stopped),,,,"spine 50 um, PLACE_DENSITY 0.25; overflow at the middle of the spine, not converging; stopped"
+engine-09,2026-12-20,pws_engine,global route,39.59,,10.50,116856 (GRT-0116),,,,"spine 91 um (die 794.88 x 397.44); tree 351 to 553 ps with the slices' insertion; 4% of the die over what detailed routing can fill, 157% at the middle channel's mouth"
+engine-10,2026-12-20,pws_engine,global route,3.15,,10.32,(GRT-0116),,,,"PLACE_DENSITY 0.12; cells spread along the spine, but 6% of the die over, 196% at the middle channel's mouth"
+engine-11,2026-12-20,pws_engine,global route,-172.88,-507.4,10.09,"4.2% of the die over, 168% at (403.6, 244.0)",175348 (first iteration),,,"spine 91 um, PLACE_DENSITY 0.25, slice views of slice-11; tree stage +39.59 ps; global routing goes on with its congestion; detailed routing stopped after its first iteration with nets unrouted; no GDS"
+engine-12,2026-12-20,pws_engine,global route,-84.86,,10.13,"4% of the die over, 336% at (403.6, 244.0)",,,,"north-edge ports moved over the west end strip; the hot spot stayed at the middle channel's mouth, and scan_out and update-port paths grew longer; reverted"

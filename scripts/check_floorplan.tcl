@@ -229,7 +229,9 @@ foreach inst $cells {
 verdict scan_swap [expr {[llength $plain_flops] == 0 && $scan_flops > 0}] \
     "$scan_flops scan flops, [llength $plain_flops] flops left without scan"
 
-# Buffers and inverters that repair put on a chain are followed through.
+# Buffers and inverters that repair put on a chain are followed through, and
+# so are lockup latches and the chains of a hardened block (scan_in[n] on to
+# its scan_out[n]).
 proc chain_loads {net} {
     set found {}
     set pending [list $net]
@@ -244,9 +246,13 @@ proc chain_loads {net} {
         foreach iterm [$current getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[[$iterm getMTerm] getName] eq "SI"} {
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SI"} {
                 lappend found $inst
-            } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[([0-9]+)\]$} $pin -> part]} {
+                set output [$inst findITerm "scan_out\[$part\]"]
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+            } elseif {[regexp {^(BUF|INV|HB|DLL)} [[$inst getMaster] getName]]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
                 }

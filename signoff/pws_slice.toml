@@ -27,6 +27,16 @@ input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
 
 [[timing.port]]
+name = ["ntf_valid", "rfq_valid"]
+modes = ["func"]
+output_ns = [0.0, 0.95]
+
+[[timing.port]]
+name = ["ntf_ready", "rfq_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.8]
+
+[[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_pct = [0, 40]
@@ -43,3 +53,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no clock gate of its own; test_mode stays in the partition's port list, which the top drives alike for every slice"

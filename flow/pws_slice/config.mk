@@ -42,7 +42,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M6
 
 # PLACEMENT
-export PLACE_DENSITY          = 0.62
+# Cells take about a third of the core beside the memories. At a density of
+# 0.62 they packed into the centre and global routing overflowed there.
+export PLACE_DENSITY          = 0.45
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(FLOW_DIR)/scripts/place_repair.tcl
 export SCAN_CHAINS            = 4
@@ -55,5 +57,9 @@ export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
 export SKIP_REPORT_METRICS    = 1
+
+# ROUTING AND FINISH
+export POST_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/scripts/route_repair.tcl
+export POST_FINAL_REPORT_TCL  = $(FLOW_DIR)/scripts/final_timing.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/scripts/place_report.tcl
 export FLOW_SCRIPTS_DIR       = $(FLOW_DIR)/scripts

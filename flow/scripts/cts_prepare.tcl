@@ -6,11 +6,12 @@ set_wire_rc -clock -layer M5
 # MEMORY CLOCK PINS
 # The tree builder would put the memories on a tree of their own, clocked
 # well ahead of the registers. Their clock pins are taken off the net here
-# and hung on the register tree once it is built.
+# and hung on the register tree once it is built. A hardened block stays on
+# the tree, which counts its insertion delay from its timing view.
 set block [ord::get_db_block]
 set ::memory_clocks {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+    if {![[$inst getMaster] isBlock] || ![string match fakeram* [[$inst getMaster] getName]]} continue
     set clock_pin [$inst findITerm clk]
     set net [$clock_pin getNet]
     if {$net eq "NULL"} continue

@@ -23,14 +23,14 @@ set side [expr {double([$master getWidth]) / $micron}]
 set x_grid 0.432
 set y_grid 2.16
 set channel_limit 12.0
-set spine 50.0
+set spine 90.0
 
 # Columns: the channel is the largest one under the limit on the grid.
 set step [expr {floor(($side + $channel_limit) / $x_grid) * $x_grid}]
 set row_width [expr {3 * $step + $side}]
 set west_x [expr {round(($die_width - $row_width) / 2.0 / $x_grid) * $x_grid}]
 
-# Rows: the spine is centred and at least its planned height.
+# Rows: the spine is centred and at least this tall.
 set lower_y [expr {floor(($die_height - $spine) / 2.0 / $y_grid) * $y_grid - $side}]
 set lower_y [expr {floor($lower_y / $y_grid) * $y_grid}]
 set upper_y [expr {ceil(($lower_y + $side + $spine) / $y_grid) * $y_grid}]

@@ -54,13 +54,148 @@ proc clock_port {net} {
     return $port
 }
 
+# Centre of a block pin, in database units.
+proc pin_centre {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list $x $y]
+}
+
+# The segments go to the copies in the order that puts the end of each
+# segment nearest the scan input of its copy, by exhaustive search over
+# the eight copies. A segment is reversed where its first flop lies nearer.
+proc partition_segments {block segments partitions} {
+    set count [llength $segments]
+    if {$count != [llength $partitions]} {
+        utl::error FLW 736 "[llength $partitions] partitions for $count chains"
+    }
+    set cost {}
+    set flip {}
+    foreach segment $segments {
+        set row {}
+        set flip_row {}
+        lassign [[lindex $segment 0] getLocation] first_x first_y
+        lassign [[lindex $segment end] getLocation] last_x last_y
+        foreach name $partitions {
+            lassign [pin_centre [[$block findInst $name] findITerm "scan_in\[0\]"]] x y
+            set to_last [expr {abs($last_x - $x) + abs($last_y - $y)}]
+            set to_first [expr {abs($first_x - $x) + abs($first_y - $y)}]
+            lappend row [expr {min($to_last, $to_first)}]
+            lappend flip_row [expr {$to_first < $to_last}]
+        }
+        lappend cost $row
+        lappend flip $flip_row
+    }
+
+    global assignment
+    set assignment [dict create best {} cost -1]
+    assign_copies $cost {} 0
+
+    set ordered [lrepeat $count {}]
+    set segment_index 0
+    foreach segment $segments copy [dict get $assignment best] {
+        if {[lindex $flip $segment_index $copy]} { set segment [lreverse $segment] }
+        lset ordered $copy $segment
+        incr segment_index
+    }
+    return $ordered
+}
+
+proc assign_copies {cost taken total} {
+    global assignment
+    set best_cost [dict get $assignment cost]
+    if {$best_cost >= 0 && $total >= $best_cost} return
+    set segment_index [llength $taken]
+    if {$segment_index == [llength $cost]} {
+        set assignment [dict create best $taken cost $total]
+        return
+    }
+    for {set copy 0} {$copy < [llength $cost]} {incr copy} {
+        if {$copy in $taken} continue
+        assign_copies $cost [concat $taken $copy] [expr {$total + [lindex $cost $segment_index $copy]}]
+    }
+}
+
+# Chain n goes on from its last top flop through a lockup latch, clocked
+# with that flop, into the block's chains 0 to N-1 in series. The latch
+# holds the top flop's data over the low phase, so the block's later tree
+# can't race it. The RTL ties the block's scan inputs low; the ties go.
+proc through_partition {block name chains previous last_flop chain} {
+    set inst [$block findInst $name]
+    set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
+    set latch [odb::dbInst_create $block $latch_master "scan_lockup_$chain"]
+    [$latch findITerm CLK] connect [[$last_flop findITerm CLK] getNet]
+    [$latch findITerm D] connect $previous
+    lassign [$last_flop getLocation] x y
+    $latch setLocation $x $y
+    $latch setPlacementStatus PLACED
+    set previous [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+    [$latch findITerm Q] connect $previous
+    $latch setDoNotTouch 1
+
+    for {set part 0} {$part < $chains} {incr part} {
+        set scan_input [$inst findITerm "scan_in\[$part\]"]
+        set tied [$scan_input getNet]
+        if {$tied ne "NULL"} {
+            $scan_input disconnect
+            drop_tie $tied
+        }
+        $scan_input connect $previous
+        set scan_output [$inst findITerm "scan_out\[$part\]"]
+        set open [$scan_output getNet]
+        if {$open eq "NULL"} {
+            set open [odb::dbNet_create $block "${name}_scan_out_$part"]
+            $scan_output connect $open
+        }
+        set previous $open
+    }
+    return $previous
+}
+
+# A tie net with no load left goes, with its tie cell.
+proc drop_tie {net} {
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { incr loads }
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+        foreach driver $drivers {
+            if {[string match TIE* [[$driver getMaster] getName]]} { odb::dbInst_destroy $driver }
+        }
+        odb::dbNet_destroy $net
+    }
+}
+
+# PARTITIONS
+# SCAN_PARTITIONS names a hardened block and its chain count. Each chain of
+# the first clock then runs on through the chains of one copy of the block,
+# in series, so these chains are cut along x (bands run north to south) and
+# each ends near the copy that it enters.
+set partitions {}
+if {[info exists ::env(SCAN_PARTITIONS)] && [llength $::env(SCAN_PARTITIONS)]} {
+    lassign $::env(SCAN_PARTITIONS) partition_master partition_chains
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $partition_master} { lappend partitions [$inst getName] }
+    }
+    set partitions [lsort -dictionary $partitions]
+}
+set core_top [[$block getCoreArea] yMax]
+
 set groups {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set port [clock_port [[$inst findITerm CLK] getNet]]
     lassign [$inst getLocation] x y
-    set row [expr {int($y / $band)}]
-    set along [expr {$row % 2 ? $core_right - $x : $x}]
+    if {[llength $partitions]} {
+        set row [expr {int($x / $band)}]
+        set along [expr {$row % 2 ? $core_top - $y : $y}]
+    } else {
+        set row [expr {int($y / $band)}]
+        set along [expr {$row % 2 ? $core_right - $x : $x}]
+    }
     set group ""
     foreach {pattern count} $plan {
         if {[string match $pattern $port]} { set group $pattern; break }
@@ -83,9 +218,17 @@ foreach {pattern count} $plan {
         utl::error FLW 735 "$flop_count scan flops on clock $pattern for $count chains"
     }
 
+    set segments {}
     for {set part 0} {$part < $count} {incr part} {
         set first [expr {$part * $flop_count / $count}]
         set last [expr {($part + 1) * $flop_count / $count - 1}]
+        lappend segments [lrange $ordered $first $last]
+    }
+    if {$pattern eq [lindex $plan 0] && [llength $partitions]} {
+        set segments [partition_segments $block $segments $partitions]
+    }
+
+    foreach segment $segments {
         set scan_in [$block findBTerm "scan_in\[$chain\]"]
         set scan_out [$block findBTerm "scan_out\[$chain\]"]
         if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
@@ -93,7 +236,7 @@ foreach {pattern count} $plan {
         }
         set previous [net_of $block $scan_in "scan_in\[$chain\]"]
 
-        foreach inst [lrange $ordered $first $last] {
+        foreach inst $segment {
             set scan_input [$inst findITerm SI]
             if {[$scan_input getNet] ne "NULL"} {
                 $scan_input disconnect
@@ -119,8 +262,12 @@ foreach {pattern count} $plan {
                 odb::dbNet_destroy $tied
             }
         }
+        if {$pattern eq [lindex $plan 0] && [llength $partitions]} {
+            set previous [through_partition $block [lindex $partitions $chain] $partition_chains $previous \
+                [lindex $segment end] $chain]
+        }
         $scan_out connect $previous
-        utl::info FLW 733 "chain $chain on $pattern: [expr {$last - $first + 1}] flops"
+        utl::info FLW 733 "chain $chain on $pattern: [llength $segment] flops"
         incr chain
     }
 }

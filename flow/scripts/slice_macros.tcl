@@ -33,9 +33,12 @@ set tag_height [expr {double([[[$block findInst [lindex $tags 0]] getMaster] get
 set data_height [expr {double([[[$block findInst [lindex $datas 0]] getMaster] getHeight]) / $micron}]
 set width [expr {double([[[$block findInst [lindex $tags 0]] getMaster] getWidth]) / $micron}]
 
-# Bottoms on a multiple of 0.048 um put the pins on M4 tracks.
-set tag_y [expr {floor(($core_top - $tag_height - $data_height) / 0.048) * 0.048}]
-set data_y [expr {$tag_y + $tag_height}]
+# Bottoms on a multiple of 0.048 um put the pins on M4 tracks. Abutted, the
+# last M4 pins of the tag memory and the first of the data memory break the
+# spacing rule, so two tracks are left between them.
+set gap 0.096
+set data_y [expr {floor(($core_top - $data_height) / 0.048) * 0.048}]
+set tag_y [expr {floor(($data_y - $gap - $tag_height) / 0.048) * 0.048}]
 
 proc on_site {x left site} {
     return [expr {$left + round(($x - $left) / $site) * $site}]
