@@ -134,3 +134,30 @@ Open
 - Not run: flat timing across both levels, the scan shift simulation
   through the slices, and the IR drop at the bump points given to
   sign-off.
+
+Buffers in the spine
+--------------------
+
+A count of the global-routed layout by cell and by place shows where the
+horizontal demand comes from. Of the top's cells, 55,707 are buffers, and
+20,884 of them lie in the middle 100 um of the spine, 17,395 of those named
+by the slew and load repair. The repairs added, stage by stage::
+
+    3_4_place_resized  [INFO RSZ-0038] Inserted 8575 buffers in 5064 nets.
+    5_1_grt            [INFO RSZ-0038] Inserted 28147 buffers in 24727 nets.
+    5_1_grt            [INFO RSZ-0040] Inserted 9949 buffers.
+    5_1_grt            [INFO RSZ-0032] Inserted 6578 hold buffers.
+
+The repair after global routing sees the detoured wires of the congested
+spine as long wires and buffers 24,727 nets, and the buffers' own pins and
+local wires then take more of M2, M4 and M6 where the spine is fullest. The
+congestion report agrees: congested cells lie at x = 250 to 500 um, with
+6,372 of the 10,965 between 400 and 450 um, over the whole height of the
+spine, and the overflow is on the horizontal layers only (M2 33,648, M4
+33,410, M6 29,754; the vertical layers under 800).
+
+Not tried yet, for the next run: register the broadcast buses once in each
+column, so that no spine wire runs farther than one column and the repair
+has no long wires to buffer; keep the control registers out of the spine's
+middle, next to the host interface; and judge the result at global routing
+before any repair after it.
