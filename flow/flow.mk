@@ -85,3 +85,4 @@ endef
 
 include $(PROJECT_DIR)/flow/slice.mk
 include $(PROJECT_DIR)/flow/engine.mk
+include $(PROJECT_DIR)/flow/checks.mk

@@ -1,0 +1,180 @@
+# ----------------------------------------------------------------------------
+# PROJECT CHECKS
+CHECKS_BUILD   ?= $(PROJECT_DIR)/build/checks
+CHECK_THREADS  ?= 2
+
+# CHECK_INPUTS = final reads what the sign-off run of each level wrote.
+# CHECK_INPUTS = placed reads the placed databases with estimated wires,
+# and every figure from it is an estimate. SLICE_INPUTS and ENGINE_INPUTS
+# choose for one level alone.
+CHECK_INPUTS   ?= final
+SLICE_INPUTS   ?= $(CHECK_INPUTS)
+ENGINE_INPUTS  ?= $(CHECK_INPUTS)
+CHECK_RUN       = $(PNR_EXE) -no_init -threads $(CHECK_THREADS) -exit
+
+SLICE_SIGNOFF  ?= $(PROJECT_DIR)/build/signoff/pws_slice
+ENGINE_SIGNOFF ?= $(PROJECT_DIR)/build/signoff/pws_engine
+
+include $(PROJECT_DIR)/tools/power.mk
+
+# INPUTS
+CHECK_STAGE  ?= 3_place
+CHECK_PLACED  = $(CHECKS_BUILD)/placed
+
+ifeq ($(SLICE_INPUTS),placed)
+CHECK_SLICE_NETLIST = $(CHECK_PLACED)/pws_slice.v
+slice_spef          = $(CHECK_PLACED)/pws_slice.spef
+CHECK_SLICE_DEF     = $(SLICE_RESULTS)/$(CHECK_STAGE).def
+SLICE_ORIGIN        = slice $(CHECK_STAGE) with estimated wires (estimate)
+else
+CHECK_SLICE_NETLIST = $(SLICE_SIGNOFF)/layout/final.v
+slice_spef          = $(SLICE_SIGNOFF)/parasitics/$(1).spef
+CHECK_SLICE_DEF     = $(SLICE_SIGNOFF)/layout/final.def
+SLICE_ORIGIN        = slice final netlist with extracted wires
+endif
+
+# The placed top has no clock tree, so its clocks stay ideal.
+ifeq ($(ENGINE_INPUTS),placed)
+CHECK_ENGINE_NETLIST = $(CHECK_PLACED)/pws_engine.v
+engine_spef          = $(CHECK_PLACED)/pws_engine.spef
+CHECK_ENGINE_DEF     = $(ENGINE_RESULTS)/$(CHECK_STAGE).def
+CHECK_CLOCKS         = ideal
+ENGINE_ORIGIN        = top $(CHECK_STAGE) with estimated wires and ideal clocks (estimate)
+else
+CHECK_ENGINE_NETLIST = $(ENGINE_SIGNOFF)/layout/final.v
+engine_spef          = $(ENGINE_SIGNOFF)/parasitics/$(1).spef
+CHECK_ENGINE_DEF     = $(ENGINE_SIGNOFF)/layout/final.def
+CHECK_CLOCKS         = propagated
+ENGINE_ORIGIN        = top final netlist with extracted wires
+endif
+CHECK_ORIGIN = $(SLICE_ORIGIN), $(ENGINE_ORIGIN)
+
+# $(call check_spef,LEVEL,CORNER)
+check_spef = $(if $(filter pws_slice,$(1)),$(call slice_spef,$(2)),$(call engine_spef,$(2)))
+
+CHECK_LIBS_SS = $(SLOW_CELL_LIBS) $(MEMORY_LIBS)
+CHECK_LIBS_FF = $(FAST_CELL_LIBS) $(MEMORY_LIBS)
+CHECK_LIBS_TT = $(TYPICAL_CELL_LIBS) $(MEMORY_LIBS)
+
+# One estimate serves every corner, because ASAP7 has one set of wire
+# values.
+$(CHECKS_BUILD)/placed/pws_slice.v: $(SLICE_RESULTS)/$(CHECK_STAGE).odb
+	@mkdir -p $(dir $@)
+	ESTIMATE_ODB=$< ESTIMATE_LIBS="$(CHECK_LIBS_SS)" PLATFORM_DIR=$(ASAP7_DIR) \
+	  ESTIMATE_NETLIST=$@ ESTIMATE_SPEF=$(@:.v=.spef) \
+	  $(CHECK_RUN) $(PROJECT_DIR)/scripts/placed_views.tcl > $(@:.v=.log) 2>&1 || (tail -20 $(@:.v=.log); exit 1)
+
+$(CHECKS_BUILD)/placed/pws_engine.v: $(ENGINE_RESULTS)/$(CHECK_STAGE).odb $(SLICE_SLOW_LIB)
+	@mkdir -p $(dir $@)
+	ESTIMATE_ODB=$< ESTIMATE_LIBS="$(SLOW_CELL_LIBS) $(SLICE_SLOW_LIB)" PLATFORM_DIR=$(ASAP7_DIR) \
+	  ESTIMATE_NETLIST=$@ ESTIMATE_SPEF=$(@:.v=.spef) \
+	  $(CHECK_RUN) $(PROJECT_DIR)/scripts/placed_views.tcl > $(@:.v=.log) 2>&1 || (tail -20 $(@:.v=.log); exit 1)
+
+.PHONY: check-inputs
+check-inputs: $(if $(filter placed,$(SLICE_INPUTS)),$(CHECK_SLICE_NETLIST)) \
+  $(if $(filter placed,$(ENGINE_INPUTS)),$(CHECK_ENGINE_NETLIST))
+
+# ----------------------------------------------------------------------------
+# FLAT TIMING
+# One session for each mode and corner. A session ends with 1 on negative
+# slack and with 2 on an input that is missing, unread or not linked. Every
+# table is printed in both cases.
+FLAT_MODES   ?= func shift
+FLAT_CORNERS ?= SS FF
+FLAT_DIR      = $(CHECKS_BUILD)/flat
+FLAT_TABLE    = $(CHECKS_BUILD)/flat_timing.txt
+FLAT_LOGS     = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).log))
+
+# $(call engine_inputs,CORNER): the netlists, parasitics and libraries of
+# both levels for scripts/read_engine.tcl
+define engine_inputs
+CHECK_TOP_NETLIST=$(CHECK_ENGINE_NETLIST) CHECK_SLICE_NETLIST=$(CHECK_SLICE_NETLIST) \
+  CHECK_TOP_SPEF=$(call check_spef,pws_engine,$(1)) CHECK_SLICE_SPEF=$(call check_spef,pws_slice,$(1)) \
+  CHECK_LIBS='$(CHECK_LIBS_$(1))' CHECK_SDC=$(ENGINE_SDC) CHECK_CLOCKS=$(CHECK_CLOCKS) CHECK_ORIGIN='$(CHECK_ORIGIN)'
+endef
+
+# $(call flat_session,MODE,CORNER,NAME,OVERRIDES)
+define flat_session
+$(call engine_inputs,$(2)) CHECK_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP_DEF=$(CHECK_ENGINE_DEF) \
+  FLAT_REPORT=$(FLAT_DIR)/$(3).txt $(4) \
+  $(CHECK_RUN) $(PROJECT_DIR)/scripts/flat_timing.tcl > $(FLAT_DIR)/$(3).log 2>&1
+endef
+
+.PHONY: flat-timing flat-timing-fails
+flat-timing: check-inputs
+	@mkdir -p $(FLAT_DIR); rm -f $(FLAT_TABLE); worst=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	  $(call flat_session,$(mode),$(corner),$(mode)_$(corner)); status=$$?; \
+	  if [ $$status -eq 0 ] || [ $$status -eq 1 ]; then cat $(FLAT_DIR)/$(mode)_$(corner).txt >> $(FLAT_TABLE); echo >> $(FLAT_TABLE); \
+	  else grep -h "^\[ERROR" $(FLAT_DIR)/$(mode)_$(corner).log; \
+	    grep -q "^FLAT ERROR" $(FLAT_DIR)/$(mode)_$(corner).log || tail -5 $(FLAT_DIR)/$(mode)_$(corner).log; status=2; fi; \
+	  if [ $$status -gt $$worst ]; then worst=$$status; fi;)) \
+	cat $(FLAT_TABLE) 2>/dev/null; \
+	grep -h -E "^FLAT (PASS|FAIL|ERROR)" $(FLAT_LOGS) 2>/dev/null; \
+	exit $$worst
+
+# The script must fail on bad input: a missing file, a SPEF of the other
+# level, a slice SPEF cut after its first net, and a slice whose netlist is
+# not read.
+FLAT_BAD_CASES    = missing foreign bare unlinked
+FLAT_BAD_missing  = CHECK_SLICE_SPEF=$(FLAT_DIR)/no_such.spef
+FLAT_BAD_foreign  = CHECK_SLICE_SPEF=$(call check_spef,pws_engine,SS)
+FLAT_BAD_bare     = CHECK_SLICE_SPEF=$(FLAT_DIR)/bare.spef
+FLAT_BAD_unlinked = CHECK_SLICE_NETLIST=$(CHECK_ENGINE_NETLIST)
+
+flat-timing-fails: check-inputs
+	@mkdir -p $(FLAT_DIR); failed=0; \
+	awk '/^\*D_NET/ { if (++nets > 1) exit } { print }' $(call check_spef,pws_slice,SS) > $(FLAT_DIR)/bare.spef; \
+	$(foreach case,$(FLAT_BAD_CASES),\
+	  $(call flat_session,func,SS,bad_$(case),$(FLAT_BAD_$(case))); status=$$?; \
+	  echo "$(case): exit $$status"; grep -h -E '^\[ERROR|^FLAT ERROR' $(FLAT_DIR)/bad_$(case).log; \
+	  if [ $$status -ne 2 ]; then failed=1; fi;) \
+	if [ $$failed -ne 0 ]; then echo "flat timing did not stop on every bad input"; exit 1; fi; \
+	echo "flat timing stops on every bad input as it must"
+
+# ----------------------------------------------------------------------------
+# IDLE POWER
+# The load and idle windows are cut from the dump of one workload run and
+# taken at the typical corner with parasitics. The memories are left out of
+# the ratio.
+POWER_DIR        = $(CHECKS_BUILD)/power
+POWER_LIMIT_PCT ?= 15
+POWER_SCOPE     ?= pws_engine_tb/dut
+
+POWER_CELLS = $(POWER_DIR)/cells.v
+
+$(POWER_CELLS): $(TYPICAL_CELL_LIBS)
+	@mkdir -p $(dir $@)
+	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/cell_models.py $(TYPICAL_CELL_LIBS) -o $@
+
+.PHONY: idle-power
+idle-power: check-inputs $(POWER_CELLS)
+	@mkdir -p $(POWER_DIR); rm -f $(CHECKS_BUILD)/idle_power.txt $(POWER_DIR)/*.vcd
+	$(call power_workload,$(CHECK_ENGINE_NETLIST) $(CHECK_SLICE_NETLIST),$(POWER_CELLS),$(POWER_DIR))
+	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/vcd_window.py $(POWER_DIR)/workload.vcd $(POWER_DIR)/workload.log \
+	  load:load_start_ns:load_end_ns:$(POWER_DIR)/load.vcd idle:idle_start_ns:idle_end_ns:$(POWER_DIR)/idle.vcd
+	@$(call engine_inputs,TT) CHECK_MODE=func POWER_SCOPE=$(POWER_SCOPE) POWER_LOG=$(POWER_DIR)/workload.log \
+	  POWER_LOAD_VCD=$(POWER_DIR)/load.vcd POWER_IDLE_VCD=$(POWER_DIR)/idle.vcd \
+	  POWER_LIMIT_PCT=$(POWER_LIMIT_PCT) POWER_REPORT=$(CHECKS_BUILD)/idle_power.txt \
+	  $(CHECK_RUN) $(PROJECT_DIR)/scripts/idle_power.tcl > $(POWER_DIR)/power.log 2>&1; status=$$?; \
+	  if [ $$status -le 1 ]; then cat $(CHECKS_BUILD)/idle_power.txt; \
+	  else grep -h "POWER ERROR" $(POWER_DIR)/power.log || tail -5 $(POWER_DIR)/power.log; fi; \
+	  exit $$status
+
+# ----------------------------------------------------------------------------
+# FIGURES
+.PHONY: figures
+figures:
+	@$(PYTHON_EXE) $(PROJECT_DIR)/scripts/figures.py \
+	  --slice-def $(CHECK_SLICE_DEF) --engine-def $(CHECK_ENGINE_DEF) \
+	  --slice-lefs $(CELL_LEFS) $(MEMORY_LEFS) --engine-lefs $(CELL_LEFS) $(SLICE_LEF) \
+	  --slice-report $(SLICE_SIGNOFF)/report.json --engine-report $(ENGINE_SIGNOFF)/report.json \
+	  --origin '$(CHECK_ORIGIN)' --output $(CHECKS_BUILD)/figures.txt
+
+.PHONY: checks
+checks:
+	@status=0; \
+	for target in flat-timing flat-timing-fails idle-power figures; do \
+	  $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) $$target || status=1; \
+	done; \
+	exit $$status
