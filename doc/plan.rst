@@ -82,9 +82,13 @@ Every top port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF. Every
 port has a register next to its pin, so the budgets hold a register's
 clock-to-output plus the wire to the edge.
 
-Every slice port is registered at the slice boundary and the top drives and
-captures each one from a register beside the slice pins, so the same slice
-budgets hold in all eight placements. The slice budget table, before and
+Every slice port but two is registered at the slice boundary, and the top
+drives and captures each one from a register beside the slice pins, so the
+same slice budgets hold in all eight placements. The exceptions are
+``ntf_ready`` and ``rfq_ready``, which load the slice's output registers
+directly and come from the column's arbiter, so the valid of each of these
+two ports and its ready form one path through the column. Their budgets are
+tighter (950 ps on the valids and 800 ps on the readies). The slice budget table, before and
 after the rebudget from flat timing, is in ``budget.rst``.
 
 Address hash
@@ -303,6 +307,16 @@ tracks in 50 um, so *h* = 50 um. With *s* = 147.4, *c* = 12 and *m* = 5,
 *e* = 42 um and the die is about 710 x 355 um. Top signals route on M1 to
 M7, and over the slices only on M7 (vertical). M8 and M9 carry the power
 mesh down to the slices' M6 supply pins.
+
+The first layouts showed that 50 um of spine is not enough. Global routing
+overflowed on the horizontal layers, and at 91 um (die 794.88 x 397.44 um,
+end strips of 82 um) it still leaves 4% of the die over capacity, in the
+middle 240 um of the spine. The estimate above counted the buses that cross
+the spine, but not the repeaters that 800 um buses need at 830 MHz, nor the
+buffers that the repair adds after global routing, about 28,000
+(``runs/engine-11-route.rst``). The spine is therefore still open: the next
+step is to register the broadcast buses once in each column, so that no
+spine wire runs farther than one column.
 
 Scan
 ----
