@@ -60,3 +60,40 @@ ci-early-engine: engine-synth
 ci-floorplan: slice-check
 
 ci-floorplan-fails: check-floorplan-fails
+
+# SIGN-OFF OF EVERY LEVEL
+# The slice first, since the top's levels check needs its passing run.
+SIGNOFF_DIR := build/signoff
+
+.PHONY: signoff signoff-slice signoff-engine views
+signoff-slice:
+	$(MAKE) slice-final slice-abstract slice-image
+	signoff run signoff/pws_slice.toml --out $(SIGNOFF_DIR)/pws_slice
+
+signoff-engine: signoff-slice
+	$(MAKE) engine-final engine-image
+	signoff run signoff/pws_engine.toml --out $(SIGNOFF_DIR)/pws_engine
+
+signoff: signoff-engine
+	$(MAKE) xcheck
+	$(MAKE) checks CHECK_INPUTS=final SLICE_SIGNOFF=$(abspath $(SIGNOFF_DIR)/pws_slice) \
+	  ENGINE_SIGNOFF=$(abspath $(SIGNOFF_DIR)/pws_engine)
+
+# HAND-OFF VIEWS
+# The top's own views come from its final database, each corner in a
+# session of its own, as the slice's do.
+HANDOFF := build/handoff
+ENGINE_FINAL := $(ENGINE_RESULTS)/6_final
+
+views: signoff-engine
+	mkdir -p $(HANDOFF)
+	cp $(ENGINE_FINAL).gds $(HANDOFF)/pws_engine.gds
+	cp $(ENGINE_FINAL).def $(HANDOFF)/pws_engine.def
+	cp $(SIGNOFF_DIR)/pws_engine/layout/final.v $(HANDOFF)/pws_engine.v
+	cp $(SIGNOFF_DIR)/pws_slice/layout/final.v $(HANDOFF)/pws_slice.v
+	for corner in SS TT FF; do \
+	  cp $(SIGNOFF_DIR)/pws_engine/parasitics/$$corner.spef $(HANDOFF)/pws_engine_$$corner.spef; \
+	  cp $(SIGNOFF_DIR)/pws_slice/parasitics/$$corner.spef $(HANDOFF)/pws_slice_$$corner.spef; \
+	done
+	cp constraints/pws_engine.sdc $(HANDOFF)/pws_engine.sdc
+	$(MAKE) engine-abstract ENGINE_VIEWS=$(abspath $(HANDOFF))

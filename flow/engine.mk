@@ -53,7 +53,7 @@ engine-cts: engine-place
 	$(ENGINE_FLOW) cts
 
 engine-route: engine-cts
-	$(call refresh,$(ENGINE_RESULTS),5_2_route,$(FLOW_SCRIPTS)/route_repair.tcl)
+	$(call refresh,$(ENGINE_RESULTS),5_2_route,$(TOOLS_DIR)route_repair.tcl)
 	$(ENGINE_FLOW) route
 
 engine-final: engine-route
@@ -75,3 +75,19 @@ ENGINE_ENDS ?= u_update_dist.ready0$$_SDFF_PP0_/D u_slice_6/ntf_ready
 .PHONY: engine-paths
 engine-paths:
 	$(call report_paths,$(ENGINE_RESULTS)/3_place.odb,$(ENGINE_RESULTS)/3_place.sdc,$(SLOW_CELL_LIBS) $(SLICE_SLOW_LIB),$(ENGINE_ENDS))
+
+# Hand-off views of the top, written as the slice's are, one corner a run.
+ENGINE_VIEWS ?= $(ENGINE_BUILD)/views
+.PHONY: engine-abstract
+engine-abstract:
+	mkdir -p $(ENGINE_VIEWS)
+	for corner in slow fast typical; do \
+	  VIEW_CORNER=$$corner VIEW_SOURCE=$(ENGINE_RESULTS)/6_final.odb \
+	  VIEW_PARASITICS=$(ENGINE_RESULTS)/6_final.spef VIEW_TARGET=$(ENGINE_VIEWS)/pws_engine \
+	  SLOW_LIB_FILES="$(SLOW_CELL_LIBS) $(SLICE_VIEWS)/pws_slice_slow.lib" \
+	  FAST_LIB_FILES="$(FAST_CELL_LIBS) $(SLICE_VIEWS)/pws_slice_fast.lib" \
+	  TYPICAL_LIB_FILES="$(TYPICAL_CELL_LIBS) $(SLICE_VIEWS)/pws_slice_typical.lib" \
+	  PLATFORM_DIR=$(ASAP7_DIR) PWS_SDC_FILE=$(ENGINE_SDC) \
+	  $(PNR_RUN) $(FLOW_SCRIPTS)/slice_views.tcl > $(ENGINE_VIEWS)/views_$$corner.log 2>&1 \
+	  || { tail -20 $(ENGINE_VIEWS)/views_$$corner.log; exit 1; }; \
+	done

@@ -51,7 +51,7 @@ slice-cts: slice-place
 	$(SLICE_FLOW) cts
 
 slice-route: slice-cts
-	$(call refresh,$(SLICE_RESULTS),5_2_route,$(FLOW_SCRIPTS)/route_repair.tcl)
+	$(call refresh,$(SLICE_RESULTS),5_2_route,$(TOOLS_DIR)route_repair.tcl)
 	$(SLICE_FLOW) route
 
 slice-final: slice-route

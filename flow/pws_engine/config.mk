@@ -73,5 +73,5 @@ export SKIP_REPORT_METRICS    = 1
 # iterations and leaves markers there.
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export DETAILED_ROUTE_END_ITERATION = 12
-export POST_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/scripts/route_repair.tcl
+export POST_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/../tools/route_repair.tcl
 export POST_FINAL_REPORT_TCL  = $(FLOW_DIR)/scripts/final_timing.tcl

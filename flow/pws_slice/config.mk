@@ -59,7 +59,7 @@ export SETUP_SLACK_MARGIN     = 0
 export SKIP_REPORT_METRICS    = 1
 
 # ROUTING AND FINISH
-export POST_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/scripts/route_repair.tcl
+export POST_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/../tools/route_repair.tcl
 export POST_FINAL_REPORT_TCL  = $(FLOW_DIR)/scripts/final_timing.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/scripts/place_report.tcl
 export FLOW_SCRIPTS_DIR       = $(FLOW_DIR)/scripts

@@ -1,7 +1,8 @@
 # SLICES
-# Two rows of four slices about a horizontal spine. Column n holds slices 2n
-# (upper row, R0) and 2n+1 (lower row, MX), so that every slice's south-edge
-# pins face the spine. Slice origins sit on a 0.432 um grid in x (sites and
+# Two rows of four slices about a horizontal spine. Column n holds slice n
+# (upper row, R0) and slice n+4 (lower row, MX), the two that the RTL's
+# column n serves, so that every slice's south-edge pins face the spine
+# right beside its own column logic. Slice origins sit on a 0.432 um grid in x (sites and
 # M5 tracks) and a 2.16 um grid in y (rows and M4 tracks).
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -23,7 +24,7 @@ set side [expr {double([$master getWidth]) / $micron}]
 set x_grid 0.432
 set y_grid 2.16
 set channel_limit 12.0
-set spine 90.0
+set spine [expr {[info exists ::env(ENGINE_SPINE)] ? $::env(ENGINE_SPINE) : 90.0}]
 
 # Columns: the channel is the largest one under the limit on the grid.
 set step [expr {floor(($side + $channel_limit) / $x_grid) * $x_grid}]
@@ -38,8 +39,8 @@ utl::info FLW 762 "slice $side um, channel [format %.3f [expr {$step - $side}]] 
 
 for {set column 0} {$column < 4} {incr column} {
     set x [expr {$west_x + $column * $step}]
-    set upper [lindex $slices [lsearch -exact $slices "u_slice_[expr {2 * $column}]"]]
-    set lower [lindex $slices [lsearch -exact $slices "u_slice_[expr {2 * $column + 1}]"]]
+    set upper [lindex $slices [lsearch -exact $slices "u_slice_$column"]]
+    set lower [lindex $slices [lsearch -exact $slices "u_slice_[expr {$column + 4}]"]]
     place_macro -macro_name $upper -location [list $x $upper_y] -orientation R0 -exact
     place_macro -macro_name $lower -location [list $x $lower_y] -orientation MX -exact
     [$block findInst $upper] setPlacementStatus FIRM
