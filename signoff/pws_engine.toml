@@ -214,3 +214,13 @@ sources.VSS = [
   ["M9", 696.28, 361.0], ["M9", 696.28, 367.0], ["M9", 696.28, 373.0], ["M9", 739.48, 361.0], ["M9", 739.48, 367.0], ["M9", 739.48, 373.0],
   ["M9", 782.68, 361.0], ["M9", 782.68, 367.0], ["M9", 782.68, 373.0],
 ]
+
+[[coverage.exclude]]
+module = "eng_axi"
+text = ["default: begin"]
+reason = "the state register is only ever loaded with the five named states, so the default arm of the state case is unreachable"
+
+[[coverage.exclude]]
+module = "slice_atomic"
+text = ["next_value = add_forward ? result_value : stored_value;"]
+reason = "this arm serves arms and refetches, and the intake forwards only updates and refill data, so its forwarded half is unreachable"

@@ -58,3 +58,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "unread_input"
 names = ["test_mode"]
 reason = "the slice has no clock gate of its own; test_mode stays in the partition's port list, which the top drives alike for every slice"
+
+[[coverage.exclude]]
+module = "slice_atomic"
+text = ["next_value = add_forward ? result_value : stored_value;"]
+reason = "this arm serves arms and refetches, and the intake forwards only updates and refill data, so its forwarded half is unreachable"

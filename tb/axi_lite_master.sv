@@ -41,6 +41,8 @@ package axi_lite_master_pkg;
       logic [11:0] addr;
       logic [31:0] data;
       logic [3:0]  strb;
+      int          address_delay;            // AXI edges before awvalid rises
+      int          data_delay;               // AXI edges before wvalid rises
     } write_t;
 
     write_t      writes [$];
@@ -52,6 +54,9 @@ package axi_lite_master_pkg;
     logic [1:0]  write_resp;
     bit          write_timed_out;
     bit          write_unending;               // waits for a reset, not a response
+    int          address_wait;
+    int          data_wait;
+    int          response_stall_percent;       // chance of bready or rready low at an edge
 
     // READ CHANNEL
     logic [11:0] reads [$];
@@ -67,8 +72,9 @@ package axi_lite_master_pkg;
       model = model_handle;
     endfunction
 
-    function void write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb);
-      writes.push_back('{addr: addr, data: data, strb: strb});
+    function void write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb, int address_delay = 0,
+                        int data_delay = 0);
+      writes.push_back('{addr: addr, data: data, strb: strb, address_delay: address_delay, data_delay: data_delay});
     endfunction
 
     function void read(logic [11:0] addr);
@@ -86,6 +92,8 @@ package axi_lite_master_pkg;
       data_written    = 1'b0;
       write_waited    = 0;
       write_unending  = 1'b1;
+      address_wait    = 0;
+      data_wait       = -1;
     endfunction
 
     // Drops the transactions in progress, as a master does at an AXI reset.
@@ -129,13 +137,26 @@ package axi_lite_master_pkg;
           writes_done++;
         end
       end
+      // a delayed half rises for the next cycle
+      if (write_busy) begin
+        if (address_wait > 0) begin
+          address_wait--;
+          if (address_wait == 0) awvalid = 1'b1;
+        end
+        if (data_wait > 0) begin
+          data_wait--;
+          if (data_wait == 0) wvalid = 1'b1;
+        end
+      end
       if (!write_busy && writes.size() > 0) begin
         awaddr          = writes[0].addr;
         wdata           = writes[0].data;
         wstrb           = writes[0].strb;
+        address_wait    = writes[0].address_delay;
+        data_wait       = writes[0].data_delay;
         void'(writes.pop_front());
-        awvalid         = 1'b1;
-        wvalid          = 1'b1;
+        awvalid         = address_wait == 0;
+        wvalid          = data_wait == 0;
         bready          = 1'b1;
         write_busy      = 1'b1;
         address_written = 1'b0;
@@ -168,6 +189,8 @@ package axi_lite_master_pkg;
           reads_done++;
         end
       end
+      if (write_busy && response_stall_percent > 0) bready = !random_chance(response_stall_percent);
+
       if (!read_busy && reads.size() > 0) begin
         araddr         = reads.pop_front();
         arvalid        = 1'b1;
@@ -177,6 +200,7 @@ package axi_lite_master_pkg;
         read_waited    = 0;
         read_timed_out = 1'b0;
       end
+      if (read_busy && response_stall_percent > 0) rready = !random_chance(response_stall_percent);
     endfunction
 
   endclass

@@ -43,6 +43,43 @@ package pws_bench_pkg;
     axi_sample_t            axi;
   } core_sample_t;
 
+  // Port drives for the next cycle. They leave edge_step() as an output
+  // argument because Verilator may hoist reads of class members above the
+  // call that sets them (seen with --coverage-line).
+  typedef struct {
+    logic                   upd0_valid;
+    logic                   upd0_op;
+    logic [ADDR_W-1:0]      upd0_addr;
+    logic [WORD_W-1:0]      upd0_operand;
+    logic                   upd1_valid;
+    logic                   upd1_op;
+    logic [ADDR_W-1:0]      upd1_addr;
+    logic [WORD_W-1:0]      upd1_operand;
+    logic                   arm_valid;
+    logic [ADDR_W-1:0]      arm_addr;
+    logic [1:0]             arm_cond;
+    logic [WORD_W-1:0]      arm_operand;
+    logic [INDEX_W-1:0]     arm_index;
+    logic                   snp_valid;
+    logic [ADDR_W-1:0]      snp_addr;
+    logic [SNP_ID_W-1:0]    snp_id;
+    logic                   snp_rsp_ready;
+    logic                   rfd_valid;
+    logic [RFD_ID_W-1:0]    rfd_id;
+    logic [WORD_W-1:0]      rfd_data;
+    logic                   rfq_ready;
+    logic                   ntf_ready;
+    logic                   awvalid;
+    logic [11:0]            awaddr;
+    logic                   wvalid;
+    logic [31:0]            wdata;
+    logic [3:0]             wstrb;
+    logic                   bready;
+    logic                   arvalid;
+    logic [11:0]            araddr;
+    logic                   rready;
+  } core_drive_t;
+
   localparam longint WATCHDOG_CYCLES = 300000;
   localparam word_t  NEVER           = 64'hDEAD_BEEF_0000_0000;   // operand of waits that must not fire
   localparam word_t  STALE           = 64'h0BAD_0BAD_0BAD_0BAD;   // refill data that must be dropped
@@ -107,9 +144,10 @@ package pws_bench_pkg;
     int unsigned    seed = 1;
     bit             trace;                     // +trace prints every transfer
 
-    // RESET LEVELS, APPLIED AT THE NEXT FALLING EDGE
+    // RESET AND TEST MODE LEVELS, APPLIED AT THE NEXT FALLING EDGE
     bit rst_n_level;
     bit axi_aresetn_level;
+    bit test_mode_level;
 
     // DRIVEN TRANSFERS
     update_item_t update_queue [2][$];
@@ -204,7 +242,7 @@ package pws_bench_pkg;
     endfunction
 
     // CLOCK EDGE
-    function void edge_step(core_sample_t sample);
+    function void edge_step(core_sample_t sample, output core_drive_t drive);
       cycle++;
       model.cycle = cycle;
       track_core_reset(sample);
@@ -212,6 +250,41 @@ package pws_bench_pkg;
       check_core(sample);
       if (sample.axi_aclk === 1'b1) axi_step(sample);
       drive_core();
+      drive_outputs(drive);
+    endfunction
+
+    function void drive_outputs(output core_drive_t drive);
+      drive.upd0_valid    = update_presented[0];
+      drive.upd0_op       = update_slot[0].op;
+      drive.upd0_addr     = update_slot[0].addr;
+      drive.upd0_operand  = update_slot[0].operand;
+      drive.upd1_valid    = update_presented[1];
+      drive.upd1_op       = update_slot[1].op;
+      drive.upd1_addr     = update_slot[1].addr;
+      drive.upd1_operand  = update_slot[1].operand;
+      drive.arm_valid     = arm_presented;
+      drive.arm_addr      = arm_slot.addr;
+      drive.arm_cond      = arm_slot.cond;
+      drive.arm_operand   = arm_slot.operand;
+      drive.arm_index     = INDEX_W'(arm_slot.index);
+      drive.snp_valid     = snoop_presented;
+      drive.snp_addr      = snoop_slot.addr;
+      drive.snp_id        = snoop_slot_id;
+      drive.snp_rsp_ready = snoop_response_ready;
+      drive.rfd_valid     = host.rfd_valid;
+      drive.rfd_id        = host.rfd_id;
+      drive.rfd_data      = host.rfd_data;
+      drive.rfq_ready     = host.rfq_ready;
+      drive.ntf_ready     = host.ntf_ready;
+      drive.awvalid       = axi.awvalid;
+      drive.awaddr        = axi.awaddr;
+      drive.wvalid        = axi.wvalid;
+      drive.wdata         = axi.wdata;
+      drive.wstrb         = axi.wstrb;
+      drive.bready        = axi.bready;
+      drive.arvalid       = axi.arvalid;
+      drive.araddr        = axi.araddr;
+      drive.rready        = axi.rready;
     endfunction
 
     // CORE RESET TRACKING
@@ -638,9 +711,12 @@ package pws_bench_pkg;
       return 1'b0;
     endfunction
 
+    // Indices step by a large odd number, so that every bit of the stored
+    // index is seen both ways and no index comes back before all 65,536 have
+    // been used.
     function int new_index();
       do begin
-        next_index = (next_index + 1) % 65536;
+        next_index = (next_index + 40503) % 65536;
       end while (model.index_live(next_index) || next_index == 0);
       return next_index;
     endfunction
@@ -1010,7 +1086,7 @@ package pws_bench_pkg;
     endtask
 
     // ORDER: MERGED ADDS, UPDATE AND REFILL DATA TOGETHER, STALLED UPDATE PORT
-    task test_merged_adds();
+    task test_merged_adds(int slice);
       addr_t  words [4];
       int     indices [4];
       longint start;
@@ -1020,9 +1096,9 @@ package pws_bench_pkg;
       word_t  expected [4]  = '{10, 6, 4, 11};
       int     index;
 
-      model.note("merged run of ADDs crossing GE, NE, MASKED and EQ waits");
+      model.note($sformatf("merged run of ADDs crossing GE, NE, MASKED and EQ waits in slice %0d", slice));
       for (int word = 0; word < 4; word++) begin
-        words[word]   = new_word(2, 40 + word);
+        words[word]   = new_word(slice, 40 + word);
         indices[word] = new_index();
         model.preload(words[word], preloads[word]);
         prepare_armed(words[word], conds[word], operands[word], indices[word]);
@@ -1047,18 +1123,18 @@ package pws_bench_pkg;
     endtask
 
 
-    task test_update_with_refill();
+    task test_update_with_refill(int slice);
       addr_t  addr;
       int     index;
       longint target;
       longint offset;
       bit     op;
 
-      model.note("update and refill data accepted in the same and adjacent cycles");
+      model.note($sformatf("update and refill data accepted in the same and adjacent cycles in slice %0d", slice));
       for (int kind = 0; kind < 2; kind++) begin
         op = (kind == 0);
         for (int distance = -3; distance <= 3; distance++) begin
-          addr  = new_word(5, 60 + distance + 8 * kind);
+          addr  = new_word(slice, 60 + distance + 8 * kind);
           index = new_index();
           model.preload(addr, 10);
           host.hold(addr);
@@ -1079,7 +1155,7 @@ package pws_bench_pkg;
       end
     endtask
 
-    task test_stalled_update_port();
+    task test_stalled_update_port(int slice);
       addr_t  addr;
       addr_t  flood [2][$];
       int     index;
@@ -1088,12 +1164,12 @@ package pws_bench_pkg;
       longint start;
       bit     released;
 
-      model.note("refill data waits for an update held on a stalled port");
+      model.note($sformatf("refill data waits for an update held on a stalled port of slice %0d", slice));
       for (int step = 0; step < 60; step++) begin
-        for (int port = 0; port < 2; port++) flood[port].push_back(new_word(6, random_below(256)));
+        for (int port = 0; port < 2; port++) flood[port].push_back(new_word(slice, random_below(256)));
       end
 
-      // a first flood of two updates a cycle to slice 6 shows where a port stalls
+      // a first flood of two updates a cycle to the slice shows where a port stalls
       start = cycle + 3;
       for (int step = 0; step < 60; step++) begin
         for (int port = 0; port < 2; port++) send_update(port, 1'b0, flood[port][step], step, start);
@@ -1110,12 +1186,12 @@ package pws_bench_pkg;
         end
       end
       if (chosen_port < 0) begin
-        mismatch("upd0_ready", "a stall in a flood of two updates a cycle to slice 6", "none");
+        mismatch("upd0_ready", $sformatf("a stall in a flood of two updates a cycle to slice %0d", slice), "none");
         return;
       end
 
       // the same flood again, with the ADD in place of an update that stalled
-      addr  = new_word(6, 90);
+      addr  = new_word(slice, 90);
       index = new_index();
       model.preload(addr, 10);
       host.hold(addr);
@@ -1152,7 +1228,7 @@ package pws_bench_pkg;
     endtask
 
     // ALLOCATION: SET_FULL, REPLACED, REFILL ENTRIES, STRIDES
-    task test_set_full_race();
+    task test_set_full_race(int slice);
       addr_t others [3];
       addr_t first;
       addr_t second;
@@ -1161,16 +1237,16 @@ package pws_bench_pkg;
       int    second_index;
       longint start;
 
-      model.note("two arm misses to one set with one way free");
+      model.note($sformatf("two arm misses to one set of slice %0d with one way free", slice));
       for (int way = 0; way < 3; way++) begin
-        others[way]        = new_word(1, 77);
+        others[way]        = new_word(slice, 77);
         other_indices[way] = new_index();
         send_arm(others[way], COND_EQ, NEVER + way, other_indices[way]);
       end
       wait_inputs_idle();
       tick(200);
-      first        = new_word(1, 77);
-      second       = new_word(1, 77);
+      first        = new_word(slice, 77);
+      second       = new_word(slice, 77);
       first_index  = new_index();
       second_index = new_index();
       start = cycle + 3;
@@ -1189,15 +1265,15 @@ package pws_bench_pkg;
       tick(100);
     endtask
 
-    task test_replaced();
+    task test_replaced(int slice);
       addr_t  addr;
       int     first;
       int     second;
       int     third;
       longint start;
 
-      model.note("REPLACED on a VALID word, on a FILLING word and in flight");
-      addr   = new_word(3, 21);
+      model.note($sformatf("REPLACED on a VALID word, on a FILLING word and in flight in slice %0d", slice));
+      addr   = new_word(slice, 21);
       first  = new_index();
       second = new_index();
       third  = new_index();
@@ -1214,7 +1290,7 @@ package pws_bench_pkg;
         mismatch("ntf", $sformatf("REPLACED index %0d ahead of FIRED index %0d", second, third), "FIRED first");
       end
 
-      addr   = new_word(3, 22);
+      addr   = new_word(slice, 22);
       first  = new_index();
       second = new_index();
       model.preload(addr, 7);
@@ -1226,7 +1302,7 @@ package pws_bench_pkg;
       host.release_word(addr);
       expect_outcome(second, NTF_FIRED, 7, 500);
 
-      addr   = new_word(3, 23);
+      addr   = new_word(slice, 23);
       first  = new_index();
       second = new_index();
       model.preload(addr, 9);
@@ -1241,19 +1317,19 @@ package pws_bench_pkg;
       tick(100);
     endtask
 
-    task test_refill_entries_busy();
+    task test_refill_entries_busy(int slice);
       addr_t  trigger;
       addr_t  missing [9];
       int     missing_indices [9];
       int     trigger_index;
 
-      model.note("a ninth arm miss while every refill entry is busy");
-      trigger       = new_word(4, 3);
+      model.note($sformatf("a ninth arm miss while every refill entry of slice %0d is busy", slice));
+      trigger       = new_word(slice, 3);
       trigger_index = new_index();
       prepare_armed(trigger, COND_GE, 100, trigger_index);
 
       for (int entry = 0; entry < 9; entry++) begin
-        missing[entry]         = new_word(4, 100 + entry);
+        missing[entry]         = new_word(slice, 100 + entry);
         missing_indices[entry] = new_index();
         host.hold(missing[entry]);
       end
@@ -1381,15 +1457,15 @@ package pws_bench_pkg;
     endtask
 
     // SNOOPS AND RACES
-    task test_snoop_after_arm();
+    task test_snoop_after_arm(int slice);
       addr_t  addr;
       int     index;
       longint start;
 
-      model.note("snoop 0 to 6 cycles after an arm, on a cached and on an uncached word");
+      model.note($sformatf("snoop 0 to 6 cycles after an arm, on a cached and on an uncached word of slice %0d", slice));
       for (int cached = 0; cached < 2; cached++) begin
         for (int gap = 0; gap <= 6; gap++) begin
-          addr = new_word(gap % NUM_SLICES, 30 + gap);
+          addr = new_word(slice, 30 + gap);
           model.preload(addr, 5);
           if (cached) prepare_cached(addr);
           index = new_index();
@@ -1410,15 +1486,15 @@ package pws_bench_pkg;
       end
     endtask
 
-    task test_snoop_after_fire();
+    task test_snoop_after_fire(int slice);
       addr_t  addr;
       int     index;
       int     again;
       longint start;
 
-      model.note("snoop 0 to 6 cycles after an update that fires");
+      model.note($sformatf("snoop 0 to 6 cycles after an update that fires in slice %0d", slice));
       for (int gap = 0; gap <= 6; gap++) begin
-        addr  = new_word((gap + 3) % NUM_SLICES, 50 + gap);
+        addr  = new_word(slice, 50 + gap);
         index = new_index();
         model.preload(addr, 5);
         prepare_armed(addr, COND_GE, 10, index);
@@ -1439,12 +1515,12 @@ package pws_bench_pkg;
       end
     endtask
 
-    task test_snoop_overtakes_refill();
+    task test_snoop_overtakes_refill(int slice);
       addr_t addr;
       int    index;
 
-      model.note("snoop of a FILLING word, then the old data returns");
-      addr  = new_word(2, 200);
+      model.note($sformatf("snoop of a FILLING word of slice %0d, then the old data returns", slice));
+      addr  = new_word(slice, 200);
       index = new_index();
       model.preload(addr, 3);
       host.hold(addr);
@@ -1509,20 +1585,289 @@ package pws_bench_pkg;
       race_to_retry(2, 1'b1, 6, 211);
     endtask
 
+    // Eight words of one slice are armed together and take all eight refill
+    // entries. Every refill is raced by an update or a snoop while it is out,
+    // round after round, until the limit of raced returns ends every wait
+    // with RETRY.
+    task race_entries_to_retry(int slice, int limit, bit by_snoop);
+      addr_t words [REFILL_DEPTH];
+      int    indices [REFILL_DEPTH];
+
+      model.note($sformatf("every refill entry of slice %0d raced by %s up to a limit of %0d", slice,
+                           by_snoop ? "snoops" : "updates", limit));
+      for (int entry = 0; entry < REFILL_DEPTH; entry++) begin
+        words[entry]   = new_word(slice, 120 + 3 * entry);
+        indices[entry] = new_index();
+        host.hold(words[entry]);
+        send_arm(words[entry], COND_EQ, NEVER + entry, indices[entry]);
+      end
+      for (int round = 1; round <= limit; round++) begin
+        for (int entry = 0; entry < REFILL_DEPTH; entry++) wait_refills(words[entry], round, 800);
+        tick(4);
+        for (int entry = 0; entry < REFILL_DEPTH; entry++) begin
+          if (by_snoop) send_snoop(words[entry]);
+          else send_update(entry % 2, 1'b1, words[entry], 1);
+        end
+        wait_inputs_idle();
+        tick(4);
+        for (int entry = 0; entry < REFILL_DEPTH; entry++) host.release_once(words[entry]);
+        for (int entry = 0; entry < REFILL_DEPTH; entry++) wait_answers(words[entry], round, 800);
+      end
+      for (int entry = 0; entry < REFILL_DEPTH; entry++) expect_outcome(indices[entry], NTF_RETRY, 0, 800);
+      for (int entry = 0; entry < REFILL_DEPTH; entry++) host.release_word(words[entry]);
+      tick(40);
+      for (int entry = 0; entry < REFILL_DEPTH; entry++) begin
+        if (refill_count(words[entry]) != limit) begin
+          mismatch("rfq", $sformatf("%0d refills for %h with a limit of %0d", limit, words[entry], limit),
+                   $sformatf("%0d", refill_count(words[entry])));
+        end
+      end
+    endtask
+
+    // Two updates a cycle to one slice, each port adding 1 to its own VALID
+    // word, for longer than the column queue can hold. An EQ wait on each
+    // final value fires only if no update was lost or applied twice.
+    task test_flood(int slice);
+      addr_t  words [2];
+      int     indices [2];
+      word_t  targets [2];
+      longint start;
+
+      model.note($sformatf("flood of ADDs on both ports to slice %0d", slice));
+      for (int port = 0; port < 2; port++) begin
+        words[port] = new_word(slice, 140 + port);
+        prepare_cached(words[port]);
+      end
+      for (int port = 0; port < 2; port++) begin
+        indices[port] = new_index();
+        targets[port] = model.last_value(words[port]) + 40;
+        send_arm(words[port], COND_EQ, targets[port], indices[port]);
+      end
+      wait_inputs_idle();
+      tick(30);
+      start = cycle + 4;
+      for (int step = 0; step < 40; step++) begin
+        for (int port = 0; port < 2; port++) send_update(port, 1'b1, words[port], 1, start + step);
+      end
+      for (int port = 0; port < 2; port++) expect_outcome(indices[port], NTF_FIRED, targets[port], 1000);
+      tick(40);
+    endtask
+
+    // Refill data and a new arm of the same word accepted a few cycles apart,
+    // both held in the column behind a flood of updates to other words. The
+    // old wait is met by the refill's value, so it fires when the data comes
+    // first and is REPLACED when the arm does; within a cycle the arm is
+    // first.
+    task test_arm_and_refill_order(int slice);
+      addr_t  addr;
+      int     first;
+      int     second;
+      longint start;
+      bit     arm_first;
+      bit     done;
+
+      model.note($sformatf("arm and refill data of one word in adjacent cycles behind a flood, slice %0d", slice));
+      for (int distance = -2; distance <= 2; distance++) begin
+        addr   = new_word(slice, 150 + distance);
+        first  = new_index();
+        second = new_index();
+        model.preload(addr, 10);
+        host.hold(addr);
+        send_arm(addr, COND_GE, 5, first);
+        wait_refills(addr, 1);
+        tick(30);
+        start = cycle + 4;
+        for (int step = 0; step < 12; step++) begin
+          for (int port = 0; port < 2; port++) send_update(port, 1'b0, new_word(slice, random_below(256)), step, start + step);
+        end
+        send_arm(addr, COND_GE, 0, second, start + 6 + distance);
+        while (cycle < start + 4) tick();
+        host.release_word(addr);
+        expect_outcome(second, NTF_FIRED, 10, 1000);
+        wait_outcome(first, 100, done);
+        if (!done) begin
+          mismatch("ntf", $sformatf("FIRED or REPLACED for index %0d", first), "none");
+        end else if (arm_accept_cycle.exists(second) && host.answer_cycle.exists(addr)) begin
+          arm_first = arm_accept_cycle[second] <= host.answer_cycle[addr];
+          if (model.outcomes[first].status != (arm_first ? NTF_REPLACED : NTF_FIRED)) begin
+            mismatch("ntf", $sformatf("%s for index %0d, its new arm accepted %0d cycles after the refill data",
+                                      arm_first ? "REPLACED" : "FIRED", first,
+                                      arm_accept_cycle[second] - host.answer_cycle[addr]),
+                     status_name(model.outcomes[first].status));
+          end
+        end
+        tick(40);
+      end
+    endtask
+
+    // Two words of one slice with the same tag in different sets, added to
+    // alternately in consecutive cycles: neither may take the other's value
+    // by forwarding.
+    task test_same_tag_words(int slice);
+      addr_t  words [2];
+      int     indices [2];
+      word_t  targets [2];
+      longint start;
+
+      model.note($sformatf("two words of one tag in two sets of slice %0d, updated alternately", slice));
+      words[0] = new_word(slice, 170);
+      words[1] = words[0];
+      for (int low = 1; low < 256; low++) begin
+        words[1][7:0] = words[0][7:0] ^ 8'(low);
+        if (hash_slice(words[1]) == slice) break;
+      end
+      for (int word = 0; word < 2; word++) prepare_cached(words[word]);
+      for (int word = 0; word < 2; word++) begin
+        indices[word] = new_index();
+        targets[word] = model.last_value(words[word]) + 8 * (word + 1);
+        send_arm(words[word], COND_EQ, targets[word], indices[word]);
+      end
+      wait_inputs_idle();
+      tick(30);
+      start = cycle + 4;
+      for (int step = 0; step < 16; step++) send_update(0, 1'b1, words[step % 2], word_t'(step % 2 + 1), start + step);
+      for (int word = 0; word < 2; word++) expect_outcome(indices[word], NTF_FIRED, targets[word], 500);
+      tick(40);
+    endtask
+
+    // A wait in every set of every slice, each snooped after a processor
+    // write that meets it: every one must be refetched from the pending
+    // vector and fire.
+    task test_every_set();
+      addr_t words [NUM_SLICES][256];
+      int    indices [NUM_SLICES][256];
+
+      model.note("a wait in every set of every slice, snooped and refetched");
+      host.delay_min = 2;
+      host.delay_max = 12;
+      for (int set = 0; set < 256; set++) begin
+        for (int slice = 0; slice < NUM_SLICES; slice++) begin
+          words[slice][set]   = new_word(slice, set);
+          indices[slice][set] = new_index();
+          send_arm(words[slice][set], COND_EQ, NEVER + set, indices[slice][set]);
+        end
+      end
+      wait_inputs_idle(40000);
+      drain();
+      for (int set = 0; set < 256; set++) begin
+        for (int slice = 0; slice < NUM_SLICES; slice++) send_snoop(words[slice][set], 1'b1, NEVER + set);
+      end
+      wait_inputs_idle(40000);
+      foreach (indices[slice, set]) expect_outcome(indices[slice][set], NTF_FIRED, NEVER + set, 3000);
+      drain();
+    endtask
+
+    // Two armed VALID words of one set, snooped after processor writes that
+    // meet their waits, the second snoop 2 to 12 cycles after the first. The
+    // set must stay pending while the first refetch is in flight, so that
+    // both words are refetched and both waits fire.
+    task test_snoop_pending_pair(int slice);
+      addr_t  words [2];
+      int     indices [2];
+      longint start;
+
+      model.note($sformatf("snoops of two armed words of one set of slice %0d, 2 to 12 cycles apart", slice));
+      for (int gap = 2; gap <= 12; gap++) begin
+        for (int word = 0; word < 2; word++) begin
+          words[word]   = new_word(slice, 220 + gap);
+          indices[word] = new_index();
+          prepare_armed(words[word], COND_EQ, 500 + word, indices[word]);
+        end
+        start = cycle + 4;
+        for (int word = 0; word < 2; word++) send_snoop(words[word], 1'b1, 500 + word, start + gap * word, 1'b1);
+        for (int word = 0; word < 2; word++) expect_outcome(indices[word], NTF_FIRED, 500 + word, 1000);
+        tick(20);
+      end
+    endtask
+
+    // An update of a VALID word with no wait, a snoop of the word 0 to 14
+    // cycles later, and a second update that takes the line from the first
+    // by forwarding. The snoop leaves the line INVALID, so the second update
+    // is dropped and no hit, and a new arm must miss and refill. The first
+    // update may be overtaken by the snoop, so it counts as a hit or not.
+    // An update of a word in another set goes just before, so that the line
+    // left by the last operation is not already this one.
+    task test_snoop_between_updates(int slice);
+      addr_t       addr;
+      int          index;
+      longint      start;
+      logic [31:0] hits_before;
+      logic [31:0] hits_after;
+
+      model.note($sformatf("snoop 0 to 14 cycles after an update, before the next update of the word, slice %0d", slice));
+      for (int gap = 0; gap <= 14; gap++) begin
+        addr = new_word(slice, 232 + gap);
+        prepare_cached(addr);
+        axi_read(REG_UPDATE_HITS, hits_before);
+        start = cycle + 8;
+        send_update(1, 1'b0, new_word(slice, 250 - gap), 1, start - 4);
+        send_update(0, 1'b0, addr, 40, start);
+        send_snoop(addr, 1'b0, 0, start + gap, 1'b1);
+        send_update(1, 1'b1, addr, 1, start + 30);
+        wait_inputs_idle();
+        tick(30);
+        axi_read(REG_UPDATE_HITS, hits_after);
+        if (hits_after - hits_before > 1) begin
+          mismatch("s_axi_rdata", $sformatf("at most one hit for an update, a snoop %0d cycles later and an update after its response",
+                                            gap), $sformatf("%0d hits", hits_after - hits_before));
+        end
+        index = new_index();
+        send_arm(addr, COND_EQ, 41, index);
+        expect_outcome(index, NTF_FIRED, 41, 1000);
+        tick(20);
+      end
+    endtask
+
+    // The same, with the snoop on a word of another set in the same way:
+    // the line of the updated word stays VALID, so both updates are hits
+    // and a new arm on the sum fires at once.
+    task test_snoop_other_set_between_updates(int slice);
+      addr_t       addr;
+      addr_t       other;
+      int          index;
+      longint      start;
+      logic [31:0] hits_before;
+      logic [31:0] hits_after;
+
+      model.note($sformatf("snoop of another set between two updates of a word, slice %0d", slice));
+      for (int gap = 0; gap <= 14; gap += 2) begin
+        addr  = new_word(slice, 20 + gap);
+        other = new_word(slice, 21 + gap);
+        prepare_cached(addr);
+        prepare_cached(other);
+        axi_read(REG_UPDATE_HITS, hits_before);
+        start = cycle + 4;
+        send_update(0, 1'b0, addr, 40, start);
+        send_snoop(other, 1'b0, 0, start + gap);
+        send_update(1, 1'b1, addr, 1, start + 30);
+        wait_inputs_idle();
+        tick(30);
+        axi_read(REG_UPDATE_HITS, hits_after);
+        if (hits_after - hits_before != 2) begin
+          mismatch("s_axi_rdata", $sformatf("two hits for two updates of a VALID word around a snoop of another set, gap %0d", gap),
+                   $sformatf("%0d hits", hits_after - hits_before));
+        end
+        index = new_index();
+        send_arm(addr, COND_EQ, 41, index);
+        expect_outcome(index, NTF_FIRED, 41, 300);
+        tick(20);
+      end
+    endtask
+
     // GATED SLICES
-    task test_gated_slice();
+    task test_gated_slice(int slice);
       addr_t addr;
       int    index;
 
-      model.note("single snoop, refill and update to an idle gated slice");
-      addr  = new_word(7, 5);
+      model.note($sformatf("single snoop, refill and update to idle gated slice %0d", slice));
+      addr  = new_word(slice, 5);
       index = new_index();
       prepare_armed(addr, COND_GE, 50, index);
       tick(80);
       send_snoop(addr, 1'b1, 60);
       expect_outcome(index, NTF_FIRED, 60, 400);
 
-      addr  = new_word(7, 6);
+      addr  = new_word(slice, 6);
       index = new_index();
       model.preload(addr, 4);
       host.hold(addr);
@@ -1532,14 +1877,14 @@ package pws_bench_pkg;
       host.release_word(addr);
       expect_outcome(index, NTF_FIRED, 4, 200);
 
-      addr  = new_word(7, 7);
+      addr  = new_word(slice, 7);
       index = new_index();
       prepare_armed(addr, COND_GE, 5, index);
       tick(80);
       for (int step = 0; step < 5; step++) send_update(0, 1'b1, addr, 1, cycle + 2 + step);
       expect_outcome(index, NTF_FIRED, 5, 200);
 
-      addr  = new_word(7, 8);
+      addr  = new_word(slice, 8);
       index = new_index();
       prepare_armed(addr, COND_EQ, 9, index);
       tick(80);
@@ -1548,21 +1893,29 @@ package pws_bench_pkg;
       tick(40);
     endtask
 
-    task test_snoop_stream_west();
+    // Snoops every two cycles hold the tag port, so tag writes of arms and
+    // refills wait in the write buffer meanwhile. Every wait that a race has
+    // not ended with RETRY is made to fire at the end, which reads back each
+    // stored index.
+    task test_snoop_stream(int slice);
       addr_t armed_words [$];
       addr_t cached_words [$];
       addr_t cold_words [$];
       addr_t addr;
       int    index;
+      int    indices [$];
+      int    live [$];
       longint start;
 
-      model.note("snoops every two cycles to slice 0, gated and then busy");
+      model.note($sformatf("snoops every two cycles to slice %0d, gated and then busy", slice));
       for (int word = 0; word < 8; word++) begin
-        addr = new_word(0, 16 * word + 1);
+        addr = new_word(slice, 16 * word + 1);
         armed_words.push_back(addr);
-        send_arm(addr, COND_GE, 64'h1_0000_0000, new_index());
-        cached_words.push_back(new_word(0, 16 * word + 2));
-        cold_words.push_back(new_word(0, 16 * word + 3));
+        index = new_index();
+        indices.push_back(index);
+        send_arm(addr, COND_GE, 64'h1_0000_0000, index);
+        cached_words.push_back(new_word(slice, 16 * word + 2));
+        cold_words.push_back(new_word(slice, 16 * word + 3));
       end
       foreach (cached_words[word]) prepare_cached(cached_words[word]);
       drain();
@@ -1579,23 +1932,32 @@ package pws_bench_pkg;
         if (snoop >= 80 && snoop < 200) begin
           send_update(0, 1'b1, armed_words[snoop % 8], 1, start + 2 * snoop);
           send_update(1, 1'b1, cold_words[snoop % 8], 1, start + 2 * snoop);
-          if (snoop % 10 == 0) send_arm(cold_words[(snoop / 10) % 8], COND_GE, 64'h1_0000_0000, new_index());
+          if (snoop % 10 == 0) begin
+            index = new_index();
+            send_arm(cold_words[(snoop / 10) % 8], COND_GE, 64'h1_0000_0000, index);
+            if (snoop >= 160) indices.push_back(index);
+          end
         end
       end
       wait_inputs_idle();
       drain();
       model.note($sformatf("worst snoop latency %0d cycles over %0d snoops", snoop_latency_worst, snoop_latency_count));
+      foreach (indices[position]) if (model.index_live(indices[position])) live.push_back(indices[position]);
+      foreach (armed_words[word]) send_update(word % 2, 1'b0, armed_words[word], 64'h1_0000_0000);
+      foreach (cold_words[word]) send_update(word % 2, 1'b0, cold_words[word], 64'h1_0000_0000);
+      foreach (live[position]) expect_outcome(live[position], NTF_FIRED, 64'h1_0000_0000, 1000);
+      drain();
     endtask
 
-    task test_snoop_storm();
+    task test_snoop_storm(int slice);
       addr_t  words [16];
       int     indices [16];
       addr_t  other;
       longint start;
 
-      model.note("snoop storm on armed words of slice 3 with refill data and notifications stalled");
+      model.note($sformatf("snoop storm on armed words of slice %0d with refill data and notifications stalled", slice));
       for (int word = 0; word < 16; word++) begin
-        words[word]   = new_word(3, 7 * word + 2);
+        words[word]   = new_word(slice, 7 * word + 2);
         indices[word] = new_index();
         send_arm(words[word], COND_GE, 100, indices[word]);
       end
@@ -1606,7 +1968,7 @@ package pws_bench_pkg;
       start = cycle + 2;
       for (int word = 0; word < 16; word++) begin
         send_snoop(words[word], 1'b1, 100 + word, start + 4 * word);
-        other = new_word((word % 7) + (word % 7 >= 3 ? 1 : 0), random_below(256));
+        other = new_word((slice + 1 + word % 7) % NUM_SLICES, random_below(256));
         send_snoop(other, 1'b0, 0, start + 4 * word + 2);
       end
       wait_inputs_idle();
@@ -1743,6 +2105,76 @@ package pws_bench_pkg;
       axi_write(REG_CTRL, CTRL_RESET);
     endtask
 
+    // A response to a transaction that a core reset may have cut: OKAY with
+    // the register's value, or SLVERR.
+    function void check_cut_read(string what, logic [31:0] expected);
+      if (axi.read_timed_out) begin
+        mismatch("s_axi_rvalid", $sformatf("a response to %s", what), "a time-out");
+      end else if (axi.read_resp === 2'b00) begin
+        if (axi.read_data !== expected) begin
+          mismatch("s_axi_rdata", $sformatf("%h for %s answered OKAY", expected, what), $sformatf("%h", axi.read_data));
+        end
+      end else if (axi.read_resp !== 2'b10) begin
+        mismatch("s_axi_rresp", $sformatf("OKAY or SLVERR for %s", what), $sformatf("%0d", axi.read_resp));
+      end
+    endfunction
+
+    function void check_cut_write(string what);
+      if (axi.write_timed_out) begin
+        mismatch("s_axi_bvalid", $sformatf("a response to %s", what), "a time-out");
+      end else if (axi.write_resp !== 2'b00 && axi.write_resp !== 2'b10) begin
+        mismatch("s_axi_bresp", $sformatf("OKAY or SLVERR for %s", what), $sformatf("%0d", axi.write_resp));
+      end
+    endfunction
+
+    // Reads, reads queued behind a write, and writes whose address and data
+    // are split across the start of a core reset. A write that gets its
+    // second half only after the reset has ended is answered SLVERR and has
+    // no effect. The master holds bready and rready low at random.
+    task test_axi_cut_by_reset();
+      int writes_before;
+      int reads_before;
+
+      model.note("AXI reads and split writes cut by a core reset");
+      axi.response_stall_percent = 40;
+      for (int offset = 0; offset < 8; offset++) begin
+        reads_before = axi.reads_done;
+        axi.read(REG_ID);
+        tick(offset);
+        core_reset(6);
+        while (axi.reads_done == reads_before) tick();
+        check_cut_read("a read of ID around a core reset", ID_VALUE);
+
+        writes_before = axi.writes_done;
+        reads_before  = axi.reads_done;
+        axi.write(REG_CTRL, 32'h0000_0300, 4'hF, 0, offset % 2 == 0 ? offset : 0);
+        axi.read(REG_ID);
+        tick(2 * offset);
+        core_reset(6);
+        while (axi.writes_done == writes_before || axi.reads_done == reads_before) tick();
+        check_cut_write("a write of CTRL around a core reset");
+        check_cut_read("a read of ID queued behind a write around a core reset", ID_VALUE);
+        expect_register(REG_CTRL, CTRL_RESET, CTRL_FIELDS, "CTRL after a core reset");
+      end
+
+      // half a write taken before the reset, the other half after it
+      for (int half = 0; half < 2; half++) begin
+        writes_before = axi.writes_done;
+        if (half == 0) axi.write(REG_CTRL, 32'h0000_0300, 4'hF, 0, 200);
+        else axi.write(REG_CTRL, 32'h0000_0300, 4'hF, 200, 0);
+        tick(6);
+        core_reset(6);
+        while (axi.writes_done == writes_before) tick();
+        if (axi.write_timed_out || axi.write_resp !== 2'b10) begin
+          mismatch("s_axi_bresp", $sformatf("SLVERR for a write whose %s came after the core reset",
+                                            half == 0 ? "data" : "address"),
+                   axi.write_timed_out ? "a time-out" : $sformatf("%0d", axi.write_resp));
+        end
+        expect_register(REG_CTRL, CTRL_RESET, CTRL_FIELDS, "CTRL after a write cut by a core reset");
+      end
+      axi.response_stall_percent = 0;
+    endtask
+
     // REGISTERS AND THE AXI RESET
     task test_registers();
       logic [31:0] read_data;
@@ -1826,6 +2258,69 @@ package pws_bench_pkg;
       axi_write(REG_CTRL, 32'h0000_0201);
     endtask
 
+    // UPDATE_HITS AND MERGES
+    // Hits are exact where the state of each word is known: a VALID word in
+    // every slice with no other traffic, words never cached and a word whose
+    // refill is outstanding. A merge is an ADD forwarded from the operation
+    // before it in its slice, so an ADD behind an update of another word
+    // never merges, and six ADDs in a row merge at least once and at most
+    // five times.
+    task test_hit_and_merge_counters();
+      addr_t       cached [NUM_SLICES];
+      addr_t       cold;
+      addr_t       filling;
+      logic [31:0] merges;
+      longint      start;
+
+      model.note("UPDATE_HITS and MERGES on words of known state");
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        cached[slice] = new_word(slice, 180 + slice);
+        prepare_cached(cached[slice]);
+      end
+      filling = new_word(5, 200);
+      host.hold(filling);
+      send_arm(filling, COND_EQ, NEVER, new_index());
+      wait_refills(filling, 1);
+      wait_inputs_idle();
+      tick(40);
+      axi_write(REG_UPDATE_HITS, 0);
+      axi_write(REG_MERGES, 0);
+
+      // each ADD follows an update of another word of its slice
+      start = cycle + 4;
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        cold = new_word(slice, 190 + slice);
+        for (int step = 0; step < 3; step++) begin
+          send_update(step % 2, step == 1, cached[slice], 7 + step, start + 24 * (3 * slice + step));
+          send_update(1 - step % 2, step == 0, cold, 1, start + 24 * (3 * slice + step) + 12);
+        end
+      end
+      send_update(0, 1'b0, filling, 3, start + 12);
+      send_update(1, 1'b0, filling, 4, start + 36);
+      wait_inputs_idle();
+      tick(60);
+      expect_register(REG_UPDATE_HITS, 3 * NUM_SLICES, 32'hFFFF_FFFF, "UPDATE_HITS after three updates of a VALID word in each slice");
+      expect_register(REG_MERGES, 0, 32'hFFFF_FFFF, "MERGES with no ADD behind an update of its word");
+
+      // six ADDs in a row behind an update of another word
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        axi_write(REG_MERGES, 0);
+        start = cycle + 4;
+        send_update(slice % 2, 1'b0, new_word(slice, 190 + slice), 0, start);
+        for (int step = 0; step < 6; step++) send_update(slice % 2, 1'b1, cached[slice], 1, start + 1 + step);
+        wait_inputs_idle();
+        tick(40);
+        axi_read(REG_MERGES, merges);
+        if (merges < 1 || merges > 5) begin
+          mismatch("s_axi_rdata", $sformatf("MERGES of 1 to 5 after six ADDs in a row to one word of slice %0d", slice),
+                   $sformatf("%0d", merges));
+        end
+      end
+      expect_register(REG_UPDATE_HITS, 9 * NUM_SLICES, 32'hFFFF_FFFF, "UPDATE_HITS after six more ADDs in each slice");
+      host.release_word(filling);
+      drain();
+    endtask
+
     task test_retry_limits();
       model.note("RETRY_LIMIT of 1, 0 and 3");
       axi_write(REG_CTRL, 32'h0000_0101);
@@ -1834,6 +2329,9 @@ package pws_bench_pkg;
       race_to_retry(1, 1'b1, 2, 221);
       axi_write(REG_CTRL, 32'h0000_0301);
       race_to_retry(3, 1'b0, 4, 222);
+      for (int slice = 0; slice < NUM_SLICES; slice++) race_entries_to_retry(slice, 3, slice % 2);
+      axi_write(REG_CTRL, 32'h0000_0101);
+      for (int slice = 0; slice < NUM_SLICES; slice++) race_entries_to_retry(slice, 1, 1 - slice % 2);
       axi_write(REG_CTRL, 32'h0000_0201);
     endtask
 
@@ -1942,34 +2440,55 @@ package pws_bench_pkg;
       case (test_name)
         "workload": test_workload();
         "order": begin
-          test_merged_adds();
-          test_update_with_refill();
-          test_stalled_update_port();
+          for (int slice = 0; slice < NUM_SLICES; slice++) begin
+            test_merged_adds(slice);
+            test_update_with_refill(slice);
+            test_stalled_update_port(slice);
+            test_flood(slice);
+            test_arm_and_refill_order(slice);
+            test_same_tag_words(slice);
+          end
         end
         "allocate": begin
-          test_set_full_race();
-          test_replaced();
-          test_refill_entries_busy();
+          for (int slice = 0; slice < NUM_SLICES; slice++) begin
+            test_set_full_race(slice);
+            test_replaced(slice);
+            test_refill_entries_busy(slice);
+          end
+          test_every_set();
           test_strides();
         end
         "snoop": begin
-          test_snoop_after_arm();
-          test_snoop_after_fire();
-          test_snoop_overtakes_refill();
+          for (int slice = 0; slice < NUM_SLICES; slice++) begin
+            test_snoop_after_arm(slice);
+            test_snoop_after_fire(slice);
+            test_snoop_overtakes_refill(slice);
+            test_snoop_pending_pair(slice);
+            test_snoop_between_updates(slice);
+            test_snoop_other_set_between_updates(slice);
+            race_entries_to_retry(slice, 2, slice % 2);
+          end
           test_retry();
         end
         "gating": begin
-          test_gated_slice();
-          test_snoop_stream_west();
-          test_snoop_storm();
+          for (int slice = 0; slice < NUM_SLICES; slice++) test_gated_slice(slice);
+          for (int slice = 0; slice < NUM_SLICES; slice++) test_snoop_stream(slice);
+          for (int slice = 0; slice < NUM_SLICES; slice++) test_snoop_storm(slice);
+          model.note("test_mode high: every slice clock runs");
+          test_mode_level = 1'b1;
+          tick(4);
+          for (int slice = 0; slice < NUM_SLICES; slice++) test_gated_slice(slice);
+          test_mode_level = 1'b0;
         end
         "reset": begin
           test_core_reset();
           test_write_cut_by_reset();
+          test_axi_cut_by_reset();
         end
         "axi": begin
           test_registers();
           test_counters_without_gating();
+          test_hit_and_merge_counters();
           test_retry_limits();
           test_axi_reset();
         end

@@ -101,6 +101,7 @@ module pws_engine_tb;
   // BENCH
   pws_bench     bench;
   core_sample_t sample;
+  core_drive_t  drive;
 
   initial begin
     real period;
@@ -152,48 +153,50 @@ module pws_engine_tb;
     sample.axi.rdata       = s_axi_rdata;
     sample.axi.rresp       = s_axi_rresp;
 
-    bench.edge_step(sample);
+    bench.edge_step(sample, drive);
 
-    upd0_valid    <= bench.update_presented[0];
-    upd0_op       <= bench.update_slot[0].op;
-    upd0_addr     <= bench.update_slot[0].addr;
-    upd0_operand  <= bench.update_slot[0].operand;
-    upd1_valid    <= bench.update_presented[1];
-    upd1_op       <= bench.update_slot[1].op;
-    upd1_addr     <= bench.update_slot[1].addr;
-    upd1_operand  <= bench.update_slot[1].operand;
-    arm_valid     <= bench.arm_presented;
-    arm_addr      <= bench.arm_slot.addr;
-    arm_cond      <= bench.arm_slot.cond;
-    arm_operand   <= bench.arm_slot.operand;
-    arm_index     <= INDEX_W'(bench.arm_slot.index);
-    snp_valid     <= bench.snoop_presented;
-    snp_addr      <= bench.snoop_slot.addr;
-    snp_id        <= bench.snoop_slot_id;
-    rfd_valid     <= bench.host.rfd_valid;
-    rfd_id        <= bench.host.rfd_id;
-    rfd_data      <= bench.host.rfd_data;
-    rfq_ready     <= bench.host.rfq_ready;
-    ntf_ready     <= bench.host.ntf_ready;
-    snp_rsp_ready <= bench.snoop_response_ready;
+    upd0_valid    <= drive.upd0_valid;
+    upd0_op       <= drive.upd0_op;
+    upd0_addr     <= drive.upd0_addr;
+    upd0_operand  <= drive.upd0_operand;
+    upd1_valid    <= drive.upd1_valid;
+    upd1_op       <= drive.upd1_op;
+    upd1_addr     <= drive.upd1_addr;
+    upd1_operand  <= drive.upd1_operand;
+    arm_valid     <= drive.arm_valid;
+    arm_addr      <= drive.arm_addr;
+    arm_cond      <= drive.arm_cond;
+    arm_operand   <= drive.arm_operand;
+    arm_index     <= drive.arm_index;
+    snp_valid     <= drive.snp_valid;
+    snp_addr      <= drive.snp_addr;
+    snp_id        <= drive.snp_id;
+    rfd_valid     <= drive.rfd_valid;
+    rfd_id        <= drive.rfd_id;
+    rfd_data      <= drive.rfd_data;
+    rfq_ready     <= drive.rfq_ready;
+    ntf_ready     <= drive.ntf_ready;
+    snp_rsp_ready <= drive.snp_rsp_ready;
 
     if (axi_aclk) begin
-      s_axi_awvalid <= bench.axi.awvalid;
-      s_axi_awaddr  <= bench.axi.awaddr;
-      s_axi_wvalid  <= bench.axi.wvalid;
-      s_axi_wdata   <= bench.axi.wdata;
-      s_axi_wstrb   <= bench.axi.wstrb;
-      s_axi_bready  <= bench.axi.bready;
-      s_axi_arvalid <= bench.axi.arvalid;
-      s_axi_araddr  <= bench.axi.araddr;
-      s_axi_rready  <= bench.axi.rready;
+      s_axi_awvalid <= drive.awvalid;
+      s_axi_awaddr  <= drive.awaddr;
+      s_axi_wvalid  <= drive.wvalid;
+      s_axi_wdata   <= drive.wdata;
+      s_axi_wstrb   <= drive.wstrb;
+      s_axi_bready  <= drive.bready;
+      s_axi_arvalid <= drive.arvalid;
+      s_axi_araddr  <= drive.araddr;
+      s_axi_rready  <= drive.rready;
     end
   end
 
-  // Resets are asynchronous and change between edges.
+  // Resets are asynchronous and change between edges. test_mode changes
+  // there too, while clk is low, so that no gated clock can glitch.
   always @(negedge clk) begin
     rst_n       = bench.rst_n_level;
     axi_aresetn = bench.axi_aresetn_level;
+    test_mode   = bench.test_mode_level;
     -> core_fall;
   end
 

@@ -49,6 +49,7 @@ package pws_host_pkg;
     int delay_max = 24;
     bit hold_all;
     bit hold_word [addr_t];
+    bit answer_once [addr_t];                  // held again once one answer is chosen
     word_t forced_data [addr_t];               // one answer for the word with this data
 
     typedef struct {
@@ -91,6 +92,12 @@ package pws_host_pkg;
 
     function void release_word(addr_t addr);
       hold_word.delete(addr);
+      answer_once.delete(addr);
+    endfunction
+
+    function void release_once(addr_t addr);
+      hold_word.delete(addr);
+      answer_once[addr] = 1'b1;
     endfunction
 
     function void rfq_accepted(refill_id_t id, addr_t addr, longint cycle);
@@ -133,6 +140,10 @@ package pws_host_pkg;
           rfd_id    = requests[choice].id;
           rfd_addr  = requests[choice].addr;
           rfd_epoch = requests[choice].epoch;
+          if (answer_once.exists(rfd_addr)) begin
+            answer_once.delete(rfd_addr);
+            hold_word[rfd_addr] = 1'b1;
+          end
           if (forced_data.exists(rfd_addr)) begin
             rfd_data = forced_data[rfd_addr];
             forced_data.delete(rfd_addr);

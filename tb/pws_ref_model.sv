@@ -158,6 +158,7 @@ package pws_ref_model_pkg;
       int         events;                      // updates and snoops of the word since the arm
       int         limit_at_arm;
       int         others_live;                 // other words of the set with live waits
+      longint     arm_cycle;
     } wait_t;
 
     typedef struct {
@@ -191,9 +192,12 @@ package pws_ref_model_pkg;
       longint              cycle;
       bit                  write;
       bit                  live_seen;          // a live wait on the word since the snoop
+      int                  held_wait;          // a wait that must still be armed, else -1
+      bit                  refill_out;         // a refill of the word outstanding at the snoop
     } snoop_t;
 
     snoop_t snoops [$];
+    bit     retry_owed [int];                  // waits that a snoop response showed dropped
 
     // EVENT COUNTS, AS THE REGISTERS COUNT THEM
     int unsigned count_updates;
@@ -344,6 +348,7 @@ package pws_ref_model_pkg;
       entry.replaceable  = 1'b0;
       entry.limit_at_arm = retry_limit;
       entry.others_live  = live_words_in_set(addr);
+      entry.arm_cycle    = cycle;
       foreach (snoops[position]) if (snoops[position].addr == addr) snoops[position].live_seen = 1'b1;
       waits[index] = entry;
       outcomes.delete(index);
@@ -436,6 +441,13 @@ package pws_ref_model_pkg;
           end
         end
       endcase
+      if (retry_owed.exists(index)) begin
+        if (status != NTF_RETRY) begin
+          mismatch("snp_rsp", $sformatf("hit and armed, and filling while its refill was out, for the held wait %0d", index),
+                   $sformatf("a response without, and the wait ended %s", status_name(status)));
+        end
+        retry_owed.delete(index);
+      end
       end_wait(index);
       outcomes[index] = '{status: status, value: word_t'(value), cycle: cycle};
     endfunction
@@ -496,10 +508,40 @@ package pws_ref_model_pkg;
       pending_snoop_writes[addr]++;
     endfunction
 
+    // A wait is held when its arm was taken long ago, it was stored (its
+    // set had a free way), no later arm replaced it, and no value since the
+    // arm met it. Only RETRY can then have dropped it, so the line is
+    // VALID or FILLING and armed.
+    localparam longint SETTLED_CYCLES = 400;
+
+    function bit wait_held(int index);
+      wait_t entry;
+      entry = waits[index];
+      if (!entry.live || entry.replaceable || entry.others_live >= NUM_WAYS) return 1'b0;
+      if (cycle - entry.arm_cycle < SETTLED_CYCLES) return 1'b0;
+      for (int position = entry.first_value; position < history[entry.addr].size(); position++) begin
+        if (condition_met(entry.cond, history[entry.addr][position], entry.operand)) return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    function bit refill_outstanding(addr_t addr);
+      foreach (refills[key]) if (refills[key].epoch == epoch && refills[key].addr == addr) return 1'b1;
+      return 1'b0;
+    endfunction
+
     function void accept_snoop(logic [SNP_ID_W-1:0] id, addr_t addr, bit write);
+      int held;
+      int indices [$];
       touch(addr);
       count_snoops++;
-      snoops.push_back('{id: id, addr: addr, cycle: cycle, write: write, live_seen: has_live_wait(addr)});
+      held = -1;
+      if (live_by_word.exists(addr)) begin
+        indices = live_by_word[addr];
+        foreach (indices[position]) if (wait_held(indices[position])) held = indices[position];
+      end
+      snoops.push_back('{id: id, addr: addr, cycle: cycle, write: write, live_seen: has_live_wait(addr),
+                         held_wait: held, refill_out: refill_outstanding(addr)});
       count_event(addr);
     endfunction
 
@@ -526,7 +568,19 @@ package pws_ref_model_pkg;
       if (armed && !snoop.live_seen && !has_live_wait(snoop.addr)) begin
         mismatch("snp_rsp_armed", $sformatf("0 for %h, no live wait", snoop.addr), "1");
       end
+      if (snoop.held_wait >= 0 && (!hit || !armed || (snoop.refill_out && refill_outstanding(snoop.addr) && !filling))) begin
+        owe_retry(snoop.held_wait, $sformatf("hit %b armed %b filling %b for %h", hit, armed, filling, snoop.addr));
+      end
       if (hit) count_snoop_hits++;
+    endfunction
+
+    function void owe_retry(int index, string response);
+      if (index_live(index)) begin
+        retry_owed[index] = 1'b1;
+      end else if (outcomes.exists(index) && outcomes[index].status != NTF_RETRY) begin
+        mismatch("snp_rsp", $sformatf("hit and armed, and filling while its refill is out, for the held wait %0d", index),
+                 $sformatf("%s, and the wait ended %s", response, status_name(outcomes[index].status)));
+      end
     endfunction
 
     // RESETS
@@ -535,6 +589,7 @@ package pws_ref_model_pkg;
       live_by_word.delete();
       live_in_set.delete();
       snoops.delete();
+      retry_owed.delete();
       foreach (pending_snoop_writes[addr]) pending_snoop_writes[addr] = 0;
       armed_since_reset.delete();
       epoch++;
@@ -583,6 +638,10 @@ package pws_ref_model_pkg;
       end
       if (snoops.size() != 0) begin
         mismatch("snp_rsp", "every snoop answered", $sformatf("%0d without a response", snoops.size()));
+      end
+      foreach (retry_owed[index]) begin
+        mismatch("snp_rsp", $sformatf("hit and armed, and filling while its refill was out, for the held wait %0d", index),
+                 "a response without, and the wait still live");
       end
     endfunction
 
