@@ -314,9 +314,13 @@ end strips of 82 um) it still leaves 4% of the die over capacity, in the
 middle 240 um of the spine. The estimate above counted the buses that cross
 the spine, but not the repeaters that 800 um buses need at 830 MHz, nor the
 buffers that the repair adds after global routing, about 28,000
-(``runs/engine-11-route.rst``). The spine is therefore still open: the next
-step is to register the broadcast buses once in each column, so that no
-spine wire runs farther than one column.
+(``runs/engine-11-route.rst``). Those runs also had the slices in the wrong
+columns, 2n and 2n+1 in column n, where the RTL's column n serves slices n
+and n+4. With that corrected, a 91 um spine routes to within 41 markers
+(``runs/engine-13-route.rst``), while 50 um still overflows a sixth of the
+die. The spine stays at 91 um for now. The next step is to register the
+broadcast buses once in each column, so that no spine wire runs farther
+than one column, and then to try a narrower spine again.
 
 Scan
 ----

@@ -22,5 +22,5 @@ engine-09,2026-12-20,pws_engine,global route,39.59,,10.50,116856 (GRT-0116),,,,"
 engine-10,2026-12-20,pws_engine,global route,3.15,,10.32,(GRT-0116),,,,"PLACE_DENSITY 0.12; cells spread along the spine, but 6% of the die over, 196% at the middle channel's mouth"
 engine-11,2026-12-20,pws_engine,global route,-172.88,-507.4,10.09,"4.2% of the die over, 168% at (403.6, 244.0)",175348 (first iteration),,,"spine 91 um, PLACE_DENSITY 0.25, slice views of slice-11; tree stage +39.59 ps; global routing goes on with its congestion; detailed routing stopped after its first iteration with nets unrouted; no GDS"
 engine-12,2026-12-20,pws_engine,global route,-84.86,,10.13,"4% of the die over, 336% at (403.6, 244.0)",,,,"north-edge ports moved over the west end strip; the hot spot stayed at the middle channel's mouth, and scan_out and update-port paths grew longer; reverted"
-engine-13,2026-12-20,pws_engine,detailed route,,,,"2.7% of the die over, 142% at (436.6, 244.0)",,,,"slices placed by the RTL's columns (column n holds u_slice_n and u_slice_n+4); spine 91 um; placed +93.8 ps; horizontal overflow halved against engine-11 (M2 16405, M4 19663, M6 20367); detailed routing at 317 markers after 7 iterations"
+engine-13,2026-12-20,pws_engine,detailed route,52.87,0,6.59,"2.7% of the die over at global route, 142% at (436.6, 244.0)",41,184473,,"slices placed by the RTL's columns (column n holds u_slice_n and u_slice_n+4); spine 91 um; placed +93.8 ps; horizontal overflow at global route halved against engine-11 (M2 16405, M4 19663, M6 20367); routed with 41 router markers and 44 connections open after four repair rounds, each taken back; 114 pins over slew or capacitance limits; slack from the flow's extraction"
 engine-14,2026-12-20,pws_engine,global route,,,,"18.3% of the die over, 1102% at (362.5, 150.5)",,,,"as engine-13 with the planned 50 um spine (die 713.88 x 356.94); placed -87.5 ps; stopped at detailed routing, not converging"

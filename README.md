@@ -36,8 +36,8 @@ placed top or on the memories' typical-only view.
 | DRC, LVS, routing | clean | clean | not routed |
 | outline | near-square; 2:1 | 148.5 x 148.5 um, 59.3% | 794.88 x 397.44 um, 2.000 |
 | channels between slices | <= 12 um | | 11.77 um |
-| coverage | 90% lines and branches | 99.9%, 99.3% | |
-| mutants | 85% of 30, 70% of 20 control | 86.7%, 80% | |
+| coverage | 90% lines and branches | 99.9%, 99.3% | 99.5%, 98.7% (run verif_engine_final) |
+| mutants | 85% of 30, 70% of 20 control | 86.7%, 80% | 86.7%, 80% (run verif_engine_final) |
 | flat timing across levels | slack >= 0 | | not run on a routed top |
 
 ## What is closed and what is open
@@ -90,7 +90,7 @@ version.
 | `make model` | the protocol and pipeline model checks |
 | `make signoff` | every level from RTL to GDS, then sign-off and the project's own checks |
 
-`make test` runs the bench at both levels under the sign-off command, the
+`make test` runs the bench and its mutants at both levels under the sign-off command, the
 slice through placement, the equivalence proofs of that netlist, the early
 sign-off of both levels, and the floorplan check together with its failing
 case. It prints `N passed, N failed` and exits non-zero on any failure.
