@@ -24,16 +24,16 @@ placed top or on the memories' typical-only view.
 
 | target | limit | pws_slice | pws_engine |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS (27 checks) | FAIL: not routed |
-| core clock, setup at SS with 5% OCV | 830 MHz, slack >= 0 | +24.8 ps | +39.6 ps after the tree; -172.9 ps at global route on congested wires |
-| hold at SS and FF | slack >= 0 | +12.9 ps (FF) | +10.1 ps after the tree (flow) |
+| sign-off verdict | SIGNOFF PASS | PASS (27 checks) | not run on a routed top |
+| core clock, setup at SS with 5% OCV | 830 MHz, slack >= 0 | +24.8 ps | +52.9 ps, flow extraction (engine-13) |
+| hold at SS and FF | slack >= 0 | +12.9 ps (FF) | +6.6 ps, flow extraction (engine-13) |
 | cells | 24,000 / 14,000 planned | 23,905 (`REFILL_DEPTH` 8) | 23,522 of its own |
 | SLVT share | <= 25% of cells | 9.5% | 5.6% (engine with slices 8.9%) |
 | update throughput | >= 1.66 G/s | 1.66 (bench workload) | 1.66 |
 | snoop response | <= 10 cycles | 4 cycles in the slice | 8 cycles (assertion on every snoop) |
 | idle standard-cell power | <= 15% of full load | | 8.7%, estimate (placed top, no top tree) |
 | static IR drop | 0.8% slice, 1.7% top | 0.30% | not measured |
-| DRC, LVS, routing | clean | clean | not routed |
+| DRC, LVS, routing | clean | clean | 41 router markers, 44 open connections (engine-13) |
 | outline | near-square; 2:1 | 148.5 x 148.5 um, 59.3% | 794.88 x 397.44 um, 2.000 |
 | channels between slices | <= 12 um | | 11.77 um |
 | coverage | 90% lines and branches | 99.9%, 99.3% | 99.5%, 98.7% (run verif_engine_final) |
@@ -50,14 +50,15 @@ core tree.
 
 Open, each with its figure in `signoff/pending`:
 
-* The top does not route. Global routing overflows on M2, M4 and M6 in the
-  middle of the spine (`runs/engine-11-route.rst`). The slices were first
-  placed in an order that did not match the RTL's columns, so every column's
-  logic was wired to a slice in another column; that is corrected, and the
-  next run is judged at global route.
-* Because the top is not routed, its sign-off, flat timing across the
-  levels, the slice rebudget, the top's IR drop and the hand-off views
-  (`make views`) are not done.
+* The top is not clean. The slices were first placed in an order that did
+  not match the RTL's columns, so most column logic was wired to a slice in
+  another column and global routing overflowed (`runs/engine-11-route.rst`).
+  With that corrected, the top routes with a 91 um spine, not the planned
+  50 um, and leaves 41 router markers and 44 open connections in the middle
+  of the spine (`runs/engine-13-route.rst`).
+* The top's sign-off, flat timing across the levels on the routed top, the
+  slice rebudget, the top's IR drop and the hand-off views (`make views`)
+  are not done.
 * `ntf_ready` and `rfq_ready` are not registered at the slice boundary, and
   carry their own budgets (`doc/budget.rst`).
 
