@@ -379,7 +379,7 @@ Order
   cycle as refill data counts as earlier and marks that refill raced.
 * Snoops may overtake updates and arms accepted before them. Either order
   gives one of the outcomes above, and both are allowed. An update or arm
-  accepted after a snoop never overtakes it.
+  accepted after a snoop, or in the same cycle, never overtakes it.
 * The host side presents an update that the receive pipeline wrote after a
   processor's write to the same word only once that write's snoop has been
   accepted. Otherwise the update could reach a cached value that the

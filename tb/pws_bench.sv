@@ -1265,6 +1265,51 @@ package pws_bench_pkg;
       tick(100);
     endtask
 
+    // An arm miss 0 to 5 cycles behind an update that fires one of four
+    // waits in a full set. The arm must see the way that the update freed.
+    task test_fire_then_arm(int slice);
+      addr_t  words [4];
+      int     indices [4];
+      addr_t  extra;
+      int     extra_index;
+      longint start;
+
+      model.note($sformatf("arm miss 0 to 5 cycles after an update frees a way of a full set of slice %0d", slice));
+      for (int gap = 0; gap <= 5; gap++) begin
+        for (int way = 0; way < 4; way++) begin
+          words[way]   = new_word(slice, 110 + gap);
+          indices[way] = new_index();
+          model.preload(words[way], 5);
+          send_arm(words[way], COND_GE, 100, indices[way]);
+        end
+        for (int way = 0; way < 4; way++) wait_answers(words[way], 1);
+        wait_inputs_idle();
+        tick(60);
+
+        extra       = new_word(slice, 110 + gap);
+        extra_index = new_index();
+        model.preload(extra, 7);
+        start = cycle + 4;
+        send_update(0, 1'b0, words[0], 100, start);
+        send_arm(extra, COND_GE, 0, extra_index, start + gap);
+        expect_outcome(indices[0], NTF_FIRED, 100, 500);
+        expect_outcome(extra_index, NTF_FIRED, 7, 1000);
+        if (refill_count(extra) == 0) begin
+          mismatch("rfq", $sformatf("a refill for the arm of %h %0d cycles after the update that freed a way", extra, gap),
+                   "none");
+        end
+        if (arm_accept_cycle.exists(extra_index) && update_accept_cycle.exists(words[0]) &&
+            arm_accept_cycle[extra_index] - update_accept_cycle[words[0]] != gap) begin
+          model.note($sformatf("gap %0d came out as %0d", gap, arm_accept_cycle[extra_index] - update_accept_cycle[words[0]]));
+        end
+
+        // the other three waits still fire
+        for (int way = 1; way < 4; way++) send_update(way % 2, 1'b0, words[way], 100 + way);
+        for (int way = 1; way < 4; way++) expect_outcome(indices[way], NTF_FIRED, 100 + way, 500);
+        tick(40);
+      end
+    endtask
+
     task test_replaced(int slice);
       addr_t  addr;
       int     first;
@@ -1777,6 +1822,134 @@ package pws_bench_pkg;
         for (int word = 0; word < 2; word++) send_snoop(words[word], 1'b1, 500 + word, start + gap * word, 1'b1);
         for (int word = 0; word < 2; word++) expect_outcome(indices[word], NTF_FIRED, 500 + word, 1000);
         tick(20);
+      end
+    endtask
+
+    // A processor write to an armed VALID word, its snoop accepted one cycle
+    // before an ADD of the word and in the same cycle. The ADD must not reach
+    // the stale line, so the wait fires on the refetched sum only.
+    task test_snoop_before_update(int slice);
+      addr_t  addr;
+      int     index;
+      longint start;
+      longint offset;
+
+      model.note($sformatf("snoop after a processor write, 1 and 0 cycles ahead of an ADD of the word, slice %0d", slice));
+      for (int gap = 1; gap >= 0; gap--) begin
+        addr  = new_word(slice, 170 + gap);
+        index = new_index();
+        model.preload(addr, 5);
+        prepare_armed(addr, COND_GE, 10, index);
+        start = cycle + 6;
+
+        // A snoop of another word two cycles ahead holds snp_ready low for a
+        // cycle, so the snoop of X waits with its write already in memory and
+        // is accepted together with the ADD.
+        if (gap == 0) send_snoop(new_word(slice, 180), 1'b0, 0, start - 2);
+        send_snoop(addr, 1'b1, 20, start - 1);
+        send_update(0, 1'b1, addr, 5, start, 1'b1);
+        expect_outcome(index, NTF_FIRED, 25, 1000);
+        wait_response(addr, 1);
+
+        offset = update_accept_cycle[addr] - snoop_accept_cycle[addr];
+        if (offset != gap) begin
+          mismatch("snp_ready", $sformatf("the snoop of %h accepted %0d cycles before the ADD", addr, gap),
+                   $sformatf("%0d cycles", offset));
+        end
+        tick(40);
+      end
+    endtask
+
+    // Old refill data of a FILLING word presented 2 cycles before to 2 cycles
+    // after the snoop of a processor write. A GE wait holds on both values and
+    // must fire on the new one; an EQ wait on the old value must stay silent.
+    task test_refill_around_snoop(int slice);
+      addr_t  addr;
+      int     index;
+      longint target;
+      longint data_cycle;
+      bit     equal;
+
+      model.note($sformatf("old refill data 2 cycles before to 2 after a snoop of its word, slice %0d", slice));
+      for (int kind = 0; kind < 2; kind++) begin
+        equal = (kind == 1);
+        for (int offset = -2; offset <= 2; offset++) begin
+          addr  = new_word(slice, 140 + offset + 8 * kind);
+          index = new_index();
+          model.preload(addr, 12);
+          host.hold(addr);
+          send_arm(addr, equal ? COND_EQ : COND_GE, equal ? 12 : 10, index);
+          wait_refills(addr, 1);
+          tick(30);
+
+          host.forced_data[addr] = 12;
+          target = cycle + 12;
+          send_snoop(addr, 1'b1, 15, target - offset);
+          while (cycle < target - 2) tick();
+          host.release_word(addr);
+          wait_answers(addr, 1, 200);
+          data_cycle = host.answer_cycle.exists(addr) ? host.answer_cycle[addr] : -1;
+          wait_response(addr, 1);
+          if (snoop_accept_cycle.exists(addr) && data_cycle - snoop_accept_cycle[addr] != offset) begin
+            model.note($sformatf("refill data %0d cycles from the snoop came out at %0d", offset,
+                                 data_cycle - snoop_accept_cycle[addr]));
+          end
+
+          if (equal) begin
+            expect_silent(index, 150);
+            wait_answers(addr, 2, 500);
+            send_update(0, 1'b0, addr, 12);
+            expect_outcome(index, NTF_FIRED, 12, 500);
+          end else begin
+            expect_outcome(index, NTF_FIRED, 15, 1000);
+          end
+          tick(40);
+        end
+      end
+    endtask
+
+    // Two snoops of one VALID word two cycles apart, unarmed and armed. The
+    // second response must show the line as the first snoop left it.
+    task test_snoop_pair_one_word(int slice);
+      addr_t      addr;
+      int         index;
+      longint     start;
+      logic [2:0] first;
+      logic [2:0] second;
+      logic [2:0] expected [2][2] = '{'{3'b100, 3'b000}, '{3'b110, 3'b111}};
+
+      model.note($sformatf("two snoops of one VALID word two cycles apart, unarmed and armed, slice %0d", slice));
+      for (int armed = 0; armed < 2; armed++) begin
+        addr = new_word(slice, 160 + armed);
+        model.preload(addr, 5);
+        if (armed) begin
+          index = new_index();
+          prepare_armed(addr, COND_GE, 100, index);
+        end else begin
+          prepare_cached(addr);
+        end
+
+        start = cycle + 4;
+        send_snoop(addr, 1'b0, 0, start);
+        send_snoop(addr, armed, 100, start + 2);
+        wait_response(addr, 1);
+        first = snoop_result.exists(addr) ? snoop_result[addr] : 3'bxxx;
+        wait_response(addr, 2);
+        second = (responses_for.exists(addr) && responses_for[addr] == 2) ? snoop_result[addr] : 3'bxxx;
+        if (snoop_accept_cycle[addr] != start + 2) begin
+          mismatch("snp_ready", $sformatf("the second snoop of %h accepted at cycle %0d", addr, start + 2),
+                   $sformatf("cycle %0d", snoop_accept_cycle[addr]));
+        end
+        if (first !== expected[armed][0]) begin
+          mismatch("snp_rsp", $sformatf("hit, armed, filling %b for the first snoop of %h", expected[armed][0], addr),
+                   $sformatf("%b", first));
+        end
+        if (second !== expected[armed][1]) begin
+          mismatch("snp_rsp", $sformatf("hit, armed, filling %b for the second snoop of %h", expected[armed][1], addr),
+                   $sformatf("%b", second));
+        end
+        if (armed) expect_outcome(index, NTF_FIRED, 100, 1000);
+        tick(40);
       end
     endtask
 
@@ -2452,6 +2625,7 @@ package pws_bench_pkg;
         "allocate": begin
           for (int slice = 0; slice < NUM_SLICES; slice++) begin
             test_set_full_race(slice);
+            test_fire_then_arm(slice);
             test_replaced(slice);
             test_refill_entries_busy(slice);
           end
@@ -2463,7 +2637,10 @@ package pws_bench_pkg;
             test_snoop_after_arm(slice);
             test_snoop_after_fire(slice);
             test_snoop_overtakes_refill(slice);
+            test_snoop_before_update(slice);
             test_snoop_pending_pair(slice);
+            test_refill_around_snoop(slice);
+            test_snoop_pair_one_word(slice);
             test_snoop_between_updates(slice);
             test_snoop_other_set_between_updates(slice);
             race_entries_to_retry(slice, 2, slice % 2);
