@@ -48,3 +48,11 @@ the spine. The planned 50 um spine remains far from routable. Sign-off of
 this layout has not been run. The next run registers the broadcast buses
 once per column, which takes the long spine wires and their repeaters out of
 the middle of the spine.
+
+The finishing stage then stops at the final report, before the GDS merge,
+because extraction refuses a layout with router faults::
+
+    [ERROR RCX-0577] 42 faults of the layout; no parasitics are kept.
+
+So the top has a routed database and ``runs/pws_engine.png`` shows it, but it
+has no GDS yet.

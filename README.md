@@ -10,7 +10,7 @@ words in four ways of 256 sets, in eight SRAM macros, so the engine holds
 
 ![Slice layout, routed: four memory columns at the sides, logic in the centre, ports on the south edge](runs/pws_slice.png)
 
-The picture is the routed `pws_slice` (148.5 um square). The top is not routed yet; `runs/pws_engine.png` shows its floorplan.
+The picture is the routed `pws_slice` (148.5 um square). `runs/pws_engine.png` shows the routed top of run engine-13, which still has router faults and no GDS.
 
 The design is **not signed off**. What is closed and what is open is listed
 below and in `signoff/pending`.
