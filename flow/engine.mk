@@ -20,7 +20,7 @@ ENGINE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SLICE_GDS=$(SLICE_GDS) \
   -o $(ENGINE_RESULTS)/1_2_yosys.v -o $(ENGINE_RESULTS)/1_2_yosys.sdc
 
-$(ENGINE_BUILD)/synth.inputs: FORCE
+$(ENGINE_BUILD)/synth.inputs: FORCE | $(SLICE_SLOW_LIB)
 	$(call content_stamp,$@,$(ENGINE_RTL) $(ENGINE_SDC) $(TOOLS_DIR)synth.tcl $(TOOLS_DIR)tools.mk $(SLICE_SLOW_LIB))
 
 $(ENGINE_NETLIST): $(ENGINE_BUILD)/synth.inputs

@@ -65,7 +65,7 @@ SLICE_VIEWS = $(SLICE_BUILD)/views
 # The top's synthesis asks for the views; they come from the stage named.
 $(SLICE_VIEWS)/pws_slice_slow.lib:
 	$(MAKE) -f $(FLOW_MAKEFILE) $(if $(filter 3_place,$(SLICE_VIEW_STAGE)),slice-place,$(if $(filter 4_cts,$(SLICE_VIEW_STAGE)),slice-cts,slice-final))
-	$(MAKE) -f $(FLOW_MAKEFILE) slice-abstract
+	$(MAKE) -f $(FLOW_MAKEFILE) slice-abstract SLICE_VIEW_STAGE=$(SLICE_VIEW_STAGE)
 
 .PHONY: slice-abstract
 slice-abstract:
