@@ -352,15 +352,20 @@ module eng_host_if
   assign {ntf_index, ntf_status, ntf_value} = ntf_out_data;
 
   // REFILL REQUEST OUTPUT
+  // The output register empties at the edge that steps the generation, so
+  // a request issued before the reset never leaves with the new one.
   logic        rfq_valid_q;
   logic [51:0] rfq_out_data;
+  logic        rfq_output_reset;
+
+  assign rfq_output_reset = reset_pending | core_reset;
 
   eng_chain_stage #(
     .INPUTS (1),
     .WIDTH  (52)
   ) u_rfq_output (
     .clk        (clk),
-    .core_reset (core_reset),
+    .core_reset (rfq_output_reset),
     .in_valid   (rfq_chain_valid),
     .in_ready   (rfq_chain_ready),
     .in_data    (rfq_chain_data),
