@@ -202,7 +202,12 @@ Top
      - spine centre: reset synchronizers and the reset state
 
 The two update ports and the arm, snoop and refill-data buses are broadcast
-along the spine and each column picks its own. Each slice has a request
+along the spine, and each column takes one copy of them into its own
+registers and picks its requests from there. Without those registers each
+bus bit fanned out to the request queues of all eight slices, and the
+repeater trees put about 4,000 nets across the middle of the spine, against
+about 900 bus bits (run engine-13). Every column adds the same cycle, so the
+streams keep their port order at every column. Each slice has a request
 queue of at least four entries in its column that takes both update ports
 and an arm in one cycle, so the update ports don't stall on collisions when
 addresses spread over the slices. Notifications and refill requests run
@@ -224,22 +229,26 @@ their own path of fixed latency, so every column takes the same count:
    * - 0
      - port register
    * - 1
-     - broadcast to the column, target slice's clock gate enabled
+     - broadcast register in the east strip, target slice's clock gate enabled
    * - 2
-     - slice port register
+     - column register
    * - 3
-     - tag read
+     - slice port register
    * - 4
-     - compare
+     - tag read
    * - 5
-     - slice response register
+     - compare
    * - 6
-     - column response register
+     - slice response register
    * - 7
+     - column response register
+   * - 8
      - east output register
 
-That leaves three cycles of margin. The top accepts at most one snoop every
-two cycles, and snoops never wait for a refill entry.
+The response is valid at the port in cycle 9, one cycle inside the bound
+(the bench's worst case over every snoop of run ``snoop`` is 9). The top
+accepts at most one snoop every two cycles, and snoops never wait for a
+refill entry.
 
 Clocking and power
 ------------------

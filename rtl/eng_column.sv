@@ -112,42 +112,100 @@ module eng_column
   logic [1:0] linger_count [2];
   logic [1:0] rsp_take;
 
+  logic [1:0]          col_upd0_write;
+  logic                col_upd0_op;
+  logic [ADDR_W-1:0]   col_upd0_addr;
+  logic [WORD_W-1:0]   col_upd0_operand;
+  logic [1:0]          col_upd1_write;
+  logic                col_upd1_op;
+  logic [ADDR_W-1:0]   col_upd1_addr;
+  logic [WORD_W-1:0]   col_upd1_operand;
+  logic [1:0]          col_arm_write;
+  logic [ADDR_W-1:0]   col_arm_addr;
+  logic [1:0]          col_arm_cond;
+  logic [WORD_W-1:0]   col_arm_operand;
+  logic [INDEX_W-1:0]  col_arm_index;
+  logic [1:0]          col_rfd_write;
+  logic [ENTRY_W-1:0]  col_rfd_entry;
+  logic [WORD_W-1:0]   col_rfd_data;
+  logic [1:0]          col_snp_wake;
+  logic [1:0]          col_snp_valid;
+  logic [ADDR_W-1:0]   col_snp_addr;
+  logic [SNP_ID_W-1:0] col_snp_id;
+
   assign test_enable = scan_en | test_mode;
 
+  // BROADCAST REGISTERS
+  // Each column takes one copy of every broadcast bus into registers of its
+  // own, so that a bus crosses the spine as one wire a bit. Every column adds
+  // the same cycle, which keeps the streams in port order at every column.
+  // The buses hold their value between transfers, so the data registers need
+  // no enable.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      col_upd0_write <= '0;
+      col_upd1_write <= '0;
+      col_arm_write  <= '0;
+      col_rfd_write  <= '0;
+      col_snp_wake   <= '0;
+      col_snp_valid  <= '0;
+    end else begin
+      col_upd0_write <= {upd0_target[LOWER], upd0_target[UPPER]};
+      col_upd1_write <= {upd1_target[LOWER], upd1_target[UPPER]};
+      col_arm_write  <= {arm_target[LOWER], arm_target[UPPER]};
+      col_rfd_write  <= {rfd_target[LOWER], rfd_target[UPPER]};
+      col_snp_wake   <= {snp_wake[LOWER], snp_wake[UPPER]};
+      col_snp_valid  <= {snp_target[LOWER], snp_target[UPPER]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    col_upd0_op      <= upd0_op;
+    col_upd0_addr    <= upd0_addr;
+    col_upd0_operand <= upd0_operand;
+    col_upd1_op      <= upd1_op;
+    col_upd1_addr    <= upd1_addr;
+    col_upd1_operand <= upd1_operand;
+    col_arm_addr     <= arm_addr;
+    col_arm_cond     <= arm_cond;
+    col_arm_operand  <= arm_operand;
+    col_arm_index    <= arm_index;
+    col_rfd_entry    <= rfd_entry;
+    col_rfd_data     <= rfd_data;
+    col_snp_addr     <= snp_addr;
+    col_snp_id       <= snp_id;
+  end
+
   // BROADCAST SELECTION
-  assign incoming[0]     = upd0_target[UPPER] | upd1_target[UPPER] | arm_target[UPPER] | rfd_target[UPPER];
-  assign incoming[1]     = upd0_target[LOWER] | upd1_target[LOWER] | arm_target[LOWER] | rfd_target[LOWER];
-  assign wake[0]         = snp_wake[UPPER];
-  assign wake[1]         = snp_wake[LOWER];
-  assign slice_snp_valid = {snp_target[LOWER], snp_target[UPPER]};
-  assign slice_snp_addr  = snp_addr;
-  assign slice_snp_id    = snp_id;
+  assign incoming        = col_upd0_write | col_upd1_write | col_arm_write | col_rfd_write;
+  assign wake            = col_snp_wake;
+  assign slice_snp_valid = col_snp_valid;
+  assign slice_snp_addr  = col_snp_addr;
+  assign slice_snp_id    = col_snp_id;
 
   // REQUEST QUEUES
   for (genvar row = 0; row < 2; row++) begin : gen_queue
-    localparam int SLICE = COLUMN + 4 * row;
-
     eng_request_queue #(
       .DEPTH_LOG2 (DEPTH_LOG2)
     ) u_queue (
       .clk             (clk),
       .core_reset      (core_reset),
-      .upd0_write      (upd0_target[SLICE]),
-      .upd0_op         (upd0_op),
-      .upd0_addr       (upd0_addr),
-      .upd0_operand    (upd0_operand),
-      .upd1_write      (upd1_target[SLICE]),
-      .upd1_op         (upd1_op),
-      .upd1_addr       (upd1_addr),
-      .upd1_operand    (upd1_operand),
-      .arm_write       (arm_target[SLICE]),
-      .arm_addr        (arm_addr),
-      .arm_cond        (arm_cond),
-      .arm_operand     (arm_operand),
-      .arm_index       (arm_index),
-      .rfd_write       (rfd_target[SLICE]),
-      .rfd_entry       (rfd_entry),
-      .rfd_data        (rfd_data),
+      .upd0_write      (col_upd0_write[row]),
+      .upd0_op         (col_upd0_op),
+      .upd0_addr       (col_upd0_addr),
+      .upd0_operand    (col_upd0_operand),
+      .upd1_write      (col_upd1_write[row]),
+      .upd1_op         (col_upd1_op),
+      .upd1_addr       (col_upd1_addr),
+      .upd1_operand    (col_upd1_operand),
+      .arm_write       (col_arm_write[row]),
+      .arm_addr        (col_arm_addr),
+      .arm_cond        (col_arm_cond),
+      .arm_operand     (col_arm_operand),
+      .arm_index       (col_arm_index),
+      .rfd_write       (col_rfd_write[row]),
+      .rfd_entry       (col_rfd_entry),
+      .rfd_data        (col_rfd_data),
       .req_valid       (slice_req_valid[row]),
       .req_ready       (slice_req_ready[row]),
       .req_kind        (slice_req_kind[row]),
