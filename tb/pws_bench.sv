@@ -127,6 +127,12 @@ package pws_bench_pkg;
     bit     unordered;
   } snoop_item_t;
 
+  typedef struct {
+    int         edge_after_fall;               // 1 at the first rising edge after rst_n fell
+    refill_id_t id;
+    addr_t      addr;
+  } reset_request_t;
+
   typedef enum int {TRAFFIC_NONE, TRAFFIC_WORKLOAD, TRAFFIC_RANDOM} traffic_t;
 
   // TESTBENCH
@@ -175,6 +181,8 @@ package pws_bench_pkg;
     longint     last_activity_cycle;
     int         snoop_latency_worst;
     int         snoop_latency_count;
+    refill_id_t last_rfq_id;
+    reset_request_t reset_requests [$];        // refill requests taken while a core reset starts or acts
 
     // RESET STATE
     bit     core_reset_falling;                // rst_n low, the reset not acting yet
@@ -442,6 +450,12 @@ package pws_bench_pkg;
         snoop_presented = 1'b0;
       end
 
+      // refill requests taken during a core reset
+      if (in_core_reset() && sample.rfq_valid === 1'b1 && sample.rfq_ready) begin
+        reset_requests.push_back('{edge_after_fall: int'(cycle - core_reset_fall_cycle + 1), id: sample.rfq_id,
+                                   addr: sample.rfq_addr});
+      end
+
       // engine outputs, which the checks above flag during the core reset and
       // which mean nothing before the first reset has acted
       if (core_reset_active || (core_reset_falling && core_resets == 0)) return;
@@ -456,6 +470,7 @@ package pws_bench_pkg;
         if (trace) model.note($sformatf("rfq %h %h", sample.rfq_id, sample.rfq_addr));
         model.refill_request(sample.rfq_id, sample.rfq_addr);
         host.rfq_accepted(sample.rfq_id, sample.rfq_addr, cycle);
+        last_rfq_id = sample.rfq_id;
         last_activity_cycle = cycle;
       end
 
@@ -2158,6 +2173,74 @@ package pws_bench_pkg;
       tick(60);
     endtask
 
+    // REFILL REQUEST AT THE START OF A CORE RESET
+    // A request waits at the output with rfq_ready low, and rfq_ready rises
+    // for the k-th edge after rst_n falls and then stays high. A request
+    // taken at edges 1 to 4 must carry the generation from before the reset,
+    // or the answer to it would be taken as current data.
+    task test_refill_request_at_reset();
+      addr_t  first;
+      addr_t  waiting;
+      int     generation_before;
+      longint fall_expected;
+      bit     taken;
+      int     taken_generation;
+      int     waited;
+
+      model.note("refill request waiting at the output as a core reset starts");
+      for (int k = 1; k <= 4; k++) begin
+        open_host();
+        host.rfq_closed_until = 0;
+
+        // one request taken in this generation
+        first = new_word(k - 1, random_below(256));
+        send_arm(first, COND_EQ, NEVER, new_index());
+        wait_refills(first, 1, 500);
+        generation_before = int'(last_rfq_id[RFD_ID_W-1 -: GEN_W]);
+
+        // a second request held at the output
+        host.rfq_closed_until = WATCHDOG_CYCLES;
+        tick(2);
+        waiting = new_word(k + 3, random_below(256));
+        send_arm(waiting, COND_EQ, NEVER, new_index());
+        for (waited = 0; waited < 500 && !(rfq_held && rfq_held_payload[ADDR_W-1:0] == waiting); waited++) tick();
+        if (waited == 500) mismatch("rfq_valid", $sformatf("a refill request for %h waiting at the output", waiting), "none");
+        tick(4);
+
+        // rst_n falls after the next edge, so edge k after the fall is cycle + 1 + k
+        reset_requests.delete();
+        fall_expected         = cycle + 2;
+        host.rfq_closed_until = cycle + 1 + k;
+        core_reset(8);
+        host.rfq_closed_until = 0;
+        if (core_reset_fall_cycle != fall_expected) begin
+          mismatch("rst_n", $sformatf("low first at cycle %0d", fall_expected), $sformatf("cycle %0d", core_reset_fall_cycle));
+        end
+
+        taken = 1'b0;
+        foreach (reset_requests[position]) begin
+          if (reset_requests[position].edge_after_fall >= 5) begin
+            mismatch("rfq_valid", "no refill request taken from the fifth edge after rst_n fell until the reset ended",
+                     $sformatf("request %h for %h at edge %0d", reset_requests[position].id, reset_requests[position].addr,
+                               reset_requests[position].edge_after_fall));
+          end else if (int'(reset_requests[position].id[RFD_ID_W-1 -: GEN_W]) != generation_before) begin
+            mismatch("rfq_id", $sformatf("generation %0d, from before the reset, in the request for %h taken at edge %0d after rst_n fell",
+                                         generation_before, reset_requests[position].addr,
+                                         reset_requests[position].edge_after_fall),
+                     $sformatf("generation %0d", reset_requests[position].id[RFD_ID_W-1 -: GEN_W]));
+          end
+          if (reset_requests[position].addr == waiting && reset_requests[position].edge_after_fall == k) begin
+            taken            = 1'b1;
+            taken_generation = int'(reset_requests[position].id[RFD_ID_W-1 -: GEN_W]);
+          end
+        end
+        model.note($sformatf("rfq_ready high from edge %0d after rst_n fell: the waiting request %s", k,
+                             taken ? $sformatf("was taken there with generation %0d", taken_generation)
+                                   : "was not taken"));
+      end
+      drain();
+    endtask
+
     // CORE RESET
     task test_core_reset();
       addr_t held [4];
@@ -2658,6 +2741,7 @@ package pws_bench_pkg;
           test_mode_level = 1'b0;
         end
         "reset": begin
+          test_refill_request_at_reset();
           test_core_reset();
           test_write_cut_by_reset();
           test_axi_cut_by_reset();

@@ -47,6 +47,7 @@ package pws_host_pkg;
     ready_pattern ntf_pattern;
     int delay_min = 2;
     int delay_max = 24;
+    longint rfq_closed_until;                  // rfq_ready low at every edge before this one
     bit hold_all;
     bit hold_word [addr_t];
     bit answer_once [addr_t];                  // held again once one answer is chosen
@@ -128,7 +129,7 @@ package pws_host_pkg;
     function void step(longint cycle);
       int candidates [$];
       int choice;
-      rfq_ready = rfq_pattern.next();
+      rfq_ready = rfq_pattern.next() && cycle + 1 >= rfq_closed_until;
       ntf_ready = ntf_pattern.next();
       if (!rfd_valid && rfd_pattern.next()) begin
         foreach (requests[position]) begin
