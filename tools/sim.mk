@@ -45,6 +45,7 @@ endef
 
 # VERILATOR, AS SIGN-OFF RUNS THE BENCH
 $(SIM_DIR)/verilator/Vpws_engine_tb: $(SIM_RTL) $(SIM_BENCH) tb/pws_engine_tb.f
+	mkdir -p $(SIM_DIR)
 	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(SIM_THREADS) \
 	  --top-module pws_engine_tb -Mdir $(SIM_DIR)/verilator \
 	  $(SIM_RTL) $(SIM_CELLS) -f tb/pws_engine_tb.f > $(SIM_DIR)/verilator.log 2>&1 \
