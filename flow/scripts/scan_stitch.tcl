@@ -212,7 +212,8 @@ foreach {pattern count} $plan {
     if {![dict exists $groups $pattern]} {
         utl::error FLW 731 "no scan flops on clock $pattern"
     }
-    set ordered [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 [dict get $groups $pattern]]] { lindex $entry 2 }]
+    # band first, then the place along it (the second sort is stable)
+    set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $groups $pattern]]] { lindex $entry 2 }]
     set flop_count [llength $ordered]
     if {$flop_count < $count} {
         utl::error FLW 735 "$flop_count scan flops on clock $pattern for $count chains"
