@@ -38,12 +38,12 @@ engine-synth: $(ENGINE_NETLIST)
 engine-floorplan: engine-synth
 	$(call refresh,$(ENGINE_RESULTS),1_synth,$(ENGINE_NETLIST))
 	$(call refresh,$(ENGINE_RESULTS),2_1_floorplan,$(PROJECT_DIR)/flow/pws_engine/config.mk $(ENGINE_SDC) \
-	  $(FLOW_SCRIPTS)/engine_pins.tcl $(FLOW_SCRIPTS)/engine_macros.tcl $(FLOW_SCRIPTS)/engine_pdn.tcl \
+	  $(FLOW_SCRIPTS)/engine_pins.tcl $(FLOW_SCRIPTS)/engine_macros.tcl $(FLOW_SCRIPTS)/engine_regions.tcl $(FLOW_SCRIPTS)/engine_pdn.tcl \
 	  $(FLOW_SCRIPTS)/scan_swap.tcl)
 	$(ENGINE_FLOW) floorplan
 
 engine-place: engine-floorplan
-	$(call refresh,$(ENGINE_RESULTS),3_3_place_gp,$(FLOW_SCRIPTS)/scan_stitch.tcl)
+	$(call refresh,$(ENGINE_RESULTS),3_3_place_gp,$(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/engine_global_place.tcl)
 	$(call refresh,$(ENGINE_RESULTS),3_4_place_resized,$(FLOW_SCRIPTS)/place_repair.tcl)
 	$(ENGINE_FLOW) place
 	$(MAKE) -f $(FLOW_MAKEFILE) $(ENGINE_RESULTS)/3_place.def

@@ -21,11 +21,10 @@ export ADDITIONAL_LIBS = $(SLICE_SLOW_LIB)
 export ADDITIONAL_GDS  = $(SLICE_GDS)
 
 # FLOORPLAN
-# A 2:1 outline of 1464 rows. The spine is 91 um tall, not the planned
-# 50 um: at 50 um its middle asked global routing for about 1.6 times the
-# horizontal tracks that it holds.
-export DIE_AREA  = 0 0 794.88 397.44
-export CORE_AREA = 1.08 1.08 793.8 396.36
+# A 2:1 outline about a 50 um spine (floorplan in the plan).
+export DIE_AREA  = 0 0 713.88 356.94
+export CORE_AREA = 1.08 1.08 712.8 355.86
+export ENGINE_SPINE = 50
 export FOOTPRINT_TCL       = $(FLOW_DIR)/scripts/engine_pins.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/engine_macros.tcl
@@ -42,13 +41,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
 # PLACEMENT
-# The top's own cells take under a tenth of the room left beside the slices.
-# At a density of 0.65 they gathered at the middle of the spine, whose
-# horizontal tracks then overflowed by up to 34 a gcell in global routing.
-# 0.25 left the least overflow; 0.12 spread the cells along the spine and
-# left more.
+# The top's own cells take a small part of the room beside the slices. Each
+# module's cells are held in their part of the spine during global placement
+# (engine_regions.tcl).
 export PLACE_DENSITY          = 0.25
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/engine_global_place.tcl
 export POST_RESIZE_TCL        = $(FLOW_DIR)/scripts/place_repair.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/scripts/place_report.tcl
 export FLOW_SCRIPTS_DIR       = $(FLOW_DIR)/scripts
@@ -68,10 +65,8 @@ export HOLD_SLACK_MARGIN      = 10
 export SKIP_REPORT_METRICS    = 1
 
 # ROUTING AND FINISH
-# Global routing still overflows at the middle of the spine (4% of the die),
-# so it goes on to detailed routing with the congestion, which is bounded in
-# iterations and leaves markers there.
+# Global routing ends with about ten tracks of overflow at the mouths of the
+# middle channels, which detailed routing clears.
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-export DETAILED_ROUTE_END_ITERATION = 12
 export POST_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/../tools/route_repair.tcl
 export POST_FINAL_REPORT_TCL  = $(FLOW_DIR)/scripts/final_timing.tcl

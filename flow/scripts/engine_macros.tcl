@@ -24,7 +24,7 @@ set side [expr {double([$master getWidth]) / $micron}]
 set x_grid 0.432
 set y_grid 2.16
 set channel_limit 12.0
-set spine [expr {[info exists ::env(ENGINE_SPINE)] ? $::env(ENGINE_SPINE) : 90.0}]
+set spine $::env(ENGINE_SPINE)
 
 # Columns: the channel is the largest one under the limit on the grid.
 set step [expr {floor(($side + $channel_limit) / $x_grid) * $x_grid}]
@@ -46,3 +46,5 @@ for {set column 0} {$column < 4} {incr column} {
     [$block findInst $upper] setPlacementStatus FIRM
     [$block findInst $lower] setPlacementStatus FIRM
 }
+
+source $::env(FLOW_SCRIPTS_DIR)/engine_regions.tcl
