@@ -317,19 +317,24 @@ tracks in 50 um, so *h* = 50 um. With *s* = 147.4, *c* = 12 and *m* = 5,
 M7, and over the slices only on M7 (vertical). M8 and M9 carry the power
 mesh down to the slices' M6 supply pins.
 
-The first layouts showed that 50 um of spine is not enough. Global routing
-overflowed on the horizontal layers, and at 91 um (die 794.88 x 397.44 um,
-end strips of 82 um) it still leaves 4% of the die over capacity, in the
-middle 240 um of the spine. The estimate above counted the buses that cross
-the spine, but not the repeaters that 800 um buses need at 830 MHz, nor the
-buffers that the repair adds after global routing, about 28,000
-(``runs/engine-11-route.rst``). Those runs also had the slices in the wrong
-columns, 2n and 2n+1 in column n, where the RTL's column n serves slices n
-and n+4. With that corrected, a 91 um spine routes to within 41 markers
-(``runs/engine-13-route.rst``), while 50 um still overflows a sixth of the
-die. The spine stays at 91 um for now. The next step is to register the
-broadcast buses once in each column, so that no spine wire runs farther
-than one column, and then to try a narrower spine again.
+The first layouts needed a 91 um spine, and even then left router faults
+in its middle. The cause was the scan stitch, which ordered flops by their
+place along a band before the band, so consecutive flops of a chain sat
+far apart. About 1,850 scan connections of the column queues crossed the
+middle of the spine, more than all the buses there. With the chains
+stitched along their bands, the spine is back to the planned 50 um
+(die 713.88 x 356.94 um, end strips of 42 um), and global routing ends with
+about ten tracks of overflow at the mouths of the middle channels, which
+detailed routing clears (``runs/engine-20-spine.rst``).
+
+During global placement each module's cells are held in their own part of
+the spine: each column's between its two slices, the control registers at
+the centre (54 um wide), the update distribution in the west strip and the
+host ports in the east strip. Unnamed gates join the group of the registers
+that they feed, or else of those that feed them, when these lie in one
+group. The regions are released after global placement, so that repair
+buffers and legalization are free. Without the regions the placer drew
+column 3's queues 150 um west towards the update ports.
 
 Scan
 ----

@@ -91,3 +91,8 @@ engine-abstract:
 	  $(PNR_RUN) $(FLOW_SCRIPTS)/slice_views.tcl > $(ENGINE_VIEWS)/views_$$corner.log 2>&1 \
 	  || { tail -20 $(ENGINE_VIEWS)/views_$$corner.log; exit 1; }; \
 	done
+
+# Supply bump points for the sign-off drop analysis, from the top's straps
+.PHONY: bumps
+bumps:
+	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/bump_sources.py $(ENGINE_RESULTS)/6_final.def -o $(PROJECT_DIR)/signoff/pws_engine.bumps.toml

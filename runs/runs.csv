@@ -24,3 +24,10 @@ engine-11,2026-12-20,pws_engine,global route,-172.88,-507.4,10.09,"4.2% of the d
 engine-12,2026-12-20,pws_engine,global route,-84.86,,10.13,"4% of the die over, 336% at (403.6, 244.0)",,,,"north-edge ports moved over the west end strip; the hot spot stayed at the middle channel's mouth, and scan_out and update-port paths grew longer; reverted"
 engine-13,2026-12-20,pws_engine,detailed route,52.87,0,6.59,"2.7% of the die over at global route, 142% at (436.6, 244.0)",41,184473,,"slices placed by the RTL's columns (column n holds u_slice_n and u_slice_n+4); spine 91 um; placed +93.8 ps; horizontal overflow at global route halved against engine-11 (M2 16405, M4 19663, M6 20367); routed with 41 router markers and 44 connections open after four repair rounds, each taken back; 114 pins over slew or capacitance limits; slack from the flow's extraction"
 engine-14,2026-12-20,pws_engine,global route,,,,"18.3% of the die over, 1102% at (362.5, 150.5)",,,,"as engine-13 with the planned 50 um spine (die 713.88 x 356.94); placed -87.5 ps; stopped at detailed routing, not converging"
+engine-15,2026-12-20,pws_engine,global route,52.35,,,"first routes 583,559 tracks over (engine-13: 215,626)",,,,"columns register the broadcast buses; 91 um spine; placed +52.35 ps; overflow grew, stopped at global routing; 4,801 nets cross the middle of the spine against about 900 bus bits"
+engine-16,2026-12-20,pws_engine,global route,-173.66,,,"first routes 1,838,611 tracks over",,,,"as engine-15 at the planned 50 um spine (die 713.88 x 356.94); stopped at global routing"
+engine-17,2026-12-20,pws_engine,placement,-1644.46,,,,,,,"placement regions for the named registers of each module; every other cell is kept out of a region, so the unnamed gates left the spine (45,000 of them in the end strips and channels) and the CSR counters' adders sat hundreds of microns from their registers; stopped"
+engine-18,2026-12-20,pws_engine,global route,60.19,,,"first routes 1,954,823 tracks over at 50 um",,,,"regions hold each module's registers and the unnamed gates of their cones during global placement, then are released; placed +55.78 ps at 91 um and +60.19 ps at 50 um; the queues now sit in their columns, but 4,700 nets still cross the middle: 1,850 of them are scan connections of the column queues, since the stitch sorted by the place along a band before the band; stopped"
+slice-12,2026-12-20,pws_slice,detailed route,54.74,0,11.66,"1 track at global route",0,,,"scan chains stitched along their bands (sort order fixed); flow's extraction; was +24.8 ps setup and +12.9 ps hold at sign-off"
+engine-19,2026-12-20,pws_engine,detailed route,12.95,,10.09,"first routes 18,211, last 4 tracks",,,,"scan order fixed, regions, 91 um spine; slack after the tree; stopped in detailed routing in favour of engine-20"
+engine-20,2026-12-20,pws_engine,detailed route,57.81,0,14.16,"first routes 56,194, last 11 tracks",0,,,"scan order fixed, regions, planned 50 um spine (die 713.88 x 356.94); routed with no router violations; 16 pins over their slew or load limit after four repair rounds; slack from the flow's extraction; slice views of session 1 (slice-11)"

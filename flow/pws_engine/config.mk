@@ -69,4 +69,5 @@ export SKIP_REPORT_METRICS    = 1
 # middle channels, which detailed routing clears.
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export POST_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/../tools/route_repair.tcl
+export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/scripts/final_layers.tcl
 export POST_FINAL_REPORT_TCL  = $(FLOW_DIR)/scripts/final_timing.tcl
