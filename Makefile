@@ -40,10 +40,10 @@ test:
 	[ $$failed -eq 0 ]
 
 ci-bench-slice:
-	signoff run signoff/pws_slice.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/slice_bench
+	signoff run signoff/pws_slice.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/slice_bench
 
 ci-bench-engine:
-	signoff run signoff/pws_engine.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/engine_bench
+	signoff run signoff/pws_engine.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/engine_bench
 
 ci-slice-place: slice-ci-place
 
