@@ -258,8 +258,12 @@ It is enabled while the core reset or the tag sweep is active, while the
 slice reports that it is not idle, for three cycles after every transfer
 that the column presents (the round trip of the registered ``idle``), and
 while ``CTRL.GATE_EN`` is clear. The top raises the enable one cycle before
-it presents any transfer to a gated slice. Inside the slice, register banks
-are gated by their enables, inferred at synthesis.
+it presents any transfer to a gated slice. Inside the slice, registers hold
+by their enables, with no clock gates of their own. In each column, the data
+registers of each broadcast stream have a clock gate that is enabled in the
+cycles that bring the column a transfer, so they draw no clock power while
+the engine idles. Without those gates, idle standard-cell power was 16.2% of
+full load on the first routed top (engine-21).
 
 A slice's registers are clocked through its gate and its own tree, so they
 arrive later than the top's flops. The top's tree is built so that slice and

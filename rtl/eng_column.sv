@@ -112,6 +112,12 @@ module eng_column
   logic [1:0] linger_count [2];
   logic [1:0] rsp_take;
 
+  logic                upd0_clk;
+  logic                upd1_clk;
+  logic                arm_clk;
+  logic                rfd_clk;
+  logic                snp_clk;
+
   logic [1:0]          col_upd0_write;
   logic                col_upd0_op;
   logic [ADDR_W-1:0]   col_upd0_addr;
@@ -139,8 +145,8 @@ module eng_column
   // Each column takes one copy of every broadcast bus into registers of its
   // own, so that a bus crosses the spine as one wire a bit. Every column adds
   // the same cycle, which keeps the streams in port order at every column.
-  // The buses hold their value between transfers, so the data registers need
-  // no enable.
+  // The data registers of a stream are clocked only in cycles that bring this
+  // column a transfer, which keeps them out of the idle power.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       col_upd0_write <= '0;
@@ -159,21 +165,68 @@ module eng_column
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_upd0_gate (
+    .clk         (clk),
+    .enable      (upd0_target[UPPER] | upd0_target[LOWER]),
+    .test_enable (test_enable),
+    .gated_clk   (upd0_clk)
+  );
+
+  clock_gate u_upd1_gate (
+    .clk         (clk),
+    .enable      (upd1_target[UPPER] | upd1_target[LOWER]),
+    .test_enable (test_enable),
+    .gated_clk   (upd1_clk)
+  );
+
+  clock_gate u_arm_gate (
+    .clk         (clk),
+    .enable      (arm_target[UPPER] | arm_target[LOWER]),
+    .test_enable (test_enable),
+    .gated_clk   (arm_clk)
+  );
+
+  clock_gate u_rfd_gate (
+    .clk         (clk),
+    .enable      (rfd_target[UPPER] | rfd_target[LOWER]),
+    .test_enable (test_enable),
+    .gated_clk   (rfd_clk)
+  );
+
+  clock_gate u_snp_gate (
+    .clk         (clk),
+    .enable      (snp_target[UPPER] | snp_target[LOWER]),
+    .test_enable (test_enable),
+    .gated_clk   (snp_clk)
+  );
+
+  always_ff @(posedge upd0_clk) begin
     col_upd0_op      <= upd0_op;
     col_upd0_addr    <= upd0_addr;
     col_upd0_operand <= upd0_operand;
+  end
+
+  always_ff @(posedge upd1_clk) begin
     col_upd1_op      <= upd1_op;
     col_upd1_addr    <= upd1_addr;
     col_upd1_operand <= upd1_operand;
-    col_arm_addr     <= arm_addr;
-    col_arm_cond     <= arm_cond;
-    col_arm_operand  <= arm_operand;
-    col_arm_index    <= arm_index;
-    col_rfd_entry    <= rfd_entry;
-    col_rfd_data     <= rfd_data;
-    col_snp_addr     <= snp_addr;
-    col_snp_id       <= snp_id;
+  end
+
+  always_ff @(posedge arm_clk) begin
+    col_arm_addr    <= arm_addr;
+    col_arm_cond    <= arm_cond;
+    col_arm_operand <= arm_operand;
+    col_arm_index   <= arm_index;
+  end
+
+  always_ff @(posedge rfd_clk) begin
+    col_rfd_entry <= rfd_entry;
+    col_rfd_data  <= rfd_data;
+  end
+
+  always_ff @(posedge snp_clk) begin
+    col_snp_addr <= snp_addr;
+    col_snp_id   <= snp_id;
   end
 
   // BROADCAST SELECTION
