@@ -6,7 +6,8 @@ import sys
 
 ROW_START_UM = 24.0
 ROW_PITCH_UM = 49.0
-POINT_OFFSETS_UM = (-6.0, 0.0, 6.0)
+BUMP_PITCH_UM = 43.2
+POINT_OFFSETS_UM = (-8.0, -4.0, 0.0, 4.0, 8.0)
 
 
 def strap_centres(def_path, layer):
@@ -47,16 +48,22 @@ def strap_centres(def_path, layer):
 
 
 def bump_points(straps, first_pick):
+    """Points under the bumps of one net: a bump every BUMP_PITCH_UM along a
+    row, on the strap nearest its place, each row shifted by half a pitch."""
     points = []
     bottom = max(strap[1] for strap in straps)
     top = min(strap[2] for strap in straps)
+    first = straps[0][0]
+    last = straps[-1][0]
     row = 0
     y = ROW_START_UM
     while y + max(POINT_OFFSETS_UM) <= top:
         if y + min(POINT_OFFSETS_UM) >= bottom:
-            pick = (first_pick + row) % 2
-            for x, _, _ in straps[pick::2]:
-                points.extend((x, y + offset) for offset in POINT_OFFSETS_UM)
+            x = first + ((first_pick + row) % 2) * BUMP_PITCH_UM / 2.0
+            while x <= last + 1e-6:
+                nearest = min(straps, key=lambda strap: abs(strap[0] - x))[0]
+                points.extend((nearest, y + offset) for offset in POINT_OFFSETS_UM)
+                x += BUMP_PITCH_UM
         row += 1
         y += ROW_PITCH_UM
     return points
@@ -80,17 +87,18 @@ def main():
     # each row shifted by one strap pair.
     lines = [
         "# Supply bumps of pws_engine, written by scripts/bump_sources.py from the",
-        "# top's DEF (make bumps). Bump rows lie 49 um apart from y = 24 um; in each",
-        "# row the bumps stand on every other M9 strap, VDD and VSS alternating, and",
-        "# the next row is shifted by one strap pair. Each bump is a 16 um pad, fed",
-        "# at three points along the strap under it.",
+        "# top's DEF (make bumps). Bump rows lie 49 um apart from y = 24 um. In each",
+        "# row the bumps of a net stand 43.2 um apart, on its M9 strap nearest that",
+        "# place, VDD and VSS alternating, and the next row is shifted by 21.6 um.",
+        "# Each bump is a 16 um pad, fed at five points over 16 um of the strap",
+        "# under it.",
         "[power]",
     ]
     for net, first_pick in ((args.power, 0), (args.ground, 1)):
         points = bump_points(straps[net], first_pick)
         lines.append(f"sources.{net} = [")
-        for start in range(0, len(points), 6):
-            chunk = points[start:start + 6]
+        for start in range(0, len(points), 5):
+            chunk = points[start:start + 5]
             lines.append("  " + ", ".join(f'["{args.layer}", {x:.2f}, {y:.1f}]' for x, y in chunk) + ",")
         lines.append("]")
     with open(args.output, "w") as handle:
