@@ -1713,6 +1713,40 @@ package pws_bench_pkg;
       tick(40);
     endtask
 
+    // Notifications held back while SETs and ADDs that fire queue up, so the
+    // lookup stalls on its notification credit with an update of the other
+    // kind behind it. Every wait fires only if each update kept its own kind
+    // and operand through the stall.
+    task test_stalled_lookup(int slice);
+      addr_t  words [12];
+      int     indices [12];
+      word_t  targets [12];
+
+      model.note($sformatf("SETs and ADDs that fire, stalled behind held notifications in slice %0d", slice));
+      for (int word = 0; word < 12; word++) begin
+        words[word] = new_word(slice, 200 + word);
+        model.preload(words[word], 20 + word);
+        prepare_cached(words[word]);
+      end
+      for (int word = 0; word < 12; word++) begin
+        indices[word] = new_index();
+        targets[word] = word % 2 == 0 ? 70 + word : 25 + word;
+        send_arm(words[word], COND_EQ, targets[word], indices[word]);
+      end
+      wait_inputs_idle();
+      tick(40);
+
+      host.ntf_pattern.hold = 1'b1;
+      for (int word = 0; word < 12; word++) begin
+        if (word % 2 == 0) send_update(0, 1'b0, words[word], targets[word]);
+        else send_update(0, 1'b1, words[word], 5);
+      end
+      tick(80);
+      host.ntf_pattern.hold = 1'b0;
+      for (int word = 0; word < 12; word++) expect_outcome(indices[word], NTF_FIRED, targets[word], 1000);
+      tick(40);
+    endtask
+
     // Refill data and a new arm of the same word accepted a few cycles apart,
     // both held in the column behind a flood of updates to other words. The
     // old wait is met by the refill's value, so it fires when the data comes
@@ -2703,6 +2737,7 @@ package pws_bench_pkg;
             test_flood(slice);
             test_arm_and_refill_order(slice);
             test_same_tag_words(slice);
+            test_stalled_lookup(slice);
           end
         end
         "allocate": begin
