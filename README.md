@@ -8,60 +8,74 @@ eight hardened copies of one partition, `pws_slice`. Each slice caches 1,024
 words in four ways of 256 sets, in eight SRAM macros, so the engine holds
 8,192 words in 64 macros.
 
-![Slice layout, routed: four memory columns at the sides, logic in the centre, ports on the south edge](runs/pws_slice.png)
+![Top layout, routed: eight slices in two rows about the spine, update ports west, host ports east, AXI north](runs/pws_engine.png)
 
-The picture is the routed `pws_slice` (148.5 um square). `runs/pws_engine.png` shows the routed top of run engine-13, which still has router faults and no GDS.
+The picture is the routed top of run engine-22 (713.88 x 356.94 um), with
+the eight slices as their abstracts; `runs/pws_slice.png` shows the routed
+slice (148.5 um square).
 
-The design is **not signed off**. What is closed and what is open is listed
-below and in `signoff/pending`.
+The slice is signed off (SIGNOFF PASS). The top's whole sign-off run on the
+layout of run engine-22 passed 29 of its 30 checks, DRC and LVS included;
+its `levels` check failed because the slice's passing run predated the last
+RTL change, so the top is **not yet signed off** in one whole run. What is
+closed and what is open is listed below and in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the sign-off run `build/signoff_runs/slice_record` of the
-slice (the layout of commit 4c24554, run `slice-11` in `runs/runs.csv`) and
-from the runs named in `runs/runs.csv` for the top. Estimates rest on a
-placed top or on the memories' typical-only view.
+The slice's figures come from its whole sign-off run (`build/signoff/pws_slice`,
+layout of run slice-12, commit daeb340) and the top's from its whole
+sign-off run on the layout of run engine-22 (commit e887a7a,
+`runs/signoff-pws_engine.txt`). Flat timing, idle
+power and the Vt share come from the project's own checks on the final
+netlists of both levels (`make checks`). The memories have only a typical
+view, so power and drop that include them are estimates.
 
 | target | limit | pws_slice | pws_engine |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS (27 checks) | not run on a routed top |
-| core clock, setup at SS with 5% OCV | 830 MHz, slack >= 0 | +24.8 ps | +52.9 ps, flow extraction (engine-13) |
-| hold at SS and FF | slack >= 0 | +12.9 ps (FF) | +6.6 ps, flow extraction (engine-13) |
-| cells | 24,000 / 14,000 planned | 23,905 (`REFILL_DEPTH` 8) | 23,522 of its own |
-| SLVT share | <= 25% of cells | 9.5% | 5.6% (engine with slices 8.9%) |
+| sign-off verdict | SIGNOFF PASS | PASS (28 checks) | FAIL: 29 passed, `levels` failed (slice run out of date) |
+| core clock, setup at SS with 5% OCV | 830 MHz, slack >= 0 | +54.1 ps | +35.8 ps |
+| hold at FF | slack >= 0 | +11.0 ps | +15.3 ps |
+| flat timing across both levels, SS and FF, both modes | slack >= 0 | | +23.5 ps setup (SS), +11.3 ps hold (FF), `runs/flat-timing-engine-22.txt` |
+| cells | 24,000 / 14,000 planned (x1.5 at most) | 23,910 | 27,007 of its own, 218,235 in all |
+| SLVT share | <= 25% of cells | 1.0% | 8.9% (2.4% with the slices) |
 | update throughput | >= 1.66 G/s | 1.66 (bench workload) | 1.66 |
-| snoop response | <= 10 cycles | 4 cycles in the slice | 8 cycles (assertion on every snoop) |
-| idle standard-cell power | <= 15% of full load | | 8.7%, estimate (placed top, no top tree) |
-| static IR drop | 0.8% slice, 1.7% top | 0.30% | not measured |
-| DRC, LVS, routing | clean | clean | 41 router markers, 44 open connections (engine-13) |
-| outline | near-square; 2:1 | 148.5 x 148.5 um, 59.3% | 794.88 x 397.44 um, 2.000 |
+| snoop response | <= 10 cycles | | 9 cycles at worst (bench, every snoop) |
+| idle standard-cell power | <= 15% of full load | | 13.1% (9.9 of 75.7 mW, typical corner) |
+| static IR drop | 0.8% slice, 1.7% top | 0.30% | 1.53% (VDD), 1.45% (VSS) |
+| DRC, LVS, routing | clean | clean | clean (0 DRC, 0 router violations, LVS by trace) |
+| outline | near-square; 2:1 | 148.5 x 148.5 um, 57.6% | 713.88 x 356.94 um, 2.000, 50.2 um spine |
 | channels between slices | <= 12 um | | 11.77 um |
-| coverage | 90% lines and branches | 99.9%, 99.3% | 99.5%, 98.7% (run verif_engine_final) |
-| mutants | 85% of 30, 70% of 20 control | 86.7%, 80% | 86.7%, 80% (run verif_engine_final) |
-| flat timing across levels | slack >= 0 | | not run on a routed top |
+| coverage | 90% lines and branches | 99.9%, 99.7% | 99.7%, 99.2% |
+| mutants | 85% of 30, 70% of 20 control | 86.7%, 80% | 86.7%, 75% (80% after the last bench test) |
 
 ## What is closed and what is open
 
 Closed: the slice, which passes its whole sign-off; the specification, the
 protocol and pipeline models (`make model`), the review table with a test
-for every finding, the bench at both levels, and the top through its clock
-tree with scan chains through the slices and the AXI tree balanced to the
-core tree.
+for every finding, the bench at both levels, scan chains at both levels with
+the scan shift through every chain of the final netlists, the four-state
+reset check, the top at the planned 50 um spine with no router violation,
+and flat timing across both levels.
 
-Open, each with its figure in `signoff/pending`:
+Open, each with its figure in `signoff/pending` or `doc/verification.rst`:
 
-* The top is not clean. The slices were first placed in an order that did
-  not match the RTL's columns, so most column logic was wired to a slice in
-  another column and global routing overflowed (`runs/engine-11-route.rst`).
-  With that corrected, the top routes with a 91 um spine, not the planned
-  50 um, and leaves 41 router markers and 44 open connections in the middle
-  of the spine (`runs/engine-13-route.rst`).
-* The top's sign-off, flat timing across the levels on the routed top, the
-  slice rebudget, the top's IR drop and the hand-off views (`make views`)
-  are not done.
+* The top's sign-off in one whole run. Its run on engine-22 failed only
+  `levels`, since the slice's passing run came before the last change to
+  `rtl/eng_column.sv`, which the slice's bench also reads. The slice's
+  sign-off was then run again whole; the top's must follow.
+* The slice rebudget. Flat timing of this first assembly is kept in
+  `runs/flat-timing-engine-22.txt`; the slice's port budgets are then set
+  from it, the slice closed again and the top reassembled.
+* Eight surviving mutants at the two levels have neither a test nor an
+  argument yet (`doc/verification.rst`), although both levels meet the bars.
 * `ntf_ready` and `rfq_ready` are not registered at the slice boundary, and
   carry their own budgets (`doc/budget.rst`).
+* The hand-off views (`make views`) are written by the flow but were not
+  built from this layout in a run of their own.
 
+The RTL is frozen as of commit e734919 (`runs/rtl-freeze.rst`): from then
+on an RTL change needs a reason from a report, a review finding or a failing
+test, named in its commit.
 
 ## Layout of the repository
 
