@@ -23,7 +23,8 @@ closed and what is open is listed below and in `signoff/pending`.
 ## Targets and results
 
 The slice's figures come from its whole sign-off run (`build/signoff/pws_slice`,
-layout of run slice-12, commit daeb340) and the top's from its whole
+layout of run slice-12, RTL and bench of commit 30764dd,
+`runs/signoff-pws_slice.txt`) and the top's from its whole
 sign-off run on the layout of run engine-22 (commit e887a7a,
 `runs/signoff-pws_engine.txt`). Flat timing, idle
 power and the Vt share come from the project's own checks on the final
@@ -62,7 +63,9 @@ Open, each with its figure in `signoff/pending` or `doc/verification.rst`:
 * The top's sign-off in one whole run. Its run on engine-22 failed only
   `levels`, since the slice's passing run came before the last change to
   `rtl/eng_column.sv`, which the slice's bench also reads. The slice's
-  sign-off was then run again whole; the top's must follow.
+  sign-off was then run again whole and passed, and the top's `levels`
+  check passes on its own (`--only levels`); the top's whole run must
+  follow, also because the bench gained a test after it.
 * The slice rebudget. Flat timing of this first assembly is kept in
   `runs/flat-timing-engine-22.txt`; the slice's port budgets are then set
   from it, the slice closed again and the top reassembled.
