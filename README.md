@@ -73,8 +73,11 @@ Open, each with its figure in `signoff/pending` or `doc/verification.rst`:
   argument yet (`doc/verification.rst`), although both levels meet the bars.
 * `ntf_ready` and `rfq_ready` are not registered at the slice boundary, and
   carry their own budgets (`doc/budget.rst`).
-* The hand-off views (`make views`) are written by the flow but were not
-  built from this layout in a run of their own.
+* The hand-off set (`make views`) follows the top's whole run, since it
+  takes that run's netlist and parasitics. The top's LEF and its three
+  Liberty views, one corner a session, were written from engine-22's final
+  database (`make engine-abstract`) without error; they were not checked
+  against flat timing.
 
 The RTL is frozen as of commit e734919 (`runs/rtl-freeze.rst`): from then
 on an RTL change needs a reason from a report, a review finding or a failing
