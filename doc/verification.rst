@@ -17,7 +17,7 @@ Resets and ``test_mode`` change while ``clk`` is low.
 The bench itself is a class in ``tb/pws_bench.sv``. It holds the queues of
 updates, arms and snoops to send, the directed tests, the traffic generators
 and the protocol checks (readies and valids during and after a reset,
-response order, the snoop latency bound). We keep three helpers beside it:
+response order, the snoop latency bound). Three classes stand beside it:
 
 * ``tb/pws_ref_model.sv``: the reference model. It keeps host memory, the
   value history of every word, the waits, the outstanding refills and the

@@ -30,7 +30,7 @@ engine-17,2026-12-20,pws_engine,placement,-1644.46,,,,,,,"placement regions for 
 engine-18,2026-12-20,pws_engine,global route,60.19,,,"first routes 1,954,823 tracks over at 50 um",,,,"regions hold each module's registers and the unnamed gates of their cones during global placement, then are released; placed +55.78 ps at 91 um and +60.19 ps at 50 um; the queues now sit in their columns, but 4,700 nets still cross the middle: 1,850 of them are scan connections of the column queues, since the stitch sorted by the place along a band before the band; stopped"
 slice-12,2026-12-20,pws_slice,detailed route,54.74,0,11.66,"1 track at global route",0,,,"scan chains stitched along their bands (sort order fixed); flow's extraction; was +24.8 ps setup and +12.9 ps hold at sign-off"
 engine-19,2026-12-20,pws_engine,detailed route,12.95,,10.09,"first routes 18,211, last 4 tracks",,,,"scan order fixed, regions, 91 um spine; slack after the tree; stopped in detailed routing in favour of engine-20"
-engine-20,2026-12-20,pws_engine,detailed route,57.81,0,14.16,"first routes 56,194, last 11 tracks",0,,,"scan order fixed, regions, planned 50 um spine (die 713.88 x 356.94); routed with no router violations; 16 pins over their slew or load limit after four repair rounds; slack from the flow's extraction; slice views of session 1 (slice-11)"
+engine-20,2026-12-20,pws_engine,detailed route,57.81,0,14.16,"first routes 56,194, last 11 tracks",0,,,"scan order fixed, regions, planned 50 um spine (die 713.88 x 356.94); routed with no router violations; 16 pins over their slew or load limit after four repair rounds; slack from the flow's extraction; slice views of slice-11"
 slice-13,2026-12-20,pws_slice,sign-off,54.10,0,11.00,,0,4046.9,23910,"whole sign-off of the slice-12 layout (run build/signoff/pws_slice): every check passes but record, whose figures are then taken into runs/signoff.csv; wire length 249,508 um against 590,670 um before the scan order was fixed"
 engine-21,2026-12-20,pws_engine,GDS,39.74,0,14.68,"first routes 61,440, last 35 tracks",0,238678,27011,"as engine-20 on the slice-12 views, with M8 and M9 resistance for the final report; 44,079 placed logic cells (16,619 of them repair buffers); slack from the flow's extraction after four repair rounds, 8 pins over limits; first top with a GDS"
 engine-21s,2026-12-20,pws_engine,sign-off,43.72,0,9.75,,,,27011,"whole sign-off of engine-21, stopped in drc: all else passes but rtl and equiv (a configuration error), structure (33 unread AXI inputs, 2 constant outputs, not yet listed) and ir (2.38% VDD, 2.50% VSS against 1.7%); flat timing +34.4 ps setup SS, +10.8 ps hold FF; idle power 16.2% (limit 15%); runs/engine-21-signoff.rst"
