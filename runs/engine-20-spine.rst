@@ -95,5 +95,6 @@ engine-20 reads::
     [WARNING RCX-0952] 16 pin(s) are past their library's limit of slew or load ...
 
 So the planned 50 um spine routes clean. Sixteen pins remain over their
-slew or load limit. engine-20 was built on the slice views of run slice-11; the slice was then rebuilt with the scan fix (slice-12) and the
+slew or load limit. engine-20 was built on the slice views of run
+slice-11; the slice was then rebuilt with the scan fix (slice-12) and the
 top rebuilt on its views as engine-21. No sign-off was run on engine-20.
