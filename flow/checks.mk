@@ -115,7 +115,7 @@ flat-timing: check-inputs
 
 # The script must fail on bad input: a missing file, a SPEF of the other
 # level, a slice SPEF cut after its first net, and a slice whose netlist is
-# not read.
+# not read. A clock arrival limit of 1 ps must fail the arrival check alone.
 FLAT_BAD_CASES    = missing foreign bare unlinked
 FLAT_BAD_missing  = CHECK_SLICE_SPEF=$(FLAT_DIR)/no_such.spef
 FLAT_BAD_foreign  = CHECK_SLICE_SPEF=$(call check_spef,pws_engine,SS)
@@ -129,6 +129,9 @@ flat-timing-fails: check-inputs
 	  $(call flat_session,func,SS,bad_$(case),$(FLAT_BAD_$(case))); status=$$?; \
 	  echo "$(case): exit $$status"; grep -h -E '^\[ERROR|^FLAT ERROR' $(FLAT_DIR)/bad_$(case).log; \
 	  if [ $$status -ne 2 ]; then failed=1; fi;) \
+	$(call flat_session,func,SS,bad_arrival,FLAT_ARRIVAL_LIMIT=1); status=$$?; \
+	echo "arrival limit of 1 ps: exit $$status"; grep -h "^FLAT FAIL" $(FLAT_DIR)/bad_arrival.txt; \
+	if [ $$status -ne 1 ] || ! grep -q "^FLAT FAIL.*clock arrival" $(FLAT_DIR)/bad_arrival.txt; then failed=1; fi; \
 	if [ $$failed -ne 0 ]; then echo "flat timing did not stop on every bad input"; exit 1; fi; \
 	echo "flat timing stops on every bad input as it must"
 

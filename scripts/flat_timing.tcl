@@ -35,6 +35,35 @@ proc worst_inside {delay slice members} {
     return ""
 }
 
+# Rising-edge arrival at the clock pin of every flop and latch, in ps, by
+# clock and by owner (the top or a slice instance). Clock gates are left
+# out, and memories are listed apart from the registers.
+proc clock_arrivals {slices} {
+    set groups [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        set ref [get_property $cell ref_name]
+        if {[string match ICG* $ref]} continue
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+        if {$path eq "NULL"} continue
+        set name [get_full_name $cell]
+        set owner top
+        foreach slice $slices {
+            if {[string first $slice/ $name] == 0} { set owner $slice; break }
+        }
+        set kind [expr {[string match fakeram* $ref] ? "memories" : "registers"}]
+        foreach clock [get_property $pin clocks] {
+            dict lappend groups [list [get_name $clock] $owner $kind] [expr {[$path arrival] * 1e12}]
+        }
+    }
+    return $groups
+}
+
+proc median {values} {
+    set values [lsort -real $values]
+    return [lindex $values [expr {[llength $values] / 2}]]
+}
+
 proc worst_path {delay} {
     set found ""
     foreach path [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] {
@@ -117,9 +146,48 @@ if {[lsearch -regexp $lines {^u_\S+ .* -( |$)}] >= 0} {
 }
 lappend lines ""
 
+# CLOCK ARRIVAL
+# A tree's arrival is the median over its registers. Every slice's
+# registers must arrive within the limit of the top's core_clk registers,
+# and the top's axi_clk registers within it too, so that paths between
+# them and crossings between the clocks see no more skew than that.
+set arrival_limit [input FLAT_ARRIVAL_LIMIT 30]
+set arrivals [clock_arrivals $slices]
+lappend lines "clock arrival at register clock pins (ps)"
+lappend lines [format "%-9s %-10s %-9s %7s %7s %7s %7s" clock owner kind count min median max]
+foreach key [lsort -dictionary [dict keys $arrivals]] {
+    set values [lsort -real [dict get $arrivals $key]]
+    lappend lines [format "%-9s %-10s %-9s %7d %7.1f %7.1f %7.1f" {*}$key [llength $values] \
+        [lindex $values 0] [median $values] [lindex $values end]]
+}
+set arrival_misses {}
+set arrival_worst ""
+if {![dict exists $arrivals {core_clk top registers}]} {
+    lappend arrival_misses "no core_clk register at the top"
+} else {
+    set reference [median [dict get $arrivals {core_clk top registers}]]
+    set compared [lmap slice $slices { list core_clk $slice registers }]
+    if {$mode eq "func"} { lappend compared {axi_clk top registers} }
+    foreach key $compared {
+        if {![dict exists $arrivals $key]} {
+            lappend arrival_misses "no [lindex $key 0] register in [lindex $key 1]"
+            continue
+        }
+        set offset [expr {[median [dict get $arrivals $key]] - $reference}]
+        if {$arrival_worst eq "" || abs($offset) > abs($arrival_worst)} { set arrival_worst $offset }
+        if {abs($offset) > $arrival_limit} {
+            lappend arrival_misses "[lindex $key 0] in [lindex $key 1] [format %+.1f $offset] ps"
+        }
+    }
+}
+if {$arrival_worst ne ""} { set arrival_worst [format %+.1f $arrival_worst] } else { set arrival_worst - }
+lappend lines "largest offset from the top's core_clk registers: $arrival_worst ps (limit $arrival_limit ps)"
+lappend lines ""
+
 set failed {}
 if {$setup_wns < 0} { lappend failed "setup [ps $setup_wns] ps" }
 if {$hold_wns < 0} { lappend failed "hold [ps $hold_wns] ps" }
+if {[llength $arrival_misses]} { lappend failed "clock arrival: [join $arrival_misses {, }]" }
 if {[llength $failed]} {
     lappend lines "FLAT FAIL $mode $corner: [join $failed {, }]"
 } else {
