@@ -42,7 +42,7 @@ Runs
 ----
 
 Each run is one ``+test`` argument. Times are for Verilator on one thread,
-and all nine runs together take under 6 s.
+and all nine runs together take about 7 s.
 
 .. list-table::
    :header-rows: 1
@@ -60,44 +60,47 @@ and all nine runs together take under 6 s.
    * - ``order``
      - merged ADD runs crossing each condition, updates behind refills, a
        stalled update port, floods of ADDs, arm and refill order, words
-       sharing a tag, and updates stalled behind held notifications (every
-       slice)
-     - 44767
-     - 0.55
+       sharing a tag, updates stalled behind held notifications and snooped
+       there, and refill data and an arm held at one place of the column
+       queue (every slice)
+     - 60131
+     - 0.83
    * - ``allocate``
      - full sets, arm after fire, ``REPLACED``, busy refill entries, every
        set, address strides
      - 46708
-     - 1.07
+     - 1.01
    * - ``snoop``
      - snoops around arms, fires, refills and updates, snoop pairs on one
-       word, races up to ``RETRY``
-     - 117074
-     - 1.35
+       word, races up to ``RETRY``, snoops among the tag writes of firing
+       updates, refetches inside runs of ADDs and SETs, snoops just after
+       an arm stored in way 2
+     - 183423
+     - 2.45
    * - ``gating``
      - gated slices woken by a single transfer, snoop streams and storms,
        the same with ``test_mode`` high
      - 27848
-     - 0.51
+     - 0.69
    * - ``reset``
      - a refill request held at a core reset, core reset in mid-traffic,
        AXI transactions cut by either reset
      - 10690
-     - 0.42
+     - 0.49
    * - ``axi``
      - register access, counters with and without gating, hit and merge
        counters, ``RETRY_LIMIT`` values, AXI reset alone
      - 10362
-     - 0.23
+     - 0.29
    * - ``random`` seed 1
      - eight phases of random mixed traffic with random host stalls
      - 7754
-     - 0.46
+     - 0.37
    * - ``random`` seed 2
      - as seed 1, with snoop responses held back and a core reset in the
        fourth phase
      - 8028
-     - 0.33
+     - 0.35
 
 Figures
 -------
@@ -130,10 +133,10 @@ Mutation results
 
 The sign-off mutation check draws 30 mutants over all modules and 20 in
 control logic at each level, and the bars are 85 % and 70 %. The figures
-before this round come from the last full sign-off of each level. The
-figures after it come from
-``signoff run signoff/pws_engine.toml --only lock,design,bench,mutants`` and
-the same for ``pws_slice``.
+before this round are those of the round before it. The figures after it
+come from
+``signoff run signoff/pws_engine.toml --only lock,design,bench,coverage,mutants``
+and the same for ``pws_slice``.
 
 .. list-table::
    :header-rows: 1
@@ -144,22 +147,22 @@ the same for ``pws_slice``.
      - after
    * - ``pws_engine``, all
      - 26 of 30 (86.7 %)
-     - 26 of 30 (86.7 %)
+     - 27 of 30 (90 %)
    * - ``pws_engine``, control
-     - 15 of 20 (75 %)
      - 16 of 20 (80 %)
+     - 18 of 20 (90 %)
    * - ``pws_slice``, all
      - 26 of 30 (86.7 %)
-     - 26 of 30 (86.7 %)
+     - 27 of 30 (90 %)
    * - ``pws_slice``, control
      - 16 of 20 (80 %)
-     - 16 of 20 (80 %)
+     - 17 of 20 (85 %)
 
 Mutants are named below by their level and their number in the last
 draw. The numbers can shift between draws while the text stays, so each is
-also named by its change. The mutant below was applied by hand to a copy of
-the RTL and the bench was run on it. The test named kills it and passes on
-the real RTL.
+also named by its change. The mutants below were applied by hand to a copy
+of the RTL and the bench was run on it. Each test named kills its mutant
+and passes on the real RTL.
 
 .. list-table::
    :header-rows: 1
@@ -178,6 +181,54 @@ the real RTL.
        mutant loads the ADD flag of the compare stage in every cycle, so
        the waiting update takes the kind of the one behind it and its wait
        does not fire.
+   * - engine 3
+     - bit 43 (index bit 1) of the tag write landing from slot 2 of way 0
+       stuck at 1 (``slice_tag_lookup``, ``land_line``)
+     - killed by ``test_writes_under_snoops`` in ``snoop``. SETs fire the
+       waits of eight VALID words in consecutive cycles, and a snoop after
+       a processor write reaches an armed word of way 0 among their tag
+       writes, at 16 offsets. At some offsets the snoop's own tag write
+       waits in slot 2. The wait's index has bit 1 clear, so the refetched
+       line fires with a wrong index under the mutant.
+   * - engine 95
+     - the arm-first flag inverted when an arm is written alone
+       (``eng_request_queue``, ``arm_first``)
+     - killed by ``test_arm_and_refill_at_one_fence`` in ``order``. Held
+       notifications and fired waits stop a slice until both update ports
+       stall. Refill data for a word is then accepted, and 1 to 3 cycles
+       later a new arm of the word, so both wait at the same fence. The
+       mutant sends the arm first, and the old wait ends with ``REPLACED``
+       instead of firing on the refill's value.
+   * - engine 101
+     - ``refetch_ready`` stuck at 0 in the choice of ``issue_forward``
+       (``slice_intake``)
+     - killed by ``test_refetch_in_add_run`` in ``snoop``. A snoop of an
+       armed word in way 0 lands during 24 ADDs to a word in way 1 of
+       another set. The refetch is issued between two ADDs that forward,
+       takes the forward flag under the mutant and with it the way of the
+       ADDs, and requests the wrong word.
+   * - slice 1
+     - bit 42 (index bit 0) of the snoop's bypass of a tag write waiting in
+       slot 0 of way 2 stuck at 0 (``slice_tag_lookup``,
+       ``snoop_bypass_line``)
+     - killed by ``test_snoop_after_way_write`` in ``snoop``. A wait with
+       index bit 0 set is stored on a VALID word in way 2 and snooped after
+       a processor write 0 to 12 cycles later. When the snoop reads the set
+       while the arm's tag write still waits, the mutant clears the index
+       bit in the line that the snoop writes back, and the refetched wait
+       fires with a wrong index.
+   * - slice 110
+     - ``patch_way == way`` stuck at 0 for way 2 in the snoop patch of the
+       compare stage (``slice_tag_lookup``, ``compare_line``)
+     - killed by ``test_snoop_of_stalled_update`` in ``order``. With
+       notifications held, SETs fire the waits of 14 words in way 2 until
+       one waits in the compare stage for credit, and every word is then
+       snooped after a processor write. The mutant leaves the waiting SET's
+       copy of its line VALID, so the SET writes it back VALID over the
+       snoop's change and the processor's value is lost. A new ``EQ`` wait
+       on that value does not fire. A first version with the words in way 0
+       killed a copy that drops the patch for every way, but not the drawn
+       mutant, which drops it for way 2 alone.
 
 Survivors
 ---------
@@ -225,28 +276,34 @@ engine's ports, or are hidden from the engine bench by design.
   the extra write is overwritten and the extra read is not used. What
   remains is a possible one-cycle wait of a later read in the same way,
   which no port rule constrains.
-
-No test or argument was made for these in this round, and they stay
-survivors:
-
-* Engine 4, bit 43 (index bit 1) of the landing tag write stuck at 1
-  (``slice_tag_lookup``).
-* Engine 95, the arm-first flag inverted in the column's request queue
-  (``eng_request_queue``): the order of an arm and refill data queued at the
-  same position.
-* Engine 101, ``refetch_ready`` stuck at 0 in the choice of
-  ``issue_forward`` (``slice_intake``): a refetch issued with the forward
-  flag of the queue's head.
-* Slice 1, bit 42 (index bit 0) of the line that a snoop takes from a
-  waiting tag write stuck at 0 (``slice_tag_lookup``).
-* Slice 12, ``patch_set == compare_set`` stuck at 0 in ``out_more``
-  (``slice_tag_lookup``).
 * Slice 95, the reset of ``req_ready`` and ``rfd_ready`` lost
-  (``slice_intake``). The column does not present transfers to a slice during
-  reset, which probably hides it from the engine bench.
-* Slice 106, ``tag_fits_push`` inverted (``slice_tag_lookup``).
-* Slice 110, ``patch_way == way`` stuck at 0 in the snoop patch of the
-  compare stage (``slice_tag_lookup``). A first version of
-  ``test_stalled_lookup`` snooped words whose arms waited behind held
-  notifications and did not kill it, so the snoop probably reached those
-  arms before the compare stage.
+  (``slice_intake``). The readies are then loaded from ``ready_next``
+  during reset too, and ``ready_next`` is low once ``sweep_active`` is set,
+  which the first reset edge does. So the mutant differs only in the
+  slice's second reset cycle, where a ready can be high. The column drives
+  the slice's ``rst_n`` from a register of its own reset, so by then its
+  request queue, arm place and refill place are already empty and no
+  transfer is presented. Only the column reads the two readies, so
+  nothing reaches a port. We hold this argument to be firm.
+
+No test or argument was found for these, and they stay survivors:
+
+* Slice 12, ``patch_set == compare_set`` stuck at 0 in ``out_more``
+  (``slice_tag_lookup``). The term matters only when a snoop leaves a
+  second line of a set ``FILLING`` in the very cycle in which the refetch
+  of that set leaves the compare stage. A refetch needs no credit, and the
+  snoop's tag read blocks the issue two cycles before its change, so the
+  two meet only if the refetch has waited in the compare stage behind a
+  data read that collides with a write-back. ``test_snoop_pair_in_stream``
+  in ``snoop`` aims at this with SETs of way 0 around two snoops 5 and 6
+  cycles apart at 12 offsets. Refetches did wait in the compare stage
+  there, but never in the cycle of the second snoop's change, and the
+  mutant survives it.
+* Slice 106, ``tag_fits_push`` inverted (``slice_tag_lookup``). After a
+  cycle with a tag write the mutant refuses room when there is room, which
+  only delays the compare stage, and grants it when there is none. A
+  wrong grant shows only if more than six tag writes wait at once, so that
+  one finds no slot. Lookups stop while any write waits, the snoops read
+  the port at most every other cycle and every other cycle lands one write
+  of each way, so we doubt it can happen. ``test_writes_under_snoops``
+  puts a write into slot 2 while two others wait, and does not kill it.

@@ -918,6 +918,28 @@ package pws_bench_pkg;
       tick(10);
     endtask
 
+    // VALID words with no wait, cached together: each is armed with a wait
+    // that fires on its refill.
+    task cache_words(addr_t words [$]);
+      int indices [$];
+      foreach (words[position]) begin
+        indices.push_back(new_index());
+        send_arm(words[position], COND_GE, 0, indices[position]);
+      end
+      foreach (words[position]) begin
+        expect_outcome(indices[position], NTF_FIRED, model.last_value(words[position]), 3000, 1'b0);
+      end
+      tick(10);
+    endtask
+
+    // A fresh index with one bit at a chosen level, for waits whose index
+    // must come back from the tag memory with that bit intact.
+    function int new_index_with(int bit_number, bit level);
+      int index;
+      do index = new_index(); while (index[bit_number] != level);
+      return index;
+    endfunction
+
     function void open_host();
       host.hold_all = 1'b0;
       host.hold_word.delete();
@@ -1747,6 +1769,112 @@ package pws_bench_pkg;
       tick(40);
     endtask
 
+    // Notifications held back while SETs fire the waits of fourteen VALID
+    // words in way 2, so the update that finds no notification credit waits
+    // in the lookup. Each word is then snooped after a processor write that
+    // meets its wait. Whichever update the snoop reaches, the word must end
+    // with the processor's value, so a new EQ wait on that value fires.
+    task test_snoop_of_stalled_update(int slice);
+      addr_t words [$];
+      addr_t fillers [2][$];
+      int    indices [14];
+      word_t targets [14];
+      int    again [14];
+
+      model.note($sformatf("snoops with processor writes while SETs wait for notification credit in slice %0d", slice));
+      for (int word = 0; word < 14; word++) begin
+        for (int way = 0; way < 2; way++) fillers[way].push_back(new_word(slice, 220 + word));
+        words.push_back(new_word(slice, 220 + word));
+      end
+      for (int way = 0; way < 2; way++) cache_words(fillers[way]);
+      cache_words(words);
+      for (int word = 0; word < 14; word++) begin
+        indices[word] = new_index();
+        targets[word] = model.last_value(words[word]) + 10;
+        send_arm(words[word], COND_GE, targets[word], indices[word]);
+      end
+      wait_inputs_idle();
+      tick(40);
+
+      host.ntf_pattern.hold = 1'b1;
+      for (int word = 0; word < 14; word++) send_update(0, 1'b0, words[word], targets[word]);
+      wait_inputs_idle();
+      tick(20);
+      for (int word = 0; word < 14; word++) send_snoop(words[word], 1'b1, targets[word] + 50);
+      wait_inputs_idle();
+      tick(20);
+      host.ntf_pattern.hold = 1'b0;
+      for (int word = 0; word < 14; word++) expect_outcome(indices[word], NTF_FIRED, 0, 1000, 1'b0);
+      drain();
+
+      for (int word = 0; word < 14; word++) begin
+        again[word] = new_index();
+        send_arm(words[word], COND_EQ, targets[word] + 50, again[word]);
+      end
+      for (int word = 0; word < 14; word++) expect_outcome(again[word], NTF_FIRED, targets[word] + 50, 1000);
+      tick(40);
+    endtask
+
+    // Refill data and, a few cycles later, a new arm of the same word, both
+    // accepted while the update ports stall behind a slice held up by
+    // notifications. No update is accepted between them, so they wait at
+    // the same place in the column's queue. The refill data came first, so
+    // the old wait fires on its value and the new arm fires at once.
+    task test_arm_and_refill_at_one_fence(int slice);
+      addr_t  words [$];
+      int     indices [16];
+      addr_t  addr;
+      int     first;
+      int     second;
+      int     waited;
+
+      model.note($sformatf("refill data and an arm of one word held at one place in the column queue, slice %0d", slice));
+      for (int word = 0; word < 16; word++) words.push_back(new_word(slice, 100 + word));
+      cache_words(words);
+      for (int distance = 1; distance <= 3; distance++) begin
+        for (int word = 0; word < 16; word++) begin
+          indices[word] = new_index();
+          send_arm(words[word], COND_EQ, model.last_value(words[word]) + 1, indices[word]);
+        end
+        addr   = new_word(slice, 116 + distance);
+        first  = new_index();
+        second = new_index();
+        model.preload(addr, 10);
+        host.hold(addr);
+        send_arm(addr, COND_GE, 5, first);
+        wait_refills(addr, 1);
+        wait_inputs_idle();
+        tick(40);
+
+        // fired waits fill the notification path, then plain updates fill
+        // the queues until the update ports stall
+        host.ntf_pattern.hold = 1'b1;
+        for (int word = 0; word < 16; word++) send_update(0, 1'b1, words[word], 1);
+        for (int step = 0; step < 24; step++) send_update(1, 1'b0, new_word(slice, random_below(256)), step);
+        for (waited = 0; waited < 300; waited++) begin
+          tick();
+          if (update_presented[1] && cycle - update_present_cycle[1] > 40) break;
+        end
+        if (waited == 300) begin
+          mismatch("upd1_ready", $sformatf("a stall with notifications held and the queue of slice %0d full", slice),
+                   "no stall in 300 cycles");
+        end
+
+        host.release_word(addr);
+        wait_answers(addr, 1, 200);
+        send_arm(addr, COND_GE, 0, second, cycle + distance);
+        while (!arm_accept_cycle.exists(second)) tick();
+        tick(4);
+        host.ntf_pattern.hold = 1'b0;
+
+        expect_outcome(second, NTF_FIRED, 10, 1000);
+        expect_outcome(first, NTF_FIRED, 10, 100);
+        for (int word = 0; word < 16; word++) expect_outcome(indices[word], NTF_FIRED, 0, 1000, 1'b0);
+        wait_inputs_idle();
+        tick(40);
+      end
+    endtask
+
     // Refill data and a new arm of the same word accepted a few cycles apart,
     // both held in the column behind a flood of updates to other words. The
     // old wait is met by the refill's value, so it fires when the data comes
@@ -2073,6 +2201,145 @@ package pws_bench_pkg;
         send_arm(addr, COND_EQ, 41, index);
         expect_outcome(index, NTF_FIRED, 41, 300);
         tick(20);
+      end
+    endtask
+
+    // SETs fire the waits of eight VALID words in consecutive cycles, so
+    // their tag writes take the buffer one after another, and a snoop of an
+    // armed word lands among them. The snoop's own tag write then waits in
+    // a later slot of the buffer, and the refetched line must keep the
+    // wait's index, whose bit 1 is clear.
+    task test_writes_under_snoops(int slice);
+      addr_t  words [$];
+      addr_t  addr;
+      int     indices [8];
+      int     index;
+      word_t  value;
+      longint start;
+
+      model.note($sformatf("snoop of an armed word among tag writes of updates that fire, slice %0d", slice));
+      for (int word = 0; word < 8; word++) words.push_back(new_word(slice, 60 + word));
+      addr = new_word(slice, 68);
+      words.push_back(addr);
+      cache_words(words);
+      for (int offset = 4; offset < 20; offset++) begin
+        for (int word = 0; word < 8; word++) begin
+          indices[word] = new_index();
+          send_arm(words[word], COND_EQ, NEVER + 16 * offset + word, indices[word]);
+        end
+        index = new_index_with(1, 1'b0);
+        value = model.last_value(addr) + 1;
+        send_arm(addr, COND_GE, value, index);
+        wait_inputs_idle();
+        tick(30);
+        start = cycle + 4;
+        for (int word = 0; word < 8; word++) send_update(word % 2, 1'b0, words[word], NEVER + 16 * offset + word, start + word);
+        send_snoop(addr, 1'b1, value, start + offset);
+        for (int word = 0; word < 8; word++) expect_outcome(indices[word], NTF_FIRED, NEVER + 16 * offset + word, 500);
+        expect_outcome(index, NTF_FIRED, value, 1000);
+        tick(20);
+      end
+    endtask
+
+    // A snoop of an armed word in way 0, in the middle of a run of ADDs to a
+    // word in way 1 of another set. The refetch that the snoop leaves
+    // pending is issued between two ADDs that forward, and must refetch
+    // its own line.
+    task test_refetch_in_add_run(int slice);
+      addr_t  words [$];
+      addr_t  target;
+      addr_t  addr;
+      int     index;
+      int     sum_index;
+      word_t  sum;
+      word_t  value;
+      longint start;
+
+      model.note($sformatf("snoop of an armed word during a run of ADDs to a word of another way, slice %0d", slice));
+      words.push_back(new_word(slice, 96));
+      words.push_back(new_word(slice, 96));
+      addr = new_word(slice, 97);
+      words.push_back(addr);
+      target = words[1];
+      cache_words(words);
+      for (int gap = 0; gap < 8; gap++) begin
+        index     = new_index();
+        sum_index = new_index();
+        sum       = model.last_value(target) + 24;
+        value     = model.last_value(addr) + 1;
+        send_arm(addr, COND_GE, value, index);
+        send_arm(target, COND_EQ, sum, sum_index);
+        wait_inputs_idle();
+        tick(30);
+        start = cycle + 4;
+        for (int step = 0; step < 24; step++) send_update(0, 1'b1, target, 1, start + step);
+        send_snoop(addr, 1'b1, value, start + 4 + gap);
+        expect_outcome(index, NTF_FIRED, value, 1000);
+        expect_outcome(sum_index, NTF_FIRED, sum, 500);
+        tick(30);
+      end
+    endtask
+
+    // A stored wait on a VALID word in way 2, snooped after a processor
+    // write 0 to 12 cycles after the arm, so the snoop meets the arm's tag
+    // write at every point of the write buffer. The refetched line must keep
+    // the wait's index, whose low bit is set.
+    task test_snoop_after_way_write(int slice);
+      addr_t  words [$];
+      addr_t  addr;
+      int     index;
+      word_t  value;
+      longint start;
+
+      model.note($sformatf("snoop 0 to 12 cycles after an arm stored in way 2, slice %0d", slice));
+      for (int way = 0; way < 3; way++) words.push_back(new_word(slice, 98));
+      addr = words[2];
+      foreach (words[way]) cache_words('{words[way]});
+      for (int gap = 0; gap <= 12; gap++) begin
+        index = new_index_with(0, 1'b1);
+        value = model.last_value(addr) + 1;
+        start = cycle + 6;
+        send_arm(addr, COND_GE, value, index, start);
+        send_snoop(addr, 1'b1, value, start + gap, 1'b1);
+        expect_outcome(index, NTF_FIRED, value, 1000);
+        wait_response(addr, gap + 1);
+        tick(30);
+      end
+    endtask
+
+    // Two armed words of one set, in ways 0 and 1, snooped after processor
+    // writes 5 and 6 cycles apart while SETs of four VALID words of way 0
+    // in other sets stall the data reads behind their write-backs, so the
+    // first refetch sometimes waits in the lookup. Both words must be
+    // refetched.
+    task test_snoop_pair_in_stream(int slice);
+      addr_t  words [$];
+      addr_t  stream [$];
+      int     indices [2];
+      word_t  values [2];
+      longint start;
+
+      model.note($sformatf("snoops of two armed words of one set during a stream of SETs, slice %0d", slice));
+      for (int word = 0; word < 2; word++) words.push_back(new_word(slice, 99));
+      for (int word = 0; word < 4; word++) stream.push_back(new_word(slice, 100 + word));
+      cache_words('{words[0]});
+      cache_words('{words[1]});
+      cache_words(stream);
+      for (int gap = 5; gap <= 6; gap++) begin
+        for (int offset = 0; offset < 12; offset++) begin
+          for (int word = 0; word < 2; word++) begin
+            indices[word] = new_index();
+            values[word]  = model.last_value(words[word]) + 1;
+            send_arm(words[word], COND_GE, values[word], indices[word]);
+          end
+          wait_inputs_idle();
+          tick(30);
+          start = cycle + 4;
+          for (int step = 0; step < 30; step++) send_update(0, 1'b0, stream[step % 4], step, start + step);
+          for (int word = 0; word < 2; word++) send_snoop(words[word], 1'b1, values[word], start + 8 + offset + gap * word);
+          for (int word = 0; word < 2; word++) expect_outcome(indices[word], NTF_FIRED, values[word], 1000);
+          tick(20);
+        end
       end
     endtask
 
@@ -2738,6 +3005,8 @@ package pws_bench_pkg;
             test_arm_and_refill_order(slice);
             test_same_tag_words(slice);
             test_stalled_lookup(slice);
+            test_snoop_of_stalled_update(slice);
+            test_arm_and_refill_at_one_fence(slice);
           end
         end
         "allocate": begin
@@ -2762,6 +3031,10 @@ package pws_bench_pkg;
             test_snoop_between_updates(slice);
             test_snoop_other_set_between_updates(slice);
             race_entries_to_retry(slice, 2, slice % 2);
+            test_writes_under_snoops(slice);
+            test_refetch_in_add_run(slice);
+            test_snoop_after_way_write(slice);
+            test_snoop_pair_in_stream(slice);
           end
           test_retry();
         end
