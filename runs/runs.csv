@@ -37,3 +37,5 @@ engine-21s,2026-12-20,pws_engine,sign-off,43.72,0,9.75,,,,27011,"whole sign-off 
 engine-22,2026-12-20,pws_engine,GDS,24.33,0,16.25,"first routes 66,114, last 9 tracks",0,,27007,"columns' broadcast data registers behind one clock gate per stream; M8 and M9 straps 2 um on a 10.8 um pitch; routed with no router violations; slack from the flow's extraction after four repair rounds, 8 pins over limits"
 engine-22s,2026-12-21,pws_engine,sign-off,35.76,0,15.30,,0,6664.5,27007,"whole sign-off of engine-22 (build/signoff/pws_engine): 29 checks pass, DRC (0) and LVS included, IR 1.53% VDD and 1.45% VSS; levels fails because the slice's passing run predates the last change to rtl/eng_column.sv; flat timing +23.5 ps setup at SS and +11.3 ps hold at FF; idle power 13.1%; scan shift and four-state reset check pass"
 slice-14,2026-12-21,pws_slice,sign-off,54.10,0,11.00,,0,4046.9,23910,"whole sign-off of the slice-12 layout again, with the RTL and bench of commit 30764dd: SIGNOFF PASS (28 checks); the top's levels check then passes alone (--only levels)"
+slice-15,2026-12-21,pws_slice,sign-off,54.10,0,11.00,,0,4046.9,23910,"slice-12 rebuilt through every stage by make signoff from commit 6b7460c, same figures; whole sign-off: SIGNOFF PASS (28 checks)"
+engine-22p,2026-12-21,pws_engine,sign-off,35.76,0,15.30,,0,6664.5,27007,"make signoff views from commit 6b7460c: top rebuilt byte for byte as engine-22; whole sign-off SIGNOFF PASS (30 checks, levels included); flat timing unchanged; slices' clock arrival within +25.4 ps of the top's registers (limit 30); hand-off set written; runs/engine-22-signoff.rst"

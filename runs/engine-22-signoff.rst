@@ -1,0 +1,128 @@
+Engine-22, both levels signed off in one build
+==============================================
+
+``make signoff views`` was run on commit 6b7460c from the build folder of
+the last runs. It rebuilt the slice through every stage of its flow and the
+top's flow stages as well, wrote the slice's views one corner a session, and
+ran the whole sign-off of the slice, then of the top, then the project's own
+checks, and then wrote the hand-off set. The rebuilt top's final DEF and
+routed database are byte for byte those of engine-22, and the slice's
+figures equal those of slice-14, so the flow repeats exactly. The build took
+126 minutes on 15 cores, 83 of them in the top's sign-off (DRC alone 63).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup, SS
+     - hold, FF
+     - IR drop
+     - DRC
+   * - ``pws_slice``
+     - SIGNOFF PASS, 28 checks
+     - +54.1 ps
+     - +11.0 ps
+     - 0.30%
+     - 0
+   * - ``pws_engine``
+     - SIGNOFF PASS, 30 checks
+     - +35.8 ps
+     - +15.3 ps
+     - 1.53%
+     - 0
+
+The top's ``levels`` check, which failed in the run on engine-22 before, now
+passes, since the slice's passing run is newer than every file that it
+reads. The verdict lines of both runs are in ``runs/signoff-pws_slice.txt``
+and ``runs/signoff-pws_engine.txt``.
+
+Clock arrival across the levels
+-------------------------------
+
+Flat timing now reports the rising-edge arrival at the clock pin of every
+register, by clock and by placement, and fails when a slice's median is
+more than 30 ps from the median of the top's ``core_clk`` registers, or the
+top's ``axi_clk`` registers are. On the final netlists and the sign-off
+extraction (``runs/flat-timing-engine-22.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - top ``core_clk`` median
+     - slices' medians
+     - top ``axi_clk`` median
+     - largest offset
+   * - SS
+     - 531.2 ps
+     - 538.1 to 556.6 ps
+     - 549.3 ps
+     - +25.4 ps (``u_slice_3``)
+   * - FF
+     - 306.7 ps
+     - 312.4 to 329.0 ps
+     - 299.7 ps
+     - +22.4 ps (``u_slice_3``)
+
+Every slice arrives later than the top, by 7 to 25 ps at SS and 6 to 22 ps
+at FF, and the two slices at the ends of each row arrive latest. The
+slices' memories sit a further 17 to 30 ps behind their own registers,
+since their clock pins hang on the register tree below its last level. With an arrival
+limit of 1 ps the same session fails, as it must.
+
+Slack across the levels is unchanged from the first assembly: +23.5 ps
+setup at SS and +11.3 ps hold at FF in ``func``. Idle standard-cell power
+read 13.1% of full load (9.9 of 75.7 mW), and the four-state reset check
+and the scan shift passed.
+
+Hand-off set
+------------
+
+``build/handoff`` holds the top's GDS with the slices merged, its DEF, LEF,
+Liberty views at the slow, typical and fast corners (each written in a
+session of its own), the final netlists and extracted SPEF of both levels,
+and the top's SDC. The SDC sources the sign-off installation's
+``sdc.tcl`` for its port references, so an integrator needs that file or
+must set the port delays against the clock ports. The top's Liberty views
+were not compared with flat timing.
+
+Bench after the run
+-------------------
+
+Six tests were added to the bench after the sign-off run, against surviving
+mutants (``doc/verification.rst``). The bench, coverage and mutation checks
+were run again alone at both levels (``--only
+lock,design,bench,coverage,mutants``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutants, all
+     - mutants, control
+     - lines
+     - branches
+   * - ``pws_slice``, whole run
+     - 86.7%
+     - 80%
+     - 99.9%
+     - 99.7%
+   * - ``pws_slice``, new bench
+     - 90%
+     - 85%
+     - 99.9%
+     - 99.7%
+   * - ``pws_engine``, whole run
+     - 86.7%
+     - 80%
+     - 99.7%
+     - 99.2%
+   * - ``pws_engine``, new bench
+     - 90%
+     - 90%
+     - 99.7%
+     - 99.2%
+
+The whole runs above used the bench before these tests. The gate-level
+bench was not run again with them.

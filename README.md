@@ -14,29 +14,33 @@ The picture is the routed top of run engine-22 (713.88 x 356.94 um), with
 the eight slices as their abstracts; `runs/pws_slice.png` shows the routed
 slice (148.5 um square).
 
-The slice is signed off (SIGNOFF PASS). The top's whole sign-off run on the
-layout of run engine-22 passed 29 of its 30 checks, DRC and LVS included;
-its `levels` check failed because the slice's passing run predated the last
-RTL change, so the top is **not yet signed off** in one whole run. What is
-closed and what is open is listed below and in `signoff/pending`.
+Both levels are signed off: `make signoff` on commit 6b7460c rebuilt the
+slice and the top from their flows and ended with SIGNOFF PASS for the
+slice (28 checks) and for the top (30 checks, DRC, LVS and `levels`
+included). The slice rebudget is still open, and is listed below and in
+`signoff/pending`.
 
 ## Targets and results
 
-The slice's figures come from its whole sign-off run (`build/signoff/pws_slice`,
-layout of run slice-12, RTL and bench of commit 30764dd,
-`runs/signoff-pws_slice.txt`) and the top's from its whole
-sign-off run on the layout of run engine-22 (commit e887a7a,
-`runs/signoff-pws_engine.txt`). Flat timing, idle
-power and the Vt share come from the project's own checks on the final
-netlists of both levels (`make checks`). The memories have only a typical
-view, so power and drop that include them are estimates.
+The figures come from the whole sign-off runs of `make signoff` on commit
+6b7460c (`build/signoff/pws_slice` on the layout of slice-12, rebuilt as
+run slice-15, and `build/signoff/pws_engine` on the layout of engine-22,
+rebuilt as run engine-22p; verdict lines in `runs/signoff-pws_slice.txt`
+and `runs/signoff-pws_engine.txt`, record in `runs/engine-22-signoff.rst`).
+Flat timing, clock arrival, idle power and the Vt share come from the
+project's own checks on the final netlists of both levels in the same
+build (`make checks`). Mutation scores after the last bench tests come from
+`--only lock,design,bench,coverage,mutants` runs on commit cff03e1. The
+memories have only a typical view, so power and drop that include them are
+estimates.
 
 | target | limit | pws_slice | pws_engine |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS (28 checks) | FAIL: 29 passed, `levels` failed (slice run out of date) |
+| sign-off verdict | SIGNOFF PASS | PASS (28 checks) | PASS (30 checks) |
 | core clock, setup at SS with 5% OCV | 830 MHz, slack >= 0 | +54.1 ps | +35.8 ps |
 | hold at FF | slack >= 0 | +11.0 ps | +15.3 ps |
 | flat timing across both levels, SS and FF, both modes | slack >= 0 | | +23.5 ps setup (SS), +11.3 ps hold (FF), `runs/flat-timing-engine-22.txt` |
+| clock arrival of slice and AXI registers against the top's core registers (medians) | within 30 ps | | +25.4 ps at SS, +22.4 ps at FF (`u_slice_3`) |
 | cells | 24,000 / 14,000 planned (x1.5 at most) | 23,910 | 27,007 of its own, 218,235 in all |
 | SLVT share | <= 25% of cells | 1.0% | 8.9% (2.4% with the slices) |
 | update throughput | >= 1.66 G/s | 1.66 (bench workload) | 1.66 |
@@ -47,37 +51,36 @@ view, so power and drop that include them are estimates.
 | outline | near-square; 2:1 | 148.5 x 148.5 um, 57.6% | 713.88 x 356.94 um, 2.000, 50.2 um spine |
 | channels between slices | <= 12 um | | 11.77 um |
 | coverage | 90% lines and branches | 99.9%, 99.7% | 99.7%, 99.2% |
-| mutants | 85% of 30, 70% of 20 control | 86.7%, 80% | 86.7%, 75% (80% after the last bench test) |
+| mutants | 85% of 30, 70% of 20 control | 86.7%, 80% (whole run); 90%, 85% (last bench) | 86.7%, 80% (whole run); 90%, 90% (last bench) |
 
 ## What is closed and what is open
 
-Closed: the slice, which passes its whole sign-off; the specification, the
-protocol and pipeline models (`make model`), the review table with a test
-for every finding, the bench at both levels, scan chains at both levels with
-the scan shift through every chain of the final netlists, the four-state
-reset check, the top at the planned 50 um spine with no router violation,
-and flat timing across both levels.
+Closed: both levels, each of which passes its whole sign-off in one
+build; the specification, the protocol and pipeline models (`make model`),
+the review table with a test for every finding, the bench at both levels,
+scan chains at both levels with the scan shift through every chain of the
+final netlists, the four-state reset check, the top at the planned 50 um
+spine with no router violation, flat timing across both levels with the
+clock arrival of every placement, and the hand-off set (`make views`).
 
 Open, each with its figure in `signoff/pending` or `doc/verification.rst`:
 
-* The top's sign-off in one whole run. Its run on engine-22 failed only
-  `levels`, since the slice's passing run came before the last change to
-  `rtl/eng_column.sv`, which the slice's bench also reads. The slice's
-  sign-off was then run again whole and passed, and the top's `levels`
-  check passes on its own (`--only levels`); the top's whole run must
-  follow, also because the bench gained a test after it.
 * The slice rebudget. Flat timing of this first assembly is kept in
   `runs/flat-timing-engine-22.txt`; the slice's port budgets are then set
   from it, the slice closed again and the top reassembled.
-* Eight surviving mutants at the two levels have neither a test nor an
-  argument yet (`doc/verification.rst`), although both levels meet the bars.
+* Two surviving mutants of the slice (12 and 106 in the last draw) have
+  neither a killing test nor a firm argument (`doc/verification.rst`
+  lists the tests tried), although both levels meet the bars. The six
+  tests that were added after the whole sign-off runs have been run at RTL
+  only, not in the gate-level bench.
 * `ntf_ready` and `rfq_ready` are not registered at the slice boundary, and
   carry their own budgets (`doc/budget.rst`).
-* The hand-off set (`make views`) follows the top's whole run, since it
-  takes that run's netlist and parasitics. The top's LEF and its three
-  Liberty views, one corner a session, were written from engine-22's final
-  database (`make engine-abstract`) without error; they were not checked
-  against flat timing.
+* The top's LEF and Liberty views in the hand-off set were written without
+  error, one corner a session, but were not compared with flat timing.
+  The hand-off SDC sources the sign-off installation's `sdc.tcl` for its
+  port references.
+* Every slice's registers arrive after the top's, by up to 25.4 ps at SS,
+  which uses most of the 30 ps allowed.
 
 The RTL is frozen as of commit e734919 (`runs/rtl-freeze.rst`): from then
 on an RTL change needs a reason from a report, a review finding or a failing
@@ -110,6 +113,7 @@ version.
 | `make test` | the landing checks that CI runs (`.ci/run`) |
 | `make model` | the protocol and pipeline model checks |
 | `make signoff` | every level from RTL to GDS, then sign-off and the project's own checks |
+| `make views` | the sign-off of both levels, then the hand-off set in `build/handoff`: GDS, DEF, LEF, Liberty at three corners, netlists, SPEF, SDC |
 
 `make test` runs the bench and its mutants at both levels under the sign-off command, the
 slice through placement, the equivalence proofs of that netlist, the early
