@@ -125,4 +125,5 @@ lock,design,bench,coverage,mutants``):
      - 99.2%
 
 The whole runs above used the bench before these tests. The gate-level
-bench was not run again with them.
+bench with them was run alone afterwards (``--only gatesim``) on the final
+netlists of both levels, and passed (18 of 18 items at each level).

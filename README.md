@@ -71,8 +71,9 @@ Open, each with its figure in `signoff/pending` or `doc/verification.rst`:
 * Two surviving mutants of the slice (12 and 106 in the last draw) have
   neither a killing test nor a firm argument (`doc/verification.rst`
   lists the tests tried), although both levels meet the bars. The six
-  tests that were added after the whole sign-off runs have been run at RTL
-  only, not in the gate-level bench.
+  tests that were added after the whole sign-off runs passed in the RTL
+  and gate-level benches, run alone (`--only gatesim` and
+  `--only lock,design,bench,coverage,mutants`), not in a whole run.
 * `ntf_ready` and `rfq_ready` are not registered at the slice boundary, and
   carry their own budgets (`doc/budget.rst`).
 * The top's LEF and Liberty views in the hand-off set were written without
