@@ -95,5 +95,4 @@ views: signoff-engine
 	  cp $(SIGNOFF_DIR)/pws_engine/parasitics/$$corner.spef $(HANDOFF)/pws_engine_$$corner.spef; \
 	  cp $(SIGNOFF_DIR)/pws_slice/parasitics/$$corner.spef $(HANDOFF)/pws_slice_$$corner.spef; \
 	done
-	cp constraints/pws_engine.sdc $(HANDOFF)/pws_engine.sdc
-	$(MAKE) engine-abstract ENGINE_VIEWS=$(abspath $(HANDOFF))
+	$(MAKE) engine-abstract engine-handoff-sdc ENGINE_VIEWS=$(abspath $(HANDOFF))

@@ -92,6 +92,19 @@ engine-abstract:
 	  || { tail -20 $(ENGINE_VIEWS)/views_$$corner.log; exit 1; }; \
 	done
 
+# Constraints for the integrator, resolved from the final layout, one file
+# a mode.
+.PHONY: engine-handoff-sdc
+engine-handoff-sdc:
+	mkdir -p $(ENGINE_VIEWS)
+	for mode in func shift; do \
+	  SDC_MODE=$$mode SDC_SOURCE=$(ENGINE_RESULTS)/6_final.odb SDC_PARASITICS=$(ENGINE_RESULTS)/6_final.spef \
+	  SLOW_LIB_FILES="$(SLOW_CELL_LIBS) $(SLICE_VIEWS)/pws_slice_slow.lib" \
+	  PWS_SDC_FILE=$(ENGINE_SDC) SDC_TARGET=$(ENGINE_VIEWS)/pws_engine_$$mode.sdc \
+	  $(PNR_RUN) $(FLOW_SCRIPTS)/handoff_sdc.tcl > $(ENGINE_VIEWS)/sdc_$$mode.log 2>&1 \
+	  || { tail -20 $(ENGINE_VIEWS)/sdc_$$mode.log; exit 1; }; \
+	done
+
 # Supply bump points for the sign-off drop analysis, from the top's straps
 .PHONY: bumps
 bumps:

@@ -82,10 +82,14 @@ Hand-off set
 ``build/handoff`` holds the top's GDS with the slices merged, its DEF, LEF,
 Liberty views at the slow, typical and fast corners (each written in a
 session of its own), the final netlists and extracted SPEF of both levels,
-and the top's SDC. The SDC sources the sign-off installation's
-``sdc.tcl`` for its port references, so an integrator needs that file or
-must set the port delays against the clock ports. The top's Liberty views
-were not compared with flat timing.
+and the top's constraints. The project's SDC takes the reference register
+of each port budget from a helper of the sign-off installation, which an
+integrator may not have, so the hand-off constraints are written out
+resolved from the final layout, one file for each of ``func`` and
+``shift`` (``flow/scripts/handoff_sdc.tcl``). Read in place of the
+project's SDC on the final layout at SS, they give the same worst slack in
+both modes (setup +31.5 ps in ``func``, hold +30.1 ps, with the flow's
+extraction). The top's Liberty views were not compared with flat timing.
 
 Bench after the run
 -------------------

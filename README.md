@@ -78,8 +78,6 @@ Open, each with its figure in `signoff/pending` or `doc/verification.rst`:
   carry their own budgets (`doc/budget.rst`).
 * The top's LEF and Liberty views in the hand-off set were written without
   error, one corner a session, but were not compared with flat timing.
-  The hand-off SDC sources the sign-off installation's `sdc.tcl` for its
-  port references.
 * Every slice's registers arrive after the top's, by up to 25.4 ps at SS,
   which uses most of the 30 ps allowed.
 
@@ -114,7 +112,7 @@ version.
 | `make test` | the landing checks that CI runs (`.ci/run`) |
 | `make model` | the protocol and pipeline model checks |
 | `make signoff` | every level from RTL to GDS, then sign-off and the project's own checks |
-| `make views` | the sign-off of both levels, then the hand-off set in `build/handoff`: GDS, DEF, LEF, Liberty at three corners, netlists, SPEF, SDC |
+| `make views` | the sign-off of both levels, then the hand-off set in `build/handoff`: GDS, DEF, LEF, Liberty at three corners, netlists, SPEF, and an SDC for each mode with every port reference resolved |
 
 `make test` runs the bench and its mutants at both levels under the sign-off command, the
 slice through placement, the equivalence proofs of that netlist, the early
