@@ -81,8 +81,11 @@ signoff: signoff-engine
 
 # HAND-OFF VIEWS
 # The top's own views come from its final database, each corner in a
-# session of its own, as the slice's do.
+# session of its own, as the slice's do. Both levels' views are written
+# here from sign-off's extraction, and the top's are then timed against the
+# netlists of both levels.
 HANDOFF := build/handoff
+HANDOFF_SLICE_VIEWS := $(SIGNOFF_DIR)/slice_views
 ENGINE_FINAL := $(ENGINE_RESULTS)/6_final
 
 views: signoff-engine
@@ -95,4 +98,8 @@ views: signoff-engine
 	  cp $(SIGNOFF_DIR)/pws_engine/parasitics/$$corner.spef $(HANDOFF)/pws_engine_$$corner.spef; \
 	  cp $(SIGNOFF_DIR)/pws_slice/parasitics/$$corner.spef $(HANDOFF)/pws_slice_$$corner.spef; \
 	done
-	$(MAKE) engine-abstract engine-handoff-sdc ENGINE_VIEWS=$(abspath $(HANDOFF))
+	$(MAKE) slice-abstract SLICE_VIEWS=$(abspath $(HANDOFF_SLICE_VIEWS)) \
+	  SLICE_VIEW_EXTRACTION=$(abspath $(SIGNOFF_DIR)/pws_slice/parasitics)
+	$(MAKE) engine-abstract engine-handoff-sdc ENGINE_VIEWS=$(abspath $(HANDOFF)) \
+	  SLICE_VIEWS=$(abspath $(HANDOFF_SLICE_VIEWS)) ENGINE_VIEW_EXTRACTION=$(abspath $(SIGNOFF_DIR)/pws_engine/parasitics)
+	$(MAKE) view-timing view-timing-fails

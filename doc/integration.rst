@@ -21,15 +21,29 @@ Views
      - ``pws_engine.lef``
    * - timing
      - ``pws_engine_slow.lib``, ``pws_engine_typical.lib``,
-       ``pws_engine_fast.lib``, each written with one corner loaded
+       ``pws_engine_fast.lib``, each written with one corner loaded, from
+       the sign-off extraction of both levels
    * - netlist
      - ``pws_engine.v`` (top) and ``pws_slice.v``
    * - parasitics
      - ``pws_engine_CORNER.spef`` and ``pws_slice_CORNER.spef``
    * - constraints
-     - ``pws_engine.sdc`` (both modes, chosen by ``SIGNOFF_MODE``)
+     - ``pws_engine_func.sdc`` and ``pws_engine_shift.sdc``
 
-The SDC is in picoseconds and femtofarads, as the ASAP7 libraries are.
+The SDC is in picoseconds and femtofarads, as the ASAP7 libraries are. Each
+port budget counts from a reference register inside the block, which the
+SDC names with ``-reference_pin``. These references hold only where the
+netlists are timed. With the timing views, the budgets count from the clock
+ports, and the views' arcs carry the insertion.
+
+``make views`` times each view against the netlists of both levels with
+their extracted parasitics, with the budgets taken to the clock ports. At
+every port bit and all three corners the view reads within 4.3 ps better
+and 6.9 ps worse than the netlists (``runs/view-timing-engine-22.txt``).
+The two reset inputs are the exception. Their bound of one clock period to
+the first synchronizer stage ignores clock latency, which a view cannot
+express, so a view reads them 250 to 480 ps better than the netlists.
+``rst_n`` and ``axi_aresetn`` must therefore be timed against the netlists.
 
 Clocks
 ------

@@ -136,6 +136,61 @@ flat-timing-fails: check-inputs
 	echo "flat timing stops on every bad input as it must"
 
 # ----------------------------------------------------------------------------
+# HAND-OFF TIMING VIEWS
+# Each of the top's Liberty views, as one instance in a wrapper with the
+# engine's ports, is timed against the netlists of both levels with their
+# extracted parasitics. Both read the hand-off SDC of func with every port
+# budget taken to the clock ports, as an integrator holding only the view
+# would set it. A view may read at most VIEW_OPTIMISM ps better at any port
+# bit, and at most VIEW_PESSIMISM worse. Clock ports are left out, and so are
+# the reset inputs, whose bound ignores clock latency while the view folds
+# the latency into its arcs.
+VIEW_DIR        ?= $(PROJECT_DIR)/build/handoff
+VIEW_CHECK_DIR   = $(CHECKS_BUILD)/views
+VIEW_OPTIMISM   ?= 5
+VIEW_PESSIMISM  ?= 20
+VIEW_PAIRS       = SS:slow FF:fast TT:typical
+VIEW_EXCLUDE     = --exclude "clk=a clock port" --exclude "axi_aclk=a clock port" \
+  --exclude "rst_n=its bound ignores clock latency, which the view folds into its arcs" \
+  --exclude "axi_aresetn=its bound ignores clock latency, which the view folds into its arcs"
+
+# $(call view_session,CORNER,VIEW_LIB,NAME)
+define view_session
+VIEW_SIDE=view VIEW_REPORT=$(VIEW_CHECK_DIR)/$(3).txt CHECK_LIBS='$(CHECK_LIBS_$(1))' VIEW_LIB=$(2) \
+  VIEW_CONTEXT=$(VIEW_CHECK_DIR)/context.v VIEW_WRAPPER=pws_engine_context CHECK_SDC=$(VIEW_CHECK_DIR)/context_func.sdc \
+  $(CHECK_RUN) $(PROJECT_DIR)/scripts/view_timing.tcl > $(VIEW_CHECK_DIR)/$(3).log 2>&1 \
+  || { grep -h "VIEW ERROR" $(VIEW_CHECK_DIR)/$(3).log || tail -5 $(VIEW_CHECK_DIR)/$(3).log; exit 2; }
+endef
+
+.PHONY: view-context view-timing view-timing-fails
+view-context: check-inputs
+	@mkdir -p $(VIEW_CHECK_DIR)
+	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/view_context.py --netlist $(CHECK_ENGINE_NETLIST) \
+	  --module pws_engine --wrapper pws_engine_context --output $(VIEW_CHECK_DIR)/context.v
+	test -s $(VIEW_DIR)/pws_engine_func.sdc
+	sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(VIEW_DIR)/pws_engine_func.sdc > $(VIEW_CHECK_DIR)/context_func.sdc
+	@$(foreach corner,SS FF TT,\
+	  $(call engine_inputs,$(corner)) CHECK_SDC=$(VIEW_CHECK_DIR)/context_func.sdc CHECK_MODE=func \
+	    VIEW_SIDE=netlist VIEW_REPORT=$(VIEW_CHECK_DIR)/netlist_$(corner).txt \
+	    $(CHECK_RUN) $(PROJECT_DIR)/scripts/view_timing.tcl > $(VIEW_CHECK_DIR)/netlist_$(corner).log 2>&1 \
+	  || { grep -h "VIEW ERROR" $(VIEW_CHECK_DIR)/netlist_$(corner).log || tail -5 $(VIEW_CHECK_DIR)/netlist_$(corner).log; exit 2; };)
+
+view-timing: view-context
+	@$(foreach pair,$(VIEW_PAIRS),$(call view_session,$(word 1,$(subst :, ,$(pair))),$(VIEW_DIR)/pws_engine_$(word 2,$(subst :, ,$(pair))).lib,view_$(word 1,$(subst :, ,$(pair))));)
+	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/view_compare.py \
+	  $(foreach pair,$(VIEW_PAIRS),--pair $(word 1,$(subst :, ,$(pair))):$(VIEW_CHECK_DIR)/netlist_$(word 1,$(subst :, ,$(pair))).txt:$(VIEW_CHECK_DIR)/view_$(word 1,$(subst :, ,$(pair))).txt) \
+	  $(VIEW_EXCLUDE) --optimism $(VIEW_OPTIMISM) --pessimism $(VIEW_PESSIMISM) --output $(CHECKS_BUILD)/view_timing.txt
+
+# The fast view read at the slow corner must fail.
+view-timing-fails: view-context
+	@$(call view_session,SS,$(VIEW_DIR)/pws_engine_fast.lib,bad_view_SS)
+	@$(PYTHON_EXE) $(PROJECT_DIR)/scripts/view_compare.py --pair SS:$(VIEW_CHECK_DIR)/netlist_SS.txt:$(VIEW_CHECK_DIR)/bad_view_SS.txt \
+	  $(VIEW_EXCLUDE) --output $(VIEW_CHECK_DIR)/bad_view.txt > /dev/null; status=$$?; \
+	  grep "^VIEW" $(VIEW_CHECK_DIR)/bad_view.txt | tail -1; \
+	  if [ $$status -ne 1 ]; then echo "the view check did not fail on the fast view at SS"; exit 1; fi; \
+	  echo "the view check fails on the fast view at SS as it must"
+
+# ----------------------------------------------------------------------------
 # IDLE POWER
 # The load and idle windows are cut from the dump of one workload run and
 # taken at the typical corner with parasitics. The memories are left out of

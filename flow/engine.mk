@@ -77,13 +77,20 @@ engine-paths:
 	$(call report_paths,$(ENGINE_RESULTS)/3_place.odb,$(ENGINE_RESULTS)/3_place.sdc,$(SLOW_CELL_LIBS) $(SLICE_SLOW_LIB),$(ENGINE_ENDS))
 
 # Hand-off views of the top, written as the slice's are, one corner a run.
+# The flow's own extraction gives the top's tree 10 to 20 ps less insertion
+# than sign-off's, which makes the views' hold at the ports optimistic by as
+# much. ENGINE_VIEW_EXTRACTION names a folder of sign-off's SPEF files
+# (SS, FF, TT) to write the views from instead.
 ENGINE_VIEWS ?= $(ENGINE_BUILD)/views
+ENGINE_VIEW_EXTRACTION ?=
 .PHONY: engine-abstract
 engine-abstract:
 	mkdir -p $(ENGINE_VIEWS)
-	for corner in slow fast typical; do \
+	for pair in slow:SS fast:FF typical:TT; do \
+	  corner=$${pair%:*}; spef=$(ENGINE_RESULTS)/6_final.spef; \
+	  if [ -n "$(ENGINE_VIEW_EXTRACTION)" ]; then spef=$(ENGINE_VIEW_EXTRACTION)/$${pair#*:}.spef; fi; \
 	  VIEW_CORNER=$$corner VIEW_SOURCE=$(ENGINE_RESULTS)/6_final.odb \
-	  VIEW_PARASITICS=$(ENGINE_RESULTS)/6_final.spef VIEW_TARGET=$(ENGINE_VIEWS)/pws_engine \
+	  VIEW_PARASITICS=$$spef VIEW_TARGET=$(ENGINE_VIEWS)/pws_engine \
 	  SLOW_LIB_FILES="$(SLOW_CELL_LIBS) $(SLICE_VIEWS)/pws_slice_slow.lib" \
 	  FAST_LIB_FILES="$(FAST_CELL_LIBS) $(SLICE_VIEWS)/pws_slice_fast.lib" \
 	  TYPICAL_LIB_FILES="$(TYPICAL_CELL_LIBS) $(SLICE_VIEWS)/pws_slice_typical.lib" \

@@ -62,6 +62,9 @@ slice-final: slice-route
 # gives estimates only.
 SLICE_VIEW_STAGE ?= 6_final
 SLICE_VIEWS = $(SLICE_BUILD)/views
+# A folder of sign-off's SPEF files (SS, FF, TT) to write the views from, in
+# place of the flow's own extraction.
+SLICE_VIEW_EXTRACTION ?=
 # The top's synthesis asks for the views; they come from the stage named.
 $(SLICE_VIEWS)/pws_slice_slow.lib:
 	$(MAKE) -f $(FLOW_MAKEFILE) $(if $(filter 3_place,$(SLICE_VIEW_STAGE)),slice-place,$(if $(filter 4_cts,$(SLICE_VIEW_STAGE)),slice-cts,slice-final))
@@ -70,9 +73,11 @@ $(SLICE_VIEWS)/pws_slice_slow.lib:
 .PHONY: slice-abstract
 slice-abstract:
 	mkdir -p $(SLICE_VIEWS)
-	for corner in slow fast typical; do \
+	for pair in slow:SS fast:FF typical:TT; do \
+	  corner=$${pair%:*}; spef=$(if $(filter 6_final,$(SLICE_VIEW_STAGE)),$(SLICE_RESULTS)/6_final.spef); \
+	  if [ -n "$(SLICE_VIEW_EXTRACTION)" ]; then spef=$(SLICE_VIEW_EXTRACTION)/$${pair#*:}.spef; fi; \
 	  VIEW_CORNER=$$corner VIEW_SOURCE=$(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb \
-	  VIEW_PARASITICS=$(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).spef VIEW_TARGET=$(SLICE_VIEWS)/pws_slice \
+	  VIEW_PARASITICS=$$spef VIEW_TARGET=$(SLICE_VIEWS)/pws_slice \
 	  SLOW_LIB_FILES="$(SLOW_CELL_LIBS) $(MEMORY_LIBS)" FAST_LIB_FILES="$(FAST_CELL_LIBS) $(MEMORY_LIBS)" \
 	  TYPICAL_LIB_FILES="$(TYPICAL_CELL_LIBS) $(MEMORY_LIBS)" \
 	  PLATFORM_DIR=$(ASAP7_DIR) PWS_SDC_FILE=$(SLICE_SDC) \

@@ -89,7 +89,39 @@ resolved from the final layout, one file for each of ``func`` and
 ``shift`` (``flow/scripts/handoff_sdc.tcl``). Read in place of the
 project's SDC on the final layout at SS, they give the same worst slack in
 both modes (setup +31.5 ps in ``func``, hold +30.1 ps, with the flow's
-extraction). The top's Liberty views were not compared with flat timing.
+extraction).
+
+The views were then timed against the netlists of both levels with the
+sign-off extraction, each as one instance in a wrapper with the engine's
+ports, under the hand-off SDC with its budgets taken to the clock ports.
+The first views, written from the flow's own extraction as the flow writes
+the slice's, failed: the flow's extraction gives the top's tree 10 to 20 ps
+less insertion than sign-off's (the top's ``core_clk`` median at SS was
+517.7 ps with the one and 531.2 ps with the other), so the views read hold
+at the inputs up to 25.6 ps better than the netlists. Written from the
+sign-off extraction at both levels, they pass at every port bit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - views written from
+     - setup, view less netlist
+     - hold, view less netlist
+   * - flow extraction (SS)
+     - -33.1 to +39.2 ps
+     - -39.0 to +25.6 ps
+   * - sign-off extraction, both levels (SS)
+     - -6.9 to +0.3 ps
+     - -0.5 to +4.3 ps
+   * - sign-off extraction, both levels (FF)
+     - -4.7 to +0.2 ps
+     - -0.4 to +3.4 ps
+
+The check allows 5 ps of optimism and 20 ps of pessimism, and fails when
+the fast view is read at SS. Clock ports are not compared, nor the reset
+inputs, whose bound ignores clock latency (``doc/integration.rst``). The
+excerpt is ``runs/view-timing-engine-22.txt``. The slice's own views, on
+which the top was built, still come from the flow's extraction.
 
 Bench after the run
 -------------------

@@ -7,7 +7,11 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) { read_liberty $lib }
 read_db $::env(VIEW_SOURCE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
-if {[info exists ::env(VIEW_PARASITICS)] && [file exists $::env(VIEW_PARASITICS)]} {
+# Views of a database before routing take estimated wires.
+if {[info exists ::env(VIEW_PARASITICS)] && $::env(VIEW_PARASITICS) ne ""} {
+    if {![file readable $::env(VIEW_PARASITICS)]} {
+        error "missing parasitics $::env(VIEW_PARASITICS)"
+    }
     read_spef $::env(VIEW_PARASITICS)
 } else {
     estimate_parasitics -placement

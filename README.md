@@ -61,7 +61,9 @@ the review table with a test for every finding, the bench at both levels,
 scan chains at both levels with the scan shift through every chain of the
 final netlists, the four-state reset check, the top at the planned 50 um
 spine with no router violation, flat timing across both levels with the
-clock arrival of every placement, and the hand-off set (`make views`).
+clock arrival of every placement, and the hand-off set (`make views`),
+whose timing views match the netlists of both levels within 4.3 ps at every
+port bit (`runs/view-timing-engine-22.txt`).
 
 Open, each with its figure in `signoff/pending` or `doc/verification.rst`:
 
@@ -76,8 +78,13 @@ Open, each with its figure in `signoff/pending` or `doc/verification.rst`:
   `--only lock,design,bench,coverage,mutants`), not in a whole run.
 * `ntf_ready` and `rfq_ready` are not registered at the slice boundary, and
   carry their own budgets (`doc/budget.rst`).
-* The top's LEF and Liberty views in the hand-off set were written without
-  error, one corner a session, but were not compared with flat timing.
+* The top's timing views cannot carry the reset inputs' bound, which
+  ignores clock latency; an integrator must time `rst_n` and `axi_aresetn`
+  against the netlists (`doc/integration.rst`).
+* The slice's views, from which the top was built, come from the flow's own
+  extraction, which gives a clock tree 10 to 20 ps less insertion than
+  sign-off's. Flat timing with sign-off's extraction passes, and the
+  hand-off views are written from sign-off's extraction at both levels.
 * Every slice's registers arrive after the top's, by up to 25.4 ps at SS,
   which uses most of the 30 ps allowed.
 
@@ -112,7 +119,7 @@ version.
 | `make test` | the landing checks that CI runs (`.ci/run`) |
 | `make model` | the protocol and pipeline model checks |
 | `make signoff` | every level from RTL to GDS, then sign-off and the project's own checks |
-| `make views` | the sign-off of both levels, then the hand-off set in `build/handoff`: GDS, DEF, LEF, Liberty at three corners, netlists, SPEF, and an SDC for each mode with every port reference resolved |
+| `make views` | the sign-off of both levels, then the hand-off set in `build/handoff`: GDS, DEF, LEF, Liberty at three corners, netlists, SPEF, and an SDC for each mode with every port reference resolved; the views are then timed against the netlists |
 
 `make test` runs the bench and its mutants at both levels under the sign-off command, the
 slice through placement, the equivalence proofs of that netlist, the early
