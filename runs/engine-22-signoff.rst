@@ -83,7 +83,7 @@ Hand-off set
 Liberty views at the slow, typical and fast corners (each written in a
 session of its own), the final netlists and extracted SPEF of both levels,
 and the top's constraints. The project's SDC takes the reference register
-of each port budget from a helper of the sign-off installation, which an
+of each port budget from a procedure of the sign-off installation, which an
 integrator may not have, so the hand-off constraints are written out
 resolved from the final layout, one file for each of ``func`` and
 ``shift`` (``flow/scripts/handoff_sdc.tcl``). Read in place of the

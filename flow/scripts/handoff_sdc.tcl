@@ -1,5 +1,5 @@
 # HAND-OFF CONSTRAINTS
-# The SDC finds its port references with a helper of the sign-off
+# The SDC finds its port references with a procedure of the sign-off
 # installation, which an integrator may not have. The constraints are
 # therefore written out resolved from the final layout, one file a mode.
 foreach lib $::env(SLOW_LIB_FILES) { read_liberty $lib }
