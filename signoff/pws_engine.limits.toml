@@ -82,3 +82,8 @@ output_pct = [0, 40]
 [[goal]]
 figure = "bench_update_gups"
 min = 1.66
+
+# outline at RTL freeze: 2:1, two rows of four slices about a 50 um spine
+[[goal]]
+figure = "die_area_um2"
+max = 255000

@@ -26,3 +26,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.036]
+
+# outline at RTL freeze: 148.5 um square, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 22100
