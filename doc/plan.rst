@@ -214,6 +214,99 @@ addresses spread over the slices. Notifications and refill requests run
 east along a chain of one register stage per column, with round-robin
 arbitration at each stage.
 
+Size
+~~~~
+
+The top's own logic was first estimated at 14,000 cells, with the request
+queues counted far too small (finding R12 of the design review,
+``design_review.rst``). Synthesis of the top in run engine-22 gives 27,015
+cells with 8,146 registers, or 27,007 cells without the eight slice
+instances, which is the figure that sign-off records. We now plan the top
+at 27,000 cells. Its sign-off limits keep the 28,000 cells set from the
+first estimate, and the size check allows 1.5 times that, 42,000 cells
+with buffers and ties left out (26,995 in engine-22).
+
+The breakdown below comes from ``tools/module_cells.tcl build/pws_slice/views
+build/module_cells``, run on the RTL of engine-22 with the slice views of
+slice-15. It reads the same libraries, constraints and register rules as
+the flow's synthesis, but builds every module in its own place with nothing
+optimised across module borders, so its total of 29,031 cells is 2,024
+above the flat netlist. Cells and registers count every instance, and a
+module's submodules are listed on their own rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 10 10 50
+
+   * - module
+     - instances
+     - cells
+     - registers
+     - contents
+   * - ``eng_request_queue``
+     - 8
+     - 15,196
+     - 3,664
+     - four update entries of 110 bits, the fences of the arm and refill
+       places, write selection for both update ports in one cycle
+   * - ``eng_chain_stage``
+     - 10
+     - 4,631
+     - 1,196
+     - notification and refill-request stages, two in each column and the
+       two output stages of ``eng_host_if``
+   * - ``eng_column``
+     - 4
+     - 4,479
+     - 2,096
+     - broadcast registers of the two update ports, arm, snoop and refill
+       data, slice clock-gate enables, snoop-response register
+   * - ``eng_csr``
+     - 1
+     - 1,740
+     - 388
+     - control registers and the 32-bit event counters
+   * - ``eng_host_if``, ``eng_generation``
+     - 1
+     - 1,519
+     - 452
+     - wait-arm, snoop routing and wake, refill data return and generation
+       check
+   * - ``eng_update_dist``
+     - 1
+     - 998
+     - 264
+     - update port registers, hash, broadcast
+   * - ``eng_axi``
+     - 1
+     - 384
+     - 102
+     - AXI4-Lite port in ``axi_clk``
+   * - ``eng_clkrst``, ``sync_bit``
+     - 1
+     - 44
+     - 13
+     - reset synchronizers and the reset state
+   * - ``clock_gate``
+     - 28
+     - 28
+     - 0
+     - five stream gates and two slice gates in each column
+   * - ``pws_engine``
+     - 1
+     - 12
+     - 0
+     - tie cells and two inverters
+   * - total
+     -
+     - 29,031
+     - 8,175
+     -
+
+The request queues are more than half of the top, and with the broadcast
+registers and chain stages of the columns they make up more than four
+fifths of it.
+
 Snoop bound
 ~~~~~~~~~~~
 
@@ -267,10 +360,12 @@ full load on the first routed top (engine-21).
 
 A slice's registers are clocked through its gate and its own tree, so they
 arrive later than the top's flops. The top's tree is built so that slice and
-top registers arrive within 30 ps, with the slice gates on the trunk and the
+top registers arrive within 15 ps, with the slice gates on the trunk and the
 slice's insertion delay taken from its abstract. The AXI tree is delayed at
-its root to the core tree's insertion, so that crossings see under 30 ps of
-skew. Flat timing checks both.
+its root to the core tree's insertion, so that crossings see under 15 ps of
+skew. Flat timing checks both, on the median arrival of each slice's
+registers and of the top's ``axi_clk`` registers against that of the top's
+``core_clk`` registers.
 
 With the clock running, waits armed and no traffic, standard-cell power must
 be at most 15% of full load. Idle slices stop their clocks, so what remains
