@@ -107,7 +107,7 @@ check-floorplan-fails:
 	  > $(SLICE_BUILD)/floorplan_bad.log 2>&1; status=$$?; \
 	grep -E "^(PASS|FAIL|CHECK)" $(SLICE_BUILD)/floorplan_bad.log; \
 	if [ $$status -ne 1 ]; then echo "expected the floorplan check to fail with 1, got $$status"; exit 1; fi; \
-	for item in routing_layers pin_edges macro_orientation macro_outline keep_outs scan_swap scan_chains; do \
+	for item in routing_layers start_utilization pin_edges macro_orientation macro_outline keep_outs scan_swap scan_chains; do \
 	  grep -q "^FAIL $$item:" $(SLICE_BUILD)/floorplan_bad.log || { echo "no failure on $$item"; exit 1; }; \
 	done; \
 	echo "floorplan check fails on the bad case as it must"

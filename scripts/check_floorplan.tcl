@@ -1,8 +1,24 @@
 # A check that cannot run exits with 2, a miss with 1.
 proc fail_run {message} {
-    puts "CHECK ERROR: $message"
+    puts "CHECK ERROR: [shown $message]"
     exit 2
 }
+
+# Paths are printed from the repository's root, or from $FLOW_HOME for the
+# kit, so that a report reads the same on every machine. The target of a
+# link in the root (build) is found through a name below it, because
+# normalize leaves the last part of a path unresolved.
+set project [file dirname [file dirname [file normalize [info script]]]]
+set prefixes {}
+foreach link [glob -nocomplain -types l $project/*] {
+    lappend prefixes [file dirname [file normalize $link/x]]/ [file tail $link]/
+}
+lappend prefixes $project/ ""
+if {[info exists ::env(FLOW_HOME)] && $::env(FLOW_HOME) ne ""} {
+    lappend prefixes [file normalize $::env(FLOW_HOME)]/ {$FLOW_HOME/}
+}
+proc shown {text} { string map $::prefixes $text }
+
 foreach name {CHECK_DEF CHECK_LEFS CHECK_TARGETS CHECK_CONFIG} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { fail_run "$name is not set" }
 }
@@ -10,6 +26,9 @@ foreach file [concat $::env(CHECK_DEF) $::env(CHECK_LEFS) $::env(CHECK_TARGETS) 
     if {![file readable $file]} { fail_run "cannot read $file" }
 }
 source $::env(CHECK_TARGETS)
+foreach key {utilization start_utilization aspect pin_edges macro_pins macro_north channel halo scan_chains top_layer supply_layer} {
+    if {![info exists target($key)]} { fail_run "$::env(CHECK_TARGETS) sets no target($key)" }
+}
 
 foreach lef $::env(CHECK_LEFS) { read_lef $lef }
 read_def $::env(CHECK_DEF)
@@ -71,6 +90,53 @@ set utilization [expr {$cell_area / (double($core_width) * $core_height)}]
 lassign $target(utilization) low high
 verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
     "[format %.1f [expr {100 * $utilization}]]% of the core, target [expr {100 * $low}] to [expr {100 * $high}]%"
+
+# The synthesized netlist, with every cell and memory at its LEF footprint,
+# as the floorplan sizes the core. It lies beside the placed DEF unless
+# CHECK_NETLIST names it.
+if {$target(start_utilization) eq ""} {
+    puts "NOT CHECKED start_utilization: no target for this level"
+} else {
+    set netlist [file join [file dirname $::env(CHECK_DEF)] 1_2_yosys.v]
+    if {[info exists ::env(CHECK_NETLIST)] && $::env(CHECK_NETLIST) ne ""} { set netlist $::env(CHECK_NETLIST) }
+    if {![file readable $netlist]} { fail_run "cannot read $netlist" }
+
+    set db [ord::get_db]
+    set areas [dict create]
+    set unknown {}
+    set start_area [dict create cells 0.0 memories 0.0]
+    set start_count [dict create cells 0 memories 0]
+    set file [open $netlist]
+    while {[gets $file line] >= 0} {
+        if {![regexp {^\s*([A-Za-z_]\w*)\s+(?:\\\S+|[A-Za-z_][\w$\[\].]*)\s*\(} $line -> type]} continue
+        if {$type in {module input output inout wire assign}} continue
+        if {![dict exists $areas $type]} {
+            set master [$db findMaster $type]
+            if {$master eq "NULL"} {
+                lappend unknown $type
+                dict set areas $type ""
+            } else {
+                dict set areas $type [list [expr {double([$master getWidth]) * [$master getHeight]}] \
+                    [expr {[$master isBlock] ? "memories" : "cells"}]]
+            }
+        }
+        lassign [dict get $areas $type] area kind
+        if {$area eq ""} continue
+        dict set start_area $kind [expr {[dict get $start_area $kind] + $area}]
+        dict incr start_count $kind
+    }
+    close $file
+    if {[llength $unknown]} { fail_run "no LEF for [join [lrange $unknown 0 4] {, }] in $netlist" }
+    if {[dict get $start_count cells] == 0} { fail_run "no cells in $netlist" }
+
+    set core_um2 [expr {double($core_width) * $core_height / ($micron * $micron)}]
+    set memory_um2 [expr {[dict get $start_area memories] / ($micron * $micron)}]
+    set logic_um2 [expr {[dict get $start_area cells] / ($micron * $micron)}]
+    set start [expr {($memory_um2 + $logic_um2) / $core_um2}]
+    lassign $target(start_utilization) low high
+    verdict start_utilization [expr {$start >= $low && $start <= $high}] \
+        "[format %.1f [expr {100 * $start}]]% of the core at floorplan, [dict get $start_count memories] memories of [format %.0f $memory_um2] um2 and [dict get $start_count cells] cells of [format %.0f $logic_um2] um2 in [shown $netlist] over a core of [format %.0f $core_um2] um2, target [expr {100 * $low}] to [expr {100 * $high}]%"
+}
 
 # PIN EDGES
 set misplaced {}

@@ -1,5 +1,8 @@
 # Cells, taps and slices over the core, after placement repair.
 set target(utilization)   {0.30 0.80}
+# No target: the outline follows from the slices, the channels and the
+# spine, not from a starting utilization.
+set target(start_utilization) ""
 # 2:1 outline: width over height, and its tolerance.
 set target(aspect)        {2.0 0.01}
 # Every signal port, by pattern, on its edge; the first pattern that fits wins.
