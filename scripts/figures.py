@@ -16,6 +16,27 @@ SLICES = 8
 PHYSICAL = re.compile(r"^(FILLER|DECAP)")
 
 
+def path_prefixes():
+    """Absolute prefixes and the names that reports show for them."""
+    root = os.path.dirname(os.path.dirname(os.path.realpath(__file__)))
+    pairs = [(os.path.realpath(os.path.join(root, name)) + os.sep, name + os.sep)
+             for name in sorted(os.listdir(root)) if os.path.islink(os.path.join(root, name))]
+    pairs.append((root + os.sep, ""))
+    if os.environ.get("FLOW_HOME"):
+        pairs.append((os.path.realpath(os.environ["FLOW_HOME"]) + os.sep, "$FLOW_HOME/"))
+    return pairs
+
+
+PREFIXES = path_prefixes()
+
+
+def shown(text):
+    """Paths from the repository's root, or from $FLOW_HOME for the kit."""
+    for prefix, name in PREFIXES:
+        text = text.replace(prefix, name)
+    return text
+
+
 def read_lefs(paths):
     """Sizes of sites and macros in um, and each macro's class."""
     sites, macros = {}, {}
@@ -261,7 +282,7 @@ def main():
     if not errors and not missed:
         lines.append("FIGURES PASS")
 
-    text = "\n".join(lines)
+    text = shown("\n".join(lines))
     print(text)
     if args.output:
         os.makedirs(os.path.dirname(os.path.abspath(args.output)), exist_ok=True)

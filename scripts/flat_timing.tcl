@@ -82,7 +82,7 @@ if {[catch {
     if {[info exists ::env(FLAT_TOP_DEF)] && $::env(FLAT_TOP_DEF) ne ""} { set top_def [need $::env(FLAT_TOP_DEF)] }
     set slices [read_engine]
 } message]} {
-    puts "FLAT ERROR: $message"
+    puts "FLAT ERROR: [shown $message]"
     exit 2
 }
 
@@ -151,7 +151,7 @@ lappend lines ""
 # registers must arrive within the limit of the top's core_clk registers,
 # and the top's axi_clk registers within it too, so that paths between
 # them and crossings between the clocks see no more skew than that.
-set arrival_limit [input FLAT_ARRIVAL_LIMIT 30]
+set arrival_limit [input FLAT_ARRIVAL_LIMIT 15]
 set arrivals [clock_arrivals $slices]
 lappend lines "clock arrival at register clock pins (ps)"
 lappend lines [format "%-9s %-10s %-9s %7s %7s %7s %7s" clock owner kind count min median max]
@@ -194,7 +194,7 @@ if {[llength $failed]} {
     lappend lines "FLAT PASS $mode $corner"
 }
 
-set text [join $lines \n]
+set text [shown [join $lines \n]]
 puts $text
 file mkdir [file dirname $report]
 set file [open $report w]

@@ -43,7 +43,7 @@ if {[catch {
         dict set power $window $totals
     }
 } message]} {
-    puts "POWER ERROR: $message"
+    puts "POWER ERROR: [shown $message]"
     exit 2
 }
 
@@ -77,7 +77,7 @@ if {$ratio <= $limit} {
     lappend lines [format "POWER FAIL idle_power_pct %.1f" $ratio]
 }
 
-set text [join $lines \n]
+set text [shown [join $lines \n]]
 puts $text
 file mkdir [file dirname $report]
 set file [open $report w]

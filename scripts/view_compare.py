@@ -1,9 +1,31 @@
 #!/usr/bin/env python3
 """Compare the port slacks of a block's timing view with those of its netlists."""
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
+
+
+def path_prefixes():
+    """Absolute prefixes and the names that reports show for them."""
+    root = os.path.dirname(os.path.dirname(os.path.realpath(__file__)))
+    pairs = [(os.path.realpath(os.path.join(root, name)) + os.sep, name + os.sep)
+             for name in sorted(os.listdir(root)) if os.path.islink(os.path.join(root, name))]
+    pairs.append((root + os.sep, ""))
+    if os.environ.get("FLOW_HOME"):
+        pairs.append((os.path.realpath(os.environ["FLOW_HOME"]) + os.sep, "$FLOW_HOME/"))
+    return pairs
+
+
+PREFIXES = path_prefixes()
+
+
+def shown(text):
+    """Paths from the repository's root, or from $FLOW_HOME for the kit."""
+    for prefix, name in PREFIXES:
+        text = text.replace(prefix, name)
+    return text
 
 
 def read_slacks(path):
@@ -12,20 +34,20 @@ def read_slacks(path):
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
-        sys.exit(f"VIEW ERROR: {error}")
+        sys.exit(shown(f"VIEW ERROR: {error}"))
     for number, line in enumerate(lines, 1):
         fields = line.split()
         if len(fields) != 4 or fields[1] not in ("input", "output", "bidirect"):
-            sys.exit(f"VIEW ERROR: {path}:{number}: cannot read '{line}'")
+            sys.exit(shown(f"VIEW ERROR: {path}:{number}: cannot read '{line}'"))
         values = []
         for text in fields[2:]:
             try:
                 values.append(None if text == "-" else float(text))
             except ValueError:
-                sys.exit(f"VIEW ERROR: {path}:{number}: '{text}' is not a slack")
+                sys.exit(shown(f"VIEW ERROR: {path}:{number}: '{text}' is not a slack"))
         slacks[fields[0]] = (fields[1], *values)
     if not slacks:
-        sys.exit(f"VIEW ERROR: {path} lists no port")
+        sys.exit(shown(f"VIEW ERROR: {path} lists no port"))
     return slacks
 
 
@@ -108,7 +130,7 @@ def main():
         lines.append(f"VIEW FAIL: {len(misses)} misses, first {'; '.join(misses[:5])}")
     else:
         lines.append("VIEW PASS")
-    text = "\n".join(lines)
+    text = shown("\n".join(lines))
     print(text)
     with open(args.output, "w") as file:
         file.write(text + "\n")

@@ -23,7 +23,7 @@ if {[catch {
         error "VIEW_SIDE must be netlist or view, not $side"
     }
 } message]} {
-    puts "VIEW ERROR: $message"
+    puts "VIEW ERROR: [shown $message]"
     exit 2
 }
 
@@ -45,4 +45,4 @@ file mkdir [file dirname $report]
 set file [open $report w]
 puts $file [join $lines \n]
 close $file
-puts "VIEW DONE $side: [llength $lines] port bits in $report"
+puts "VIEW DONE $side: [llength $lines] port bits in [shown $report]"
