@@ -47,28 +47,64 @@ if {![info exists ::env(PWS_VIEW_SDC)]} {
 set_load 5 [all_outputs]
 
 # PORT BUDGETS
-# Every slice port is registered on both sides of the boundary, so one
-# budget serves every interface. The derivation is in the budget document.
+# Outside delays by interface, in ps from the mean clock arrival at the
+# slice's registers, set once from the worst of the eight placements in the
+# first assembly's flat timing. The derivation and the figures behind each
+# number are in the budget document. Each row gives the ports, then the
+# latest and least delay in functional mode and in shift mode.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-if {$mode eq "shift"} {
-    set budget [expr {0.4 * $period}]
-} else {
-    set budget 450
+
+set budgets {
+    {{req_valid req_kind* req_addr* req_operand* req_cond* req_index*} 860 20 4000 20}
+    {req_ready 550 -10 4000 -10}
+    {{snp_valid snp_addr* snp_id*} 380 15 4000 15}
+    {snp_rsp_* 680 -25 4000 -25}
+    {{rfq_entry* rfq_addr*} 590 -25 4000 -25}
+    {rfd_ready 350 -25 4000 -25}
+    {{rfd_valid rfd_entry* rfd_data*} 440 20 4000 20}
+    {{ntf_index* ntf_status* ntf_value*} 520 -25 4000 -25}
+    {cfg_retry_limit* 750 110 4000 110}
+    {stat_* 320 -30 4000 -30}
+    {idle 650 -5 4000 -5}
+    {rst_n 320 40 4000 40}
+    {{test_mode scan_en} 450 0 4000 0}
+    {scan_in* 800 75 5190 75}
+    {scan_out* 990 50 4510 50}
 }
 
-set inputs [all_inputs -no_clocks]
-set_input_delay {*}$outside -max $budget $inputs
-set_input_delay {*}$outside -min 0 $inputs
-
-set outputs [all_outputs]
-set_output_delay {*}$outside -max $budget $outputs
-set_output_delay {*}$outside -min 0 $outputs
-
 # The top returns each slice's notification and refill-request valid to
-# its own ready through the column arbiter in the same cycle, with a long
-# wire each way. These ports get the tighter budget of the budget document.
-if {$mode ne "shift"} {
-    set_output_delay {*}$outside -max 950 [get_ports {ntf_valid rfq_valid}]
-    set_input_delay {*}$outside -max 800 [get_ports {ntf_ready rfq_ready}]
+# its own ready through the column arbiter in the same cycle. These four
+# ports share one period between the slice's launch, the top's arbiter and
+# wires, and the slice's capture.
+lappend budgets {ntf_valid 990 20 4000 20} {ntf_ready 670 50 4000 50}
+lappend budgets {rfq_valid 980 -5 4000 -5} {rfq_ready 740 35 4000 35}
+
+# Every port but the clock takes the delays of exactly one row.
+set rows_of_port [dict create]
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set name [get_full_name $port]
+    foreach row $budgets {
+        foreach pattern [lindex $row 0] {
+            if {[string match $pattern $name]} { dict lappend rows_of_port $name $row; break }
+        }
+    }
+    if {![dict exists $rows_of_port $name] || [llength [dict get $rows_of_port $name]] != 1} {
+        error "port $name has no budget row or more than one"
+    }
+    lassign [lindex [dict get $rows_of_port $name] 0] patterns func_max func_min shift_max shift_min
+    if {$mode eq "shift"} {
+        set latest $shift_max
+        set least $shift_min
+    } else {
+        set latest $func_max
+        set least $func_min
+    }
+    if {[get_property $port direction] eq "input"} {
+        set_input_delay {*}$outside -max $latest $port
+        set_input_delay {*}$outside -min $least $port
+    } else {
+        set_output_delay {*}$outside -max $latest $port
+        set_output_delay {*}$outside -min $least $port
+    }
 }

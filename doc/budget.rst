@@ -1,25 +1,28 @@
 Slice port budget
 =================
 
-Every port of ``pws_slice`` is registered at the slice boundary, and the top
-drives each slice input from a register beside the slice pins and captures
-each slice output in a register beside them. A port path is therefore one
-register-to-register path cut in two at the slice pin, and one budget serves
-every interface and all eight placements, the mirrored ones included.
+Every port of ``pws_slice`` but two handshakes is registered at the slice
+boundary. The top drives each slice input from a register near the slice's
+pins, or from a long broadcast wire along the spine, and captures each slice
+output in a register of its column. The ``ntf_valid``/``ntf_ready`` and
+``rfq_valid``/``rfq_ready`` handshakes are not registered on the ready
+side: the column's arbiter answers a slice's valid with its ready in the
+same cycle, so each forms one path from a register in the slice, out
+through the top and back in.
 
-We give the outside of the slice 450 ps on inputs and on outputs, counted
-from the mean clock arrival at the slice's registers, with a least delay of
-0 ps for hold. The budget stands in ``constraints/pws_slice.sdc``.
+A budget is the delay outside the slice, counted from the mean clock
+arrival at the slice's registers. One budget set serves all eight
+placements, the mirrored row included, and stands in
+``constraints/pws_slice.sdc`` with the same figures in
+``signoff/pws_slice.toml``.
 
-Derivation
-----------
+Before the rebudget
+-------------------
 
-The period is that of ``core_clk`` (830 MHz). The part outside the slice is
-an estimate from the floorplan: the column logic sits on the spine between
-the two slices of a column, and the slice pins are spread over about 100 um
-of the south edge.
+The plan gave the outside of the slice 450 ps on every input and output,
+with a least delay of 0 ps, from an estimate of the floorplan:
 
-.. list-table:: Outside the slice, at SS with 5% derates
+.. list-table:: Outside the slice, plan estimate at SS with 5% derates
    :header-rows: 1
 
    * - Part of the path
@@ -35,78 +38,434 @@ of the south edge.
    * - External delay given to the slice
      - 450
 
-.. list-table:: Inside the slice
+The two handshakes had 950 ps on the valid outputs and 800 ps on the ready
+inputs, set after the first views of the routed slice showed the top
+missing the notification loop by 318 ps. In shift mode every port had 40%
+of the 10 ns period.
+
+Rebudget from the first assembly
+--------------------------------
+
+The first assembly (run engine-22, signed off as engine-22p) was timed flat
+across both levels with the sign-off extraction of each level
+(``make port-context``, ``scripts/port_context.tcl``). For every port bit of
+every placement the script gives the outside delay as the slice's own
+constraints count it. For an input it is the latest arrival at the slice's
+port buffer at SS (the earliest at FF), less the slice's mean register clock
+arrival. For an output it is what the required time at the slice's output
+driver leaves of the period, with the setup uncertainty, so that a budget
+at least that large covers the context. Ports are grouped by interface, and
+each interface takes its worst bit over the eight placements: the latest at
+SS for the maximum delay and the least at FF for the minimum.
+
+Each new budget is that worst context plus a margin, rounded to 10 ps (5 ps
+for the least delays):
+
+* 50 ps on the maximum delays. The budgets count from the slice's own mean
+  arrival, and in the first assembly the slices' registers arrived up to
+  25.4 ps after the top's, which the reassembly moves. The top's flow also
+  closes on its own extraction, which gave the slice 10 to 20 ps less
+  clock insertion than sign-off's. 25 ps for the arrival and 20 ps for the
+  extraction, rounded up, give 50 ps.
+* 20 ps off the least delays, for the same two effects at FF, where the
+  insertion difference is smaller and the arrival offset was 22.4 ps.
+
+Many of the new maximum delays are larger than 450 ps. The request inputs
+arrive up to 804 ps after the slice's clock, because they come from the
+column's broadcast registers over the spine, so the slice now has 309 ps
+inside for them instead of 719 ps. Outputs whose least delay is negative
+are read by top registers whose clock arrives after the slice's mean, so
+the slice must hold them a little longer. The table below is written by
+``scripts/budget_table.py`` from the port context of engine-22.
+
+.. list-table:: Functional mode, after the rebudget (ps)
    :header-rows: 1
 
-   * - Item
-     - ps
-   * - Period
-     - 1204.8
-   * - Setup uncertainty
-     - 36
-   * - External delay
+   * - Interface
+     - Ports
+     - Before, max
+     - Worst at SS
+     - Placement
+     - After, max
+     - Before, min
+     - Least at FF
+     - Placement
+     - After, min
+   * - request
+     - ``req_valid``, ``req_kind``, ``req_addr``, ``req_operand``, ``req_cond``, ``req_index``
      - 450
-   * - Left for the path from the pin to the port register, or from the
-       output register to the pin
-     - 718.8
-
-The inside part holds an input buffer, a wire from the south edge to a
-register that placement puts near the pins, and a register's setup time, so
-it closes with wide margin. The 210 ps margin on the outside belongs to the
-top until flat timing shows the worst context.
-
-Notification and refill-request handshakes
-------------------------------------------
-
-Two handshakes do not fit the rule above. The column's notification and
-refill-request stages take ``ntf_ready`` and ``rfq_ready`` of a slice from
-its own ``ntf_valid`` and ``rfq_valid`` in the same cycle, so the top's path
-runs from a register inside the slice out through the column arbiter and
-back into the slice. On the first views from the routed slice the top
-missed that path by 318 ps (``u_slice_1/ntf_valid`` to
-``u_slice_1/ntf_ready``), because the slice had spent both of its 450 ps
-budgets.
-
-.. list-table:: ``u_slice_1`` notification loop at SS, before the rebudget
-   :header-rows: 1
-
-   * - Part of the path
-     - ps
-   * - Clock to ``ntf_valid`` at the slice pin, after the slice's clock tree
-     - 373
-   * - Column arbiter and wires, out and back
-     - 521
-   * - ``ntf_ready`` pin to the notification queue's registers, with setup
-     - 570
-
-We therefore give these four ports tighter budgets, so that the slice
-hands the top the time that the arbiter and its wires need.
-
-.. list-table:: Tighter budgets, functional mode
-   :header-rows: 1
-
-   * - Ports
-     - External delay (ps)
-     - Left inside the slice (ps)
-   * - ``ntf_valid``, ``rfq_valid`` (outputs)
+     - 803.9
+     - u_slice_3
+     - 860
+     - 0
+     - 41.6
+     - u_slice_7
+     - 20
+   * - request ready
+     - ``req_ready``
+     - 450
+     - 491.8
+     - u_slice_2
+     - 550
+     - 0
+     - 12.7
+     - u_slice_0
+     - -10
+   * - snoop in
+     - ``snp_valid``, ``snp_addr``, ``snp_id``
+     - 450
+     - 322.6
+     - u_slice_4
+     - 380
+     - 0
+     - 37.7
+     - u_slice_1
+     - 15
+   * - snoop response
+     - ``snp_rsp_valid``, ``snp_rsp_id``, ``snp_rsp_hit``, ``snp_rsp_armed``, ``snp_rsp_filling``
+     - 450
+     - 626.1
+     - u_slice_4
+     - 680
+     - 0
+     - -2.9
+     - u_slice_0
+     - -25
+   * - refill request
+     - ``rfq_entry``, ``rfq_addr``
+     - 450
+     - 533.9
+     - u_slice_4
+     - 590
+     - 0
+     - -0.1
+     - u_slice_1
+     - -25
+   * - refill request valid
+     - ``rfq_valid``
      - 950
-     - 218.8
-   * - ``ntf_ready``, ``rfq_ready`` (inputs)
+     - 836.3
+     - u_slice_5
+     - 980
+     - 0
+     - 16.2
+     - u_slice_6
+     - -5
+   * - refill request ready
+     - ``rfq_ready``
      - 800
-     - 368.8
+     - 628.5
+     - u_slice_1
+     - 740
+     - 0
+     - 57.1
+     - u_slice_0
+     - 35
+   * - refill data
+     - ``rfd_valid``, ``rfd_entry``, ``rfd_data``
+     - 450
+     - 381.5
+     - u_slice_2
+     - 440
+     - 0
+     - 41.3
+     - u_slice_3
+     - 20
+   * - refill data ready
+     - ``rfd_ready``
+     - 450
+     - 294.8
+     - u_slice_4
+     - 350
+     - 0
+     - -0.4
+     - u_slice_5
+     - -25
+   * - notification
+     - ``ntf_index``, ``ntf_status``, ``ntf_value``
+     - 450
+     - 461.7
+     - u_slice_0
+     - 520
+     - 0
+     - -5.0
+     - u_slice_6
+     - -25
+   * - notification valid
+     - ``ntf_valid``
+     - 950
+     - 809.9
+     - u_slice_1
+     - 990
+     - 0
+     - 43.8
+     - u_slice_7
+     - 20
+   * - notification ready
+     - ``ntf_ready``
+     - 800
+     - 590.4
+     - u_slice_2
+     - 670
+     - 0
+     - 70.9
+     - u_slice_4
+     - 50
+   * - configuration
+     - ``cfg_retry_limit``
+     - 450
+     - 699.5
+     - u_slice_4
+     - 750
+     - 0
+     - 134.5
+     - u_slice_2
+     - 110
+   * - status
+     - ``stat_update_hit``, ``stat_update_miss``, ``stat_merge``, ``stat_fire``, ``stat_set_full``, ``stat_retry``, ``stat_refill``, ``stat_snoop_hit``
+     - 450
+     - 262.4
+     - u_slice_0
+     - 320
+     - 0
+     - -6.5
+     - u_slice_6
+     - -30
+   * - idle
+     - ``idle``
+     - 450
+     - 596.2
+     - u_slice_7
+     - 650
+     - 0
+     - 15.6
+     - u_slice_6
+     - -5
+   * - reset
+     - ``rst_n``
+     - 450
+     - 267.8
+     - u_slice_3
+     - 320
+     - 0
+     - 62.0
+     - u_slice_2
+     - 40
+   * - test
+     - ``test_mode``, ``scan_en``
+     - 450
+     - no path
+     - -
+     - -
+     - 0
+     - no path
+     - -
+     - -
+   * - scan in
+     - ``scan_in``
+     - 450
+     - 740.7
+     - u_slice_1
+     - 800
+     - 0
+     - 95.2
+     - u_slice_6
+     - 75
+   * - scan out
+     - ``scan_out``
+     - 450
+     - 932.3
+     - u_slice_4
+     - 990
+     - 0
+     - 71.7
+     - u_slice_6
+     - 50
 
-The routed slice meets them with 120 ps from its clock to ``ntf_valid`` and
-275 ps from ``ntf_ready`` to its registers, against 373 ps and 540 ps before.
+
+The test inputs (``test_mode``, ``scan_en``) are held constant by case
+analysis in both modes, so they have no timed path and keep their former
+budget of 450 ps (4,000 ps in shift mode) and 0 ps.
+
+Handshake loops
+---------------
+
+A budget from the context of a loop port counts the other port's inside
+part too, so the two loop ports are budgeted from the loop's parts instead.
+On the worst path of each placement the script splits the loop at the two
+port buffers: the slice's launch from its register to the valid pin, the
+top's arbiter and wires from the valid pin to the ready pin, and the
+slice's capture from the ready pin to its register, with setup.
+
+.. list-table:: Handshake loops at SS, first assembly (ps)
+   :header-rows: 1
+
+   * - Placement
+     - Loop
+     - Slice to valid pin
+     - Top, valid to ready pin
+     - Ready pin to register
+     - Slack
+   * - u_slice_0
+     - ``ntf_valid`` to ``ntf_ready``
+     - 122.5
+     - 260.5
+     - 290.1
+     - 495.6
+   * - u_slice_0
+     - ``rfq_valid`` to ``rfq_ready``
+     - 131.0
+     - 234.2
+     - 311.0
+     - 492.5
+   * - u_slice_1
+     - ``ntf_valid`` to ``ntf_ready``
+     - 122.5
+     - 436.3
+     - 289.2
+     - 320.8
+   * - u_slice_1
+     - ``rfq_valid`` to ``rfq_ready``
+     - 131.0
+     - 496.4
+     - 316.8
+     - 224.7
+   * - u_slice_2
+     - ``ntf_valid`` to ``ntf_ready``
+     - 127.8
+     - 406.3
+     - 289.0
+     - 345.8
+   * - u_slice_2
+     - ``rfq_valid`` to ``rfq_ready``
+     - 130.9
+     - 325.3
+     - 311.0
+     - 401.5
+   * - u_slice_3
+     - ``ntf_valid`` to ``ntf_ready``
+     - 120.9
+     - 405.5
+     - 289.4
+     - 353.0
+   * - u_slice_3
+     - ``rfq_valid`` to ``rfq_ready``
+     - 130.9
+     - 392.3
+     - 312.9
+     - 332.6
+   * - u_slice_4
+     - ``ntf_valid`` to ``ntf_ready``
+     - 126.1
+     - 253.5
+     - 290.2
+     - 499.0
+   * - u_slice_4
+     - ``rfq_valid`` to ``rfq_ready``
+     - 131.0
+     - 205.6
+     - 314.8
+     - 517.4
+   * - u_slice_5
+     - ``ntf_valid`` to ``ntf_ready``
+     - 121.4
+     - 424.5
+     - 287.7
+     - 335.3
+   * - u_slice_5
+     - ``rfq_valid`` to ``rfq_ready``
+     - 131.9
+     - 411.2
+     - 309.1
+     - 316.6
+   * - u_slice_6
+     - ``ntf_valid`` to ``ntf_ready``
+     - 124.7
+     - 424.7
+     - 287.6
+     - 331.7
+   * - u_slice_6
+     - ``rfq_valid`` to ``rfq_ready``
+     - 131.4
+     - 304.9
+     - 315.8
+     - 416.7
+   * - u_slice_7
+     - ``ntf_valid`` to ``ntf_ready``
+     - 124.8
+     - 364.0
+     - 288.0
+     - 392.0
+   * - u_slice_7
+     - ``rfq_valid`` to ``rfq_ready``
+     - 131.0
+     - 340.3
+     - 315.4
+     - 382.0
+
+
+The slice's launch part gets its worst figure (127.8 ps for the notification
+loop, 131.9 ps for the refill request) plus the 50 ps
+margin, the top gets its worst part plus the margin, and the capture side
+gets the rest of the period less the 36 ps uncertainty:
+
+.. list-table:: Loop budgets, functional mode (ps)
+   :header-rows: 1
+
+   * - Loop
+     - Valid output delay
+     - Ready input delay
+     - Left to the slice's launch
+     - Left to the top
+     - Left to the slice's capture
+   * - notification
+     - 990
+     - 670
+     - 178.8
+     - 491.2 (worst 436.3, ``u_slice_1``)
+     - 498.8
+   * - refill request
+     - 980
+     - 740
+     - 188.8
+     - 551.2 (worst 496.4, ``u_slice_1``)
+     - 428.8
+
+Each loop closed with at least 224.7 ps of slack in the first assembly.
+The least delays of the loop ports come from the FF context as for the
+other ports.
 
 Shift mode
 ----------
 
-In shift mode every clock runs at 10 ns and every slice port gets 40% of the
-period (4,000 ps), as at the top.
+Every clock runs at 10 ns in shift mode. Every port keeps 40% of the period
+(4,000 ps) as its latest delay, except the scan ports, whose context is
+longer: a scan input comes from the top through a lockup latch that opens
+at the falling edge, and a slice's last scan output goes back through the
+top to the next chain. Least delays are those of functional mode.
 
-Rebudget
---------
+.. list-table:: Shift mode, interfaces whose latest delay is not 40% of the period (ps)
+   :header-rows: 1
 
-The budget is set once more after the first assembly, from the worst of the
-eight placements in flat timing with extracted parasitics across both
-levels. The table above is the budget before that rebudget.
+   * - Interface
+     - Worst at SS
+     - Placement
+     - After, max
+     - Least at FF
+     - Placement
+     - After, min
+   * - scan in
+     - 5138.3
+     - u_slice_1
+     - 5190
+     - 95.2
+     - u_slice_6
+     - 75
+   * - scan out
+     - 4450.4
+     - u_slice_4
+     - 4510
+     - 71.7
+     - u_slice_6
+     - 50
+

@@ -136,6 +136,23 @@ flat-timing-fails: check-inputs
 	echo "flat timing stops on every bad input as it must"
 
 # ----------------------------------------------------------------------------
+# PORT CONTEXT
+# The outside delay of every slice port in the flat engine, per placement,
+# for the slice's port budgets: the latest at SS and the earliest at FF, in
+# each mode. scripts/budget_table.py groups them by interface.
+CONTEXT_DIR = $(CHECKS_BUILD)/context
+
+.PHONY: port-context
+port-context: check-inputs
+	@mkdir -p $(CONTEXT_DIR); status=0; pids=; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	  $(call engine_inputs,$(corner)) CHECK_MODE=$(mode) CONTEXT_CORNER=$(corner) \
+	  CONTEXT_REPORT=$(CONTEXT_DIR)/$(mode)_$(corner).txt \
+	  $(CHECK_RUN) $(PROJECT_DIR)/scripts/port_context.tcl > $(CONTEXT_DIR)/$(mode)_$(corner).log 2>&1 & pids="$$pids $$!"; )) \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h -E "^CONTEXT (DONE|ERROR)" $(CONTEXT_DIR)/*.log; exit $$status
+
+# ----------------------------------------------------------------------------
 # HAND-OFF TIMING VIEWS
 # Each of the top's Liberty views, as one instance in a wrapper with the
 # engine's ports, is timed against the netlists of both levels with their
