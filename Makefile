@@ -66,13 +66,19 @@ ci-floorplan-fails: check-floorplan-fails
 SIGNOFF_DIR := build/signoff
 
 .PHONY: signoff signoff-slice signoff-engine views
+# The top is built on the slice's views written from sign-off's extraction,
+# one corner a run, so that its tree balances against the slice's real
+# insertion. The flow's own extraction gives about 13 ps less.
+SIGNOFF_FLAGS ?=
+
 signoff-slice:
-	$(MAKE) slice-final slice-abstract slice-image
-	signoff run signoff/pws_slice.toml --out $(SIGNOFF_DIR)/pws_slice
+	$(MAKE) slice-final slice-image
+	signoff run signoff/pws_slice.toml --out $(SIGNOFF_DIR)/pws_slice $(SIGNOFF_FLAGS)
+	$(MAKE) slice-abstract SLICE_VIEW_EXTRACTION=$(abspath $(SIGNOFF_DIR)/pws_slice/parasitics)
 
 signoff-engine: signoff-slice
 	$(MAKE) engine-final engine-image
-	signoff run signoff/pws_engine.toml --out $(SIGNOFF_DIR)/pws_engine
+	signoff run signoff/pws_engine.toml --out $(SIGNOFF_DIR)/pws_engine $(SIGNOFF_FLAGS)
 
 signoff: signoff-engine
 	$(MAKE) xcheck
@@ -82,10 +88,9 @@ signoff: signoff-engine
 # HAND-OFF VIEWS
 # The top's own views come from its final database, each corner in a
 # session of its own, as the slice's do. Both levels' views are written
-# here from sign-off's extraction, and the top's are then timed against the
+# from sign-off's extraction, and the top's are then timed against the
 # netlists of both levels.
 HANDOFF := build/handoff
-HANDOFF_SLICE_VIEWS := $(SIGNOFF_DIR)/slice_views
 ENGINE_FINAL := $(ENGINE_RESULTS)/6_final
 
 views: signoff-engine
@@ -98,8 +103,7 @@ views: signoff-engine
 	  cp $(SIGNOFF_DIR)/pws_engine/parasitics/$$corner.spef $(HANDOFF)/pws_engine_$$corner.spef; \
 	  cp $(SIGNOFF_DIR)/pws_slice/parasitics/$$corner.spef $(HANDOFF)/pws_slice_$$corner.spef; \
 	done
-	$(MAKE) slice-abstract SLICE_VIEWS=$(abspath $(HANDOFF_SLICE_VIEWS)) \
-	  SLICE_VIEW_EXTRACTION=$(abspath $(SIGNOFF_DIR)/pws_slice/parasitics)
+	cp $(SLICE_VIEWS)/pws_slice.lef $(SLICE_VIEWS)/pws_slice_*.lib $(HANDOFF)/
 	$(MAKE) engine-abstract engine-handoff-sdc ENGINE_VIEWS=$(abspath $(HANDOFF)) \
-	  SLICE_VIEWS=$(abspath $(HANDOFF_SLICE_VIEWS)) ENGINE_VIEW_EXTRACTION=$(abspath $(SIGNOFF_DIR)/pws_engine/parasitics)
+	  ENGINE_VIEW_EXTRACTION=$(abspath $(SIGNOFF_DIR)/pws_engine/parasitics)
 	$(MAKE) view-timing view-timing-fails
