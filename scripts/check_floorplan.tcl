@@ -135,7 +135,7 @@ if {$target(start_utilization) eq ""} {
     set start [expr {($memory_um2 + $logic_um2) / $core_um2}]
     lassign $target(start_utilization) low high
     verdict start_utilization [expr {$start >= $low && $start <= $high}] \
-        "[format %.1f [expr {100 * $start}]]% of the core at floorplan, [dict get $start_count memories] memories of [format %.0f $memory_um2] um2 and [dict get $start_count cells] cells of [format %.0f $logic_um2] um2 in [shown $netlist] over a core of [format %.0f $core_um2] um2, target [expr {100 * $low}] to [expr {100 * $high}]%"
+        "[format %.1f [expr {100 * $start}]]% of the core at floorplan, [dict get $start_count memories] memories of [format %.0f $memory_um2] um2 and [dict get $start_count cells] cells of [format %.0f $logic_um2] um2 in [shown $netlist] over a core of [format %.0f $core_um2] um2, target [format %.1f [expr {100 * $low}]] to [format %.1f [expr {100 * $high}]]%"
 }
 
 # PIN EDGES

@@ -1,9 +1,10 @@
 # Cells, taps and memories over the core, after placement repair.
 set target(utilization)   {0.50 0.62}
-# The synthesized netlist with its memories over the core, at floorplan,
-# about the 53% that set the outline. Synthesis gives 3,356 um2 of cells
-# against the plan's 3,100, which puts the frozen outline at 54.2%.
-set target(start_utilization) {0.515 0.545}
+# The synthesized netlist with its memories over the core, at floorplan.
+# The outline was set at 53% from the first synthesis and is frozen; the
+# rebudgeted netlist (3,418 um2 of cells against the plan's 3,100) starts
+# at 54.5%, so the window reaches two points above.
+set target(start_utilization) {0.52 0.55}
 # Near-square outline: width over height, and its tolerance.
 set target(aspect)        {1.0 0.02}
 # Every signal port, by pattern, on one edge.
