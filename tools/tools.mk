@@ -28,7 +28,7 @@ endef
 
 # PLACE AND ROUTE
 # The layout runs the stock flow's stages and the project's hooks.
-ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) REPAIR_SETTINGS_TCL=$(abspath $(TOOLS_DIR)repair_settings.tcl)
+ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE)
 PNR_RUN = $(PNR_EXE) -no_init -threads $(FLOW_THREADS) -exit
 
 # EQUIVALENCE
