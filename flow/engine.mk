@@ -44,7 +44,7 @@ engine-floorplan: engine-synth
 
 engine-place: engine-floorplan
 	$(call refresh,$(ENGINE_RESULTS),3_3_place_gp,$(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/engine_global_place.tcl)
-	$(call refresh,$(ENGINE_RESULTS),3_4_place_resized,$(FLOW_SCRIPTS)/place_repair.tcl $(TOOLS_DIR)repair_settings.tcl)
+	$(call refresh,$(ENGINE_RESULTS),3_4_place_resized,$(FLOW_SCRIPTS)/place_repair.tcl)
 	$(ENGINE_FLOW) place
 	$(MAKE) -f $(FLOW_MAKEFILE) $(ENGINE_RESULTS)/3_place.def
 

@@ -42,7 +42,7 @@ slice-floorplan: slice-synth
 
 slice-place: slice-floorplan
 	$(call refresh,$(SLICE_RESULTS),3_3_place_gp,$(FLOW_SCRIPTS)/scan_stitch.tcl)
-	$(call refresh,$(SLICE_RESULTS),3_4_place_resized,$(FLOW_SCRIPTS)/place_repair.tcl $(TOOLS_DIR)repair_settings.tcl)
+	$(call refresh,$(SLICE_RESULTS),3_4_place_resized,$(FLOW_SCRIPTS)/place_repair.tcl)
 	$(SLICE_FLOW) place
 	$(MAKE) -f $(FLOW_MAKEFILE) $(SLICE_RESULTS)/3_place.def
 
