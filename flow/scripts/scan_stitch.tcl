@@ -229,6 +229,8 @@ foreach {pattern count} $plan {
         set segments [partition_segments $block $segments $partitions]
     }
 
+    set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    set core [$block getCoreArea]
     foreach segment $segments {
         set scan_in [$block findBTerm "scan_in\[$chain\]"]
         set scan_out [$block findBTerm "scan_out\[$chain\]"]
@@ -236,6 +238,19 @@ foreach {pattern count} $plan {
             utl::error FLW 732 "no scan_in\[$chain\] or scan_out\[$chain\] port"
         }
         set previous [net_of $block $scan_in "scan_in\[$chain\]"]
+
+        # Each scan input enters through a buffer of its own at its pin, as
+        # the other ports do, since the ports were buffered before the
+        # chains existed.
+        set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$chain"]
+        set buffered [odb::dbNet_create $block "scan_in_buffered_$chain"]
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm Y] connect $buffered
+        set pin_box [$scan_in getBBox]
+        $buffer setLocation [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$port_buffer getWidth])}] \
+            [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+        $buffer setPlacementStatus PLACED
+        set previous $buffered
 
         foreach inst $segment {
             set scan_input [$inst findITerm SI]
@@ -273,3 +288,6 @@ foreach {pattern count} $plan {
     }
 }
 close $report
+
+# The new buffers and latches join the supplies.
+global_connect
