@@ -8,33 +8,15 @@ import re
 import subprocess
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.realpath(__file__)))
+from shown_paths import shown  # noqa: E402
+
 CHANNEL_LIMIT_UM = 12.0
 SLVT_LIMIT_PCT = 25.0
 IR_SHARE_PCT = {"pws_slice": 0.8, "pws_engine": 1.7}
 IR_LIMIT_PCT = 2.5
 SLICES = 8
 PHYSICAL = re.compile(r"^(FILLER|DECAP)")
-
-
-def path_prefixes():
-    """Absolute prefixes and the names that reports show for them."""
-    root = os.path.dirname(os.path.dirname(os.path.realpath(__file__)))
-    pairs = [(os.path.realpath(os.path.join(root, name)) + os.sep, name + os.sep)
-             for name in sorted(os.listdir(root)) if os.path.islink(os.path.join(root, name))]
-    pairs.append((root + os.sep, ""))
-    if os.environ.get("FLOW_HOME"):
-        pairs.append((os.path.realpath(os.environ["FLOW_HOME"]) + os.sep, "$FLOW_HOME/"))
-    return pairs
-
-
-PREFIXES = path_prefixes()
-
-
-def shown(text):
-    """Paths from the repository's root, or from $FLOW_HOME for the kit."""
-    for prefix, name in PREFIXES:
-        text = text.replace(prefix, name)
-    return text
 
 
 def read_lefs(paths):
