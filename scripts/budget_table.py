@@ -87,11 +87,24 @@ def down(value, step):
     return step * math.floor(value / step + 1e-9)
 
 
+def list_table(title, headers, rows):
+    """A reStructuredText list table."""
+    print(f".. list-table:: {title}")
+    print("   :header-rows: 1")
+    print()
+    for row in [headers] + rows:
+        for column, cell in enumerate(row):
+            print(("   * - " if column == 0 else "     - ") + str(cell))
+    print()
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("context", help="folder of port_context.tcl's files")
     parser.add_argument("--setup-margin", type=float, default=50.0)
     parser.add_argument("--hold-margin", type=float, default=20.0)
+    parser.add_argument("--run", default="first assembly", help="name of the run, for the loop table")
+    parser.add_argument("--loops-only", action="store_true", help="print the loop table alone")
     args = parser.parse_args()
 
     tables = {}
@@ -116,14 +129,17 @@ def main():
         loop_budget[valid] = output_delay
         loop_budget[ready] = input_delay
 
+    # LOOPS BY PLACEMENT
+    loop_table = [[row[0], f"``{row[1]}`` to ``{row[2]}``"] + row[3:] for row in sorted(loop_rows)]
+    loop_headers = ["Placement", "Loop", "Slice to valid pin", "Top, valid to ready pin", "Ready pin to register",
+                    "Slack"]
+    if args.loops_only:
+        list_table(f"Handshake loops at SS, {args.run} (ps)", loop_headers, loop_table)
+        return
+
     # BUDGETS BY INTERFACE
-    print(".. list-table:: Functional mode, after the rebudget (ps)")
-    print("   :header-rows: 1")
-    print()
-    for title in ("Interface", "Ports", "Before, max", "Worst at SS", "Placement", "After, max",
-                  "Before, min", "Least at FF", "Placement", "After, min"):
-        print(f"   * - {title}" if title == "Interface" else f"     - {title}")
     budgets = []
+    rows = []
     for interface, direction, names in INTERFACES:
         latest = extreme(tables["func", "SS"][0], names, True)
         least = extreme(tables["func", "FF"][0], names, False)
@@ -138,22 +154,17 @@ def main():
                 after_max = up(latest[1] + args.setup_margin, 10)
             after_min = down(least[1] - args.hold_margin, 5)
         budgets.append((interface, names, after_max, after_min))
-        cells = [interface, ", ".join(f"``{name}``" for name in names), before_max,
-                 f"{latest[1]:.1f}" if latest else "no path", latest[0] if latest else "-", after_max, 0,
-                 f"{least[1]:.1f}" if least else "no path", least[0] if least else "-", after_min]
-        print(f"   * - {cells[0]}")
-        for cell in cells[1:]:
-            print(f"     - {cell}")
-    print()
+        rows.append([interface, ", ".join(f"``{name}``" for name in names), before_max,
+                     f"{latest[1]:.1f}" if latest else "no path", latest[0] if latest else "-", after_max, 0,
+                     f"{least[1]:.1f}" if least else "no path", least[0] if least else "-", after_min])
+    list_table("Functional mode, after the rebudget (ps)",
+               ["Interface", "Ports", "Before, max", "Worst at SS", "Placement", "After, max",
+                "Before, min", "Least at FF", "Placement", "After, min"], rows)
 
     # SHIFT MODE
-    print(".. list-table:: Shift mode, interfaces whose latest delay is not 40% of the period (ps)")
-    print("   :header-rows: 1")
-    print()
-    for title in ("Interface", "Worst at SS", "Placement", "After, max", "Least at FF", "Placement", "After, min"):
-        print(f"   * - {title}" if title == "Interface" else f"     - {title}")
     shift_default = 0.4 * PERIOD["shift"]
     shift_budgets = []
+    rows = []
     for interface, direction, names in INTERFACES:
         latest = extreme(tables["shift", "SS"][0], names, True)
         least = extreme(tables["shift", "FF"][0], names, False)
@@ -165,26 +176,11 @@ def main():
         shift_budgets.append((interface, names, after_max, after_min))
         if after_max == shift_default or after_max == "-":
             continue
-        cells = [interface, f"{latest[1]:.1f}" if latest else "no path", latest[0] if latest else "-", after_max,
-                 f"{least[1]:.1f}" if least else "no path", least[0] if least else "-", after_min]
-        print(f"   * - {cells[0]}")
-        for cell in cells[1:]:
-            print(f"     - {cell}")
-    print()
+        rows.append([interface, f"{latest[1]:.1f}", latest[0], after_max, f"{least[1]:.1f}", least[0], after_min])
+    list_table("Shift mode, interfaces whose latest delay is not 40% of the period (ps)",
+               ["Interface", "Worst at SS", "Placement", "After, max", "Least at FF", "Placement", "After, min"], rows)
 
-    # LOOPS BY PLACEMENT
-    print(".. list-table:: Handshake loops at SS, first assembly (ps)")
-    print("   :header-rows: 1")
-    print()
-    for title in ("Placement", "Loop", "Slice to valid pin", "Top, valid to ready pin", "Ready pin to register",
-                  "Slack"):
-        print(f"   * - {title}" if title == "Placement" else f"     - {title}")
-    for row in sorted(loop_rows):
-        print(f"   * - {row[0]}")
-        print(f"     - ``{row[1]}`` to ``{row[2]}``")
-        for cell in row[3:]:
-            print(f"     - {cell}")
-    print()
+    list_table(f"Handshake loops at SS, {args.run} (ps)", loop_headers, loop_table)
     for valid in ("ntf_valid", "rfq_valid"):
         ready = LOOPS["notification" if valid == "ntf_valid" else "refill request"][1]
         top = loop_budget[valid] + loop_budget[ready] - span

@@ -74,12 +74,13 @@ def main():
     # HOLD CHAINS
     # A chain runs from a driver that is not a hold buffer to its loads
     # through hold buffers; it is classed by what it feeds and where from.
-    def follow(net, depth=0):
+    def follow(net, steps, depth=0):
+        """Buffers of these steps below a net, and the loads where they end."""
         count = 0
         ends = []
         for name, pin in loads.get(net, []):
-            if step_of(name) == "hold" and name in buffer_output and depth < 200:
-                below, more = follow(buffer_output[name], depth + 1)
+            if step_of(name) in steps and name in buffer_output and depth < 200:
+                below, more = follow(buffer_output[name], steps, depth + 1)
                 count += 1 + below
                 ends += more
             else:
@@ -119,7 +120,7 @@ def main():
         driver = drivers.get(net)
         if driver and step_of(driver[0]) == "hold":
             continue
-        count, ends = follow(buffer_output[name])
+        count, ends = follow(buffer_output[name], {"hold"})
         count += 1
         sinks = set()
         for end, pin in ends:
@@ -151,18 +152,6 @@ def main():
     # its driver, by whether it reaches a slice and by its driver.
     tree_steps = {"load_slew", "rebuffer", "wire", "max_length", "split"}
 
-    def tree(net, depth=0):
-        count = 0
-        ends = []
-        for name, pin in loads.get(net, []):
-            if step_of(name) in tree_steps and name in buffer_output and depth < 200:
-                below, more = tree(buffer_output[name], depth + 1)
-                count += 1 + below
-                ends += more
-            else:
-                ends.append((name, pin))
-        return count, ends
-
     tree_classes = collections.Counter()
     tree_nets = collections.Counter()
     seen = set()
@@ -176,7 +165,7 @@ def main():
         if net in seen:
             continue
         seen.add(net)
-        count, ends = tree(net)
+        count, ends = follow(net, tree_steps)
         to_block = any(cells.get(end) == args.block for end, _pin in ends)
         fanout = len(ends)
         kind = ("into slices" if to_block else "top only") + (", fanout over 16" if fanout > 16 else "") + \
