@@ -241,7 +241,7 @@ foreach {pattern count} $plan {
 
         # Each scan input enters through a buffer of its own at its pin, as
         # the other ports do, since the ports were buffered before the
-        # chains existed.
+        # chains existed. Setup repair would take out a lone repeater.
         set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$chain"]
         set buffered [odb::dbNet_create $block "scan_in_buffered_$chain"]
         [$buffer findITerm A] connect $previous
@@ -250,6 +250,7 @@ foreach {pattern count} $plan {
         $buffer setLocation [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$port_buffer getWidth])}] \
             [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
         $buffer setPlacementStatus PLACED
+        $buffer setDoNotTouch 1
         set previous $buffered
 
         foreach inst $segment {
