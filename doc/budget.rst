@@ -469,3 +469,314 @@ top to the next chain. Least delays are those of functional mode.
      - u_slice_6
      - 50
 
+
+After the reassembly
+--------------------
+
+The slice was closed again on these budgets and the top rebuilt on its new
+views (run engine-23). The same port context, read from the reassembled
+engine, shows where the top now stands against each budget. The table is
+written by ``scripts/budget_table.py --against constraints/pws_slice.sdc``.
+
+.. list-table:: Functional budgets against the context of engine-23 (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Budget, max
+     - Worst at SS
+     - Placement
+     - Left
+     - Budget, min
+     - Least at FF
+     - Placement
+     - Left
+   * - ``req_valid`` ``req_kind*`` ``req_addr*`` ``req_operand*`` ``req_cond*`` ``req_index*``
+     - 860
+     - 864.3
+     - u_slice_2
+     - -4.3
+     - 20
+     - 39.9
+     - u_slice_6
+     - 19.9
+   * - ``req_ready``
+     - 550
+     - 510.1
+     - u_slice_0
+     - 39.9
+     - -10
+     - 21.2
+     - u_slice_5
+     - 31.2
+   * - ``snp_valid`` ``snp_addr*`` ``snp_id*``
+     - 380
+     - 316.3
+     - u_slice_4
+     - 63.7
+     - 15
+     - 37.9
+     - u_slice_0
+     - 22.9
+   * - ``snp_rsp_*``
+     - 680
+     - 590.9
+     - u_slice_4
+     - 89.1
+     - -25
+     - -9.6
+     - u_slice_1
+     - 15.4
+   * - ``rfq_entry*`` ``rfq_addr*``
+     - 590
+     - 477.0
+     - u_slice_7
+     - 113.0
+     - -25
+     - 2.6
+     - u_slice_1
+     - 27.6
+   * - ``rfd_ready``
+     - 350
+     - 237.3
+     - u_slice_0
+     - 112.7
+     - -25
+     - -10.7
+     - u_slice_1
+     - 14.3
+   * - ``rfd_valid`` ``rfd_entry*`` ``rfd_data*``
+     - 440
+     - 350.2
+     - u_slice_5
+     - 89.8
+     - 20
+     - 45.5
+     - u_slice_2
+     - 25.5
+   * - ``ntf_index*`` ``ntf_status*`` ``ntf_value*``
+     - 520
+     - 403.8
+     - u_slice_2
+     - 116.2
+     - -25
+     - -2.6
+     - u_slice_5
+     - 22.4
+   * - ``cfg_retry_limit*``
+     - 750
+     - 768.7
+     - u_slice_0
+     - -18.7
+     - 110
+     - 131.4
+     - u_slice_2
+     - 21.4
+   * - ``stat_*``
+     - 320
+     - 286.8
+     - u_slice_4
+     - 33.2
+     - -30
+     - -5.6
+     - u_slice_2
+     - 24.4
+   * - ``idle``
+     - 650
+     - 590.7
+     - u_slice_3
+     - 59.3
+     - -5
+     - -3.1
+     - u_slice_2
+     - 1.9
+   * - ``rst_n``
+     - 320
+     - 260.5
+     - u_slice_2
+     - 59.5
+     - 40
+     - 59.4
+     - u_slice_6
+     - 19.4
+   * - test_mode scan_en
+     - 450
+     - no path
+     - -
+     - -
+     - 0
+     - no path
+     - -
+     - -
+   * - ``scan_in*``
+     - 800
+     - 720.5
+     - u_slice_6
+     - 79.5
+     - 75
+     - 48.5
+     - u_slice_1
+     - -26.5
+   * - ``scan_out*``
+     - 990
+     - 854.5
+     - u_slice_0
+     - 135.5
+     - 50
+     - -4.3
+     - u_slice_0
+     - -54.3
+   * - ``ntf_valid``
+     - 990
+     - 787.6
+     - u_slice_3
+     - 202.4
+     - 20
+     - 27.0
+     - u_slice_4
+     - 7.0
+   * - ``ntf_ready``
+     - 670
+     - 542.8
+     - u_slice_6
+     - 127.2
+     - 50
+     - 59.6
+     - u_slice_5
+     - 9.6
+   * - ``rfq_valid``
+     - 980
+     - 742.5
+     - u_slice_5
+     - 237.5
+     - -5
+     - 18.8
+     - u_slice_2
+     - 23.8
+   * - ``rfq_ready``
+     - 740
+     - 604.0
+     - u_slice_7
+     - 136.0
+     - 35
+     - 56.5
+     - u_slice_7
+     - 21.5
+
+Four rows are exceeded by the reassembled top: the request inputs arrive
+4.3 ps after their budget at ``u_slice_2``, ``cfg_retry_limit`` 18.7 ps
+after it at ``u_slice_0``, and the scan ports' least delays fall 26.5 ps
+(``scan_in``) and 54.3 ps (``scan_out``) under theirs. The budgets were set
+once, as the requirements ask, and are not set again. Flat timing, which
+times the real paths, passes at every placement (``runs/engine-23-reassembly.rst``):
+the slice's own paths behind these ports have more slack than the excess.
+
+.. list-table:: Handshake loops at SS, engine-23 (ps)
+   :header-rows: 1
+
+   * - Placement
+     - Loop
+     - Slice to valid pin
+     - Top, valid to ready pin
+     - Ready pin to register
+     - Slack
+   * - u_slice_0
+     - ``ntf_valid`` to ``ntf_ready``
+     - 105.9
+     - 240.6
+     - 418.9
+     - 403.4
+   * - u_slice_0
+     - ``rfq_valid`` to ``rfq_ready``
+     - 119.8
+     - 227.0
+     - 283.3
+     - 538.7
+   * - u_slice_1
+     - ``ntf_valid`` to ``ntf_ready``
+     - 98.5
+     - 334.6
+     - 405.5
+     - 330.2
+   * - u_slice_1
+     - ``rfq_valid`` to ``rfq_ready``
+     - 105.0
+     - 284.7
+     - 289.6
+     - 489.6
+   * - u_slice_2
+     - ``ntf_valid`` to ``ntf_ready``
+     - 105.0
+     - 323.0
+     - 417.9
+     - 322.9
+   * - u_slice_2
+     - ``rfq_valid`` to ``rfq_ready``
+     - 122.2
+     - 233.3
+     - 283.7
+     - 529.5
+   * - u_slice_3
+     - ``ntf_valid`` to ``ntf_ready``
+     - 94.4
+     - 369.4
+     - 418.2
+     - 286.8
+   * - u_slice_3
+     - ``rfq_valid`` to ``rfq_ready``
+     - 124.5
+     - 229.7
+     - 284.3
+     - 530.3
+   * - u_slice_4
+     - ``ntf_valid`` to ``ntf_ready``
+     - 103.5
+     - 225.6
+     - 417.4
+     - 422.2
+   * - u_slice_4
+     - ``rfq_valid`` to ``rfq_ready``
+     - 127.4
+     - 250.5
+     - 284.9
+     - 506.1
+   * - u_slice_5
+     - ``ntf_valid`` to ``ntf_ready``
+     - 93.1
+     - 267.8
+     - 413.2
+     - 394.7
+   * - u_slice_5
+     - ``rfq_valid`` to ``rfq_ready``
+     - 116.2
+     - 367.9
+     - 296.1
+     - 388.5
+   * - u_slice_6
+     - ``ntf_valid`` to ``ntf_ready``
+     - 96.9
+     - 345.6
+     - 417.5
+     - 308.8
+   * - u_slice_6
+     - ``rfq_valid`` to ``rfq_ready``
+     - 121.9
+     - 249.5
+     - 299.5
+     - 497.8
+   * - u_slice_7
+     - ``ntf_valid`` to ``ntf_ready``
+     - 106.3
+     - 239.9
+     - 417.7
+     - 404.9
+   * - u_slice_7
+     - ``rfq_valid`` to ``rfq_ready``
+     - 127.4
+     - 427.9
+     - 283.6
+     - 329.9
+
+Every loop keeps at least 286.8 ps of slack, and each part stays within its
+share: the slice's launch at most 127.4 ps (178.8 and 188.8 ps allowed),
+the top at most 427.9 ps (491.2 and 551.2 ps), and the slice's capture at
+most 418.9 ps (498.8 and 428.8 ps).

@@ -7,8 +7,10 @@ delay over the eight placements and the budget derived from it, and the
 handshake loops per placement.
 """
 import argparse
+import fnmatch
 import math
 import os
+import re
 import sys
 
 # INTERFACES
@@ -98,6 +100,35 @@ def list_table(title, headers, rows):
     print()
 
 
+def against(args, tables):
+    """Each budget row of the SDC beside the worst context of its ports."""
+    text = open(args.against).read()
+    rows = re.findall(r"^\s*(?:lappend budgets )?((?:\{\{[^}]*\}|\{?\S+)(?:\s+-?\d+){4}\}?.*)$", text, re.M)
+    budget_rows = re.findall(r"\{(\{[^}]*\}|\S+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\}", text)
+    if not budget_rows:
+        sys.exit(f"budget_table: no budget row in {args.against}")
+    table = []
+    failed = 0
+    for patterns, func_max, func_min, _shift_max, _shift_min in budget_rows:
+        patterns = patterns.strip("{}").split()
+        names = [port for port in tables["func", "SS"][0] if any(fnmatch.fnmatch(port, p.rstrip("*") + "*")
+                 if p.endswith("*") else port == p for p in patterns)]
+        latest = extreme(tables["func", "SS"][0], names, True)
+        least = extreme(tables["func", "FF"][0], names, False)
+        if latest is None:
+            table.append([" ".join(patterns), func_max, "no path", "-", "-", func_min, "no path", "-", "-"])
+            continue
+        setup_margin = float(func_max) - latest[1]
+        hold_margin = least[1] - float(func_min)
+        failed += setup_margin < 0 or hold_margin < 0
+        table.append([" ".join(f"``{p}``" for p in patterns), func_max, f"{latest[1]:.1f}", latest[0],
+                      f"{setup_margin:.1f}", func_min, f"{least[1]:.1f}", least[0], f"{hold_margin:.1f}"])
+    list_table(f"Functional budgets against the context of {args.run} (ps)",
+               ["Ports", "Budget, max", "Worst at SS", "Placement", "Left", "Budget, min", "Least at FF",
+                "Placement", "Left"], table)
+    print(f"{failed} budget rows exceeded by their context")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("context", help="folder of port_context.tcl's files")
@@ -105,6 +136,7 @@ def main():
     parser.add_argument("--hold-margin", type=float, default=20.0)
     parser.add_argument("--run", default="first assembly", help="name of the run, for the loop table")
     parser.add_argument("--loops-only", action="store_true", help="print the loop table alone")
+    parser.add_argument("--against", help="the slice's SDC: print the context of each budget row against it")
     args = parser.parse_args()
 
     tables = {}
@@ -135,6 +167,9 @@ def main():
                     "Slack"]
     if args.loops_only:
         list_table(f"Handshake loops at SS, {args.run} (ps)", loop_headers, loop_table)
+        return
+    if args.against:
+        against(args, tables)
         return
 
     # BUDGETS BY INTERFACE
