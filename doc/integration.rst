@@ -1,34 +1,46 @@
 Integration notes
 =================
 
-The engine is handed over as one hardened block, ``pws_engine``, with the
-eight ``pws_slice`` partitions merged into its GDS. These notes give what
-chip integration needs beyond the port list in ``interface.rst``.
+``pws_engine`` is handed to chip integration as one hardened block, built in
+ASAP7 for an 830 MHz core clock. It is the top level with the eight
+``pws_slice`` partitions merged into its GDS. Its ports and what they do are
+specified in *Interface*, and these notes give what placing, powering and
+timing the block needs beyond that.
 
-Views
------
+Figures taken from the layout are those of run engine-22 and of its whole
+sign-off, engine-22p (``runs/engine-22-signoff.rst``). Each stands in a
+table that names its run, and the tables are renewed whenever the block is
+signed off again.
+
+Hand-off views
+--------------
 
 ``make views`` builds the hand-off set under ``build/handoff/``:
 
 .. list-table::
    :header-rows: 1
+   :widths: 18 82
 
    * - view
      - file
    * - layout
-     - ``pws_engine.gds``, slices merged
+     - ``pws_engine.gds``, slices merged, and ``pws_engine.def``
    * - abstract
      - ``pws_engine.lef``
    * - timing
-     - ``pws_engine_slow.lib``, ``pws_engine_typical.lib``,
-       ``pws_engine_fast.lib``, each written with one corner loaded, from
-       the sign-off extraction of both levels
+     - ``pws_engine_slow.lib`` (SS, 0.63 V, 100 C), ``pws_engine_typical.lib``
+       (TT, 0.70 V, 25 C) and ``pws_engine_fast.lib`` (FF, 0.77 V, 0 C), each
+       written with one corner loaded, from the sign-off extraction of both
+       levels
    * - netlist
      - ``pws_engine.v`` (top) and ``pws_slice.v``
    * - parasitics
-     - ``pws_engine_CORNER.spef`` and ``pws_slice_CORNER.spef``
+     - ``pws_engine_CORNER.spef`` and ``pws_slice_CORNER.spef`` for SS, TT
+       and FF. The three files of a level are identical, because one set of
+       RC rules serves all three corners.
    * - constraints
-     - ``pws_engine_func.sdc`` and ``pws_engine_shift.sdc``
+     - ``pws_engine_func.sdc`` and ``pws_engine_shift.sdc``, with the port
+       references resolved
 
 The SDC is in picoseconds and femtofarads, as the ASAP7 libraries are. Each
 port budget counts from a reference register inside the block, which the
@@ -37,47 +49,529 @@ netlists are timed. With the timing views, the budgets count from the clock
 ports, and the views' arcs carry the insertion.
 
 ``make views`` times each view against the netlists of both levels with
-their extracted parasitics, with the budgets taken to the clock ports. At
-every port bit and all three corners the view reads within 4.3 ps better
-and 6.9 ps worse than the netlists (``runs/view-timing-engine-22.txt``).
-The two reset inputs are the exception. Their bound of one clock period to
-the first synchronizer stage ignores clock latency, which a view cannot
-express, so a view reads them 250 to 480 ps better than the netlists.
-``rst_n`` and ``axi_aresetn`` must therefore be timed against the netlists.
+their extracted parasitics, with the budgets taken to the clock ports. It
+fails when a view reads a port bit more than 5 ps better or 20 ps worse than
+the netlists. The clock ports are not compared, and neither are the two
+reset inputs, which the views misstate (see `Limits of the views`_).
+
+.. list-table:: View slack less netlist slack over the 719 timed port bits, run engine-22p (``runs/view-timing-engine-22.txt``)
+   :header-rows: 1
+
+   * - corner
+     - setup (ps)
+     - hold (ps)
+   * - SS
+     - -6.9 to +0.3
+     - -0.5 to +4.3
+   * - TT
+     - -6.5 to +0.2
+     - -0.4 to +3.8
+   * - FF
+     - -4.7 to +0.2
+     - -0.4 to +3.4
+
+A positive figure means that the view is optimistic.
+
+Outline and pins
+----------------
+
+The block is 713.88 x 356.94 um with its origin at 0 0 (``SIZE`` in the
+LEF). The eight slices stand in two rows of four about a horizontal spine
+50 um high, the lower row mirrored. The update ports come in at the west end
+of the spine, the host-side ports at its east end, and the AXI, clock, reset
+and test ports at the middle of the north edge. The south edge has no pins.
+
+.. list-table:: Signal pins (``flow/scripts/engine_pins.tcl``, final DEF of engine-22)
+   :header-rows: 1
+   :widths: 9 39 8 10 24 10
+
+   * - edge
+     - ports, from the south or west end
+     - layer
+     - pitch (um)
+     - span (um)
+     - pins
+   * - west
+     - ``upd0_*``, ``upd1_*``
+     - M4
+     - 0.48
+     - y = 124.956 to 231.996
+     - 224
+   * - east
+     - ``arm_*``, ``ntf_*``, ``snp_*`` (with ``snp_rsp_*``), ``rfq_*``,
+       ``rfd_*``
+     - M4
+     - 0.384
+     - y = 100.716 to 256.236
+     - 406
+   * - north
+     - ``s_axi_*``, then ``clk``, ``axi_aclk``, ``rst_n``, ``axi_aresetn``,
+       then ``scan_en``, ``test_mode``, ``scan_in*``, ``scan_out*``
+     - M5
+     - 0.096
+     - x = 350.748 to 363.132
+     - 130
+
+Each pin is a 0.024 x 0.084 um shape on a track at the die edge, and the
+names within a group are in dictionary order. The west and east groups are
+centred on the spine (y = 178.47 um) and the north group on the middle
+channel between the slices, which runs down to the spine's centre.
+
+The abstract blocks M1 to M9 over the whole outline, so no chip wire may
+cross the block. Signals reach it only at the pins above and the supplies
+only at its M9 straps (see `Power`_). Inside, the layers are used as
+follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signals
+     - clocks
+     - supply
+   * - top
+     - M2 to M7, and only M7 over the slices
+     - M4 to M7
+     - M1 and M2 rails, M7 straps, M8 and M9 mesh
+   * - each slice
+     - M2 to M6
+     - M4 to M6
+     - M1 and M2 rails, M5 and M6 straps, supply pins on M6
 
 Clocks
 ------
 
-``clk`` carries ``core_clk`` at 830 MHz. ``axi_aclk`` carries ``axi_clk`` at
-415 MHz and must come from the same source as ``clk``, divided by two and
-rising with every other rising edge of ``clk`` at the block's pins. The two
-are timed together and there is no synchronizer between them, so any skew
-between the two pins beyond the insertion that the block's views state
-comes straight off the crossing paths. In scan shift both pins carry the
-same 100 MHz clock in phase.
+``clk`` carries ``core_clk`` at 830 MHz (1,204.8 ps). ``axi_aclk`` carries
+``axi_clk`` at 415 MHz (2,409.6 ps) and clocks only the AXI4-Lite target
+(``u_axi``) and its reset synchronizer, the 75 flops of scan chain 8. The
+two are timed together as related clocks. The control registers (``u_csr``,
+on ``core_clk``) and the AXI target exchange data over paths timed in one
+cycle of ``clk``, with no synchronizer between them.
 
-Resets and test pins
+The chip's clock generator and tree must therefore provide:
+
+* ``axi_aclk`` from the same source as ``clk``, divided by two, its rising
+  edge at the block's pin coinciding with every other rising edge of ``clk``
+  at its pin.
+* The two pins balanced as sinks of one tree. The block was closed with the
+  two edges coincident at the pins and 36 ps of setup and 8 ps of hold
+  uncertainty on each clock, and it balances its two trees from the
+  pins (the AXI tree is delayed at its root to the core tree's insertion).
+  Skew between the pins comes straight off the paths between the two
+  domains. These lie inside the block, so no view shows them and chip
+  timing with the views cannot check them.
+* A duty cycle that keeps the minimum pulse widths below. Every functional
+  path runs from a rising edge to a rising edge (the views carry no
+  falling-edge arc), so the duty cycle matters for nothing else in
+  functional use. Only the scan chains' lockup latches work on the low
+  phase.
+* In shift, the same 100 MHz clock on both pins, in phase and not divided.
+  Each of chains 0 to 7 enters its slice through a lockup latch that is
+  open while the clock is low, so that hop has only the low phase of the
+  shift clock.
+
+The insertion that the integrator sees is in the timing views, as their
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The port budgets
+count from the mean arrival at the block's port registers, which sign-off
+reports (``build/signoff/pws_engine/report.json``).
+
+.. list-table:: Clock insertion, rising edge, 20 ps input transition at the pin, run engine-22p (ps)
+   :header-rows: 1
+
+   * - corner (view)
+     - ``clk``, mean at the 853 port registers
+     - ``clk``, tree min to max
+     - ``axi_aclk``, mean at the 73 port registers
+     - ``axi_aclk``, tree min to max
+   * - SS (slow)
+     - 492.4
+     - 455.4 to 560.2
+     - 513.9
+     - 503.6 to 525.1
+   * - TT (typical)
+     - 361.2
+     - 336.6 to 419.7
+     - 367.0
+     - 362.3 to 377.1
+   * - FF (fast)
+     - 284.9
+     - 265.4 to 336.3
+     - 281.2
+     - 278.6 to 290.2
+
+.. list-table:: Pulse widths and the shift hop, run engine-22p
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - ``clk`` minimum high and low pulse at SS
+     - 125.8 ps and 166.8 ps
+     - ``pws_engine_slow.lib``, 20 ps transition
+   * - ``axi_aclk`` minimum high and low pulse at SS
+     - 59.6 ps and 194.8 ps
+     - ``pws_engine_slow.lib``, 20 ps transition
+   * - lockup latch to slice chain in ``shift`` at 50% duty, setup slack at SS
+     - 4.66 ns (``scan_lockup_1`` to ``u_slice_1/scan_in[0]``)
+     - sign-off slack check (``build/signoff/pws_engine/report.json``)
+
+Port budgets
+------------
+
+Every port has a register next to its pin. A budget is the external delay
+allowed outside the pin, on inputs and outputs alike, counted from the mean
+clock arrival at the block's port registers, with a least delay of 0 ps for
+hold. The block keeps the period less the budget less the 36 ps setup
+uncertainty. Each input was timed with a ``BUFx4_ASAP7_75t_R`` driver and
+each output with a 5 fF load (``constraints/pws_engine.sdc`` and
+``signoff/pws_engine.toml``).
+
+.. list-table:: Port budgets in ``func``
+   :header-rows: 1
+   :widths: 22 26 8 11 17 16
+
+   * - interface
+     - ports
+     - edge
+     - clock
+     - external delay (ps)
+     - inside the block (ps)
+   * - updates
+     - ``upd0_*``, ``upd1_*``
+     - west
+     - ``core_clk``
+     - 480
+     - 689
+   * - wait-arm, notification
+     - ``arm_*``, ``ntf_*``
+     - east
+     - ``core_clk``
+     - 540
+     - 629
+   * - refill
+     - ``rfq_*``, ``rfd_*``
+     - east
+     - ``core_clk``
+     - 600
+     - 569
+   * - snoop
+     - ``snp_*``, ``snp_rsp_*``
+     - east
+     - ``core_clk``
+     - 660
+     - 509
+   * - AXI4-Lite
+     - ``s_axi_*``
+     - north
+     - ``axi_clk``
+     - 1,205
+     - 1,169
+   * - scan chains 0 to 7
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - north
+     - ``core_clk``
+     - 482 (40%)
+     - 687
+   * - scan chain 8
+     - ``scan_in[8]``, ``scan_out[8]``
+     - north
+     - ``axi_clk``
+     - 964 (40%)
+     - 1,410
+
+In ``func``, ``scan_en`` and ``test_mode`` are held at 0 and are not timed.
+In ``shift`` every data and scan port, ``test_mode`` included, gets 40% of
+the 10 ns period (4,000 ps), and ``scan_en`` is held at 1.
+
+Resets
+------
+
+``rst_n`` (core) and ``axi_aresetn`` (AXI) are active low and may be
+asserted and released asynchronously. Each enters a two-stage synchronizer
+of its own clock in the spine's centre (``u_clkrst.u_sync_core`` and
+``u_clkrst.u_sync_axi``) and acts as a synchronous reset from there, since
+no ASAP7 scan flop has an asynchronous reset. Each must stay low for at
+least four cycles of its own clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - reset alone
+     - effect
+     - ports not ready
+   * - ``rst_n``
+     - Clears every line, wait, refill entry, pending refetch and queue,
+       every notification and refill request not yet sent, and the control
+       registers, and starts a new reset generation. After ``rst_n`` rises
+       each slice sweeps its 256 sets to ``INVALID``, and the reset ends
+       with the sweep, at most 270 cycles after ``rst_n`` rises.
+       ``STATUS.READY`` reads 1 once it has ended.
+     - From the fifth rising edge of ``clk`` after ``rst_n`` falls until
+       the reset ends: ``upd0_ready``, ``upd1_ready``, ``arm_ready``,
+       ``snp_ready``, ``rfd_ready``, ``ntf_valid``, ``rfq_valid`` and
+       ``snp_rsp_valid`` low, and ``s_axi_awready``, ``s_axi_wready`` and
+       ``s_axi_arready`` low at each edge of ``axi_aclk`` after that fifth
+       edge of ``clk``.
+   * - ``axi_aresetn``
+     - Aborts the AXI transaction in progress with no response. The control
+       registers and all traffic are left alone.
+     - The ``s_axi_`` ready and valid outputs are low from the third rising
+       edge of ``axi_aclk`` after ``axi_aresetn`` falls until the second
+       after it rises.
+
+The bench of engine-22p saw the core reset end 266 cycles after ``rst_n``
+rose. Further points for the integrator:
+
+* Transfers at the first four rising edges of ``clk`` after ``rst_n`` falls
+  may take place and may be lost. A transfer presented in the first cycle
+  after a core reset ends is accepted, and so is an AXI transfer presented
+  after the second ``axi_aclk`` edge that follows the rise of
+  ``axi_aresetn``.
+* Refill data that answers a request issued before a core reset carries the
+  old generation and is accepted and dropped, so the host may go on
+  answering such requests across the reset.
+* An AXI transaction in progress when a core reset acts completes with
+  ``OKAY`` if its register access came before the reset acted, and with
+  ``SLVERR`` and no effect otherwise. The registers hold their reset values
+  once the reset ends.
+* After an AXI reset alone, a write whose address and data were both
+  accepted before it may or may not take effect.
+* Inside the block, each reset input is bounded to one period of its
+  clock from the pin to the first synchronizer stage, with clock latency
+  ignored and no hold check. The views misstate this bound, so both inputs
+  must be timed against the netlists (see `Limits of the views`_).
+
+*Interface*, section *Resets*, gives the full behaviour.
+
+Snoop response bound
 --------------------
 
-``rst_n`` and ``axi_aresetn`` may be driven asynchronously. Each must stay
-low for four cycles of its own clock. ``scan_en`` and ``test_mode`` must be
-held low in functional use. The scan chains are ``scan_in[8:0]`` to
-``scan_out[8:0]``: chains 0 to 7 on ``core_clk``, each through one slice,
-and chain 8 on ``axi_clk``. ASAP7's scan flop has only an inverted output,
-so a chain may invert. The stitching step writes each chain's order and
-length beside the placed database (``scan_chains.txt``).
+With ``snp_rsp_ready`` high, the response to a snoop is valid at the pins
+at most 10 cycles after the cycle in which the snoop was accepted, whichever
+slice the word maps to and whether that slice is idle, clock-gated or busy.
+Responses leave in the order in which the snoops were accepted. The response
+path has the same fixed latency through each column, nine cycles
+(*Implementation plan*, section *Snoop bound*), and the worst case that the
+bench of engine-22p saw was 9 cycles over 1,929 snoops (test ``gating``).
 
-Port timing
------------
+The bound assumes this of the host side:
 
-Every port has a register next to its pin. The budgets of ``plan.rst``
-assume a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load at each pin, and
-count from the mean clock arrival at the block's registers.
+* ``snp_rsp_ready`` is held high. While it is low the responses wait, and
+  ``snp_ready`` falls once they have no more room.
+* The count starts at acceptance. The block accepts at most one snoop every
+  two cycles, so a snoop presented in the cycle after an accepted one waits
+  a cycle for ``snp_ready``.
+
+Nothing else is assumed. ``snp_ready`` never waits for refill entries,
+refill data or notifications, so stalls on ``rfd``, ``rfq`` or ``ntf`` do
+not delay a snoop or its response.
+
+Host-side ordering rules
+------------------------
+
+The cache stays equal to host memory only if the receive pipeline and the
+coherence agent keep these rules of *Interface* (section in brackets):
+
+* A sender holds ``valid`` high with its payload unchanged until the
+  transfer, and does not wait for ``ready`` before raising ``valid``
+  (*Conventions*).
+* The receive pipeline presents an update only once its write to host
+  memory is ordered ahead of any later read of the word (*Updates*).
+* The coherence agent snoops each word that a processor writes in host
+  memory (*Snoops*).
+* An update that the receive pipeline wrote after a processor's write to the
+  same word is presented only once that write's snoop has been accepted
+  (*Order*).
+* Every accepted refill request is answered by exactly one transfer on
+  ``rfd`` with the same id, in any order and after any delay (*Refills*).
+* Refill data is presented only after every update that it includes has
+  been accepted on ``upd0`` or ``upd1``, and a refill issued after an update
+  was accepted returns a value that includes that update (*Refills*).
+
+Findings S3 and M1 of *Design review* show what goes wrong when the last
+rule or the one on snoops and later updates is broken.
 
 Power
 -----
 
-VDD and VSS enter on M9 straps, which are meant to lie under the package's
-bumps. The block's share of static IR drop is 1.7% at the top and 0.8%
-inside each slice, so the supply delivered to the M9 straps must hold the
-rest of the chip's 2.5% budget.
+The block has one supply, ``VDD`` at 0.7 V nominal, and ground ``VSS``.
+Both enter on the block's M9 straps, which run north to south, 2.0 um wide,
+on a 10.8 um pitch. There are 66 of each. ``VSS`` straps are centred at
+x = 5.08 um + n x 10.8 um and ``VDD`` straps at x = 8.68 um + n x 10.8 um
+(n = 0 to 65). The abstract lists the whole grid as pin shapes, but the chip
+connects on M9.
+
+The drop was analysed with ideal supplies at bump points over these straps
+(``signoff/pws_engine.bumps.toml``, written from the DEF by
+``scripts/bump_sources.py`` with ``make bumps``). Each bump is a 16 um pad on
+its net's strap, fed at five points 4 um apart along it.
+
+.. list-table:: Bump points
+   :header-rows: 1
+
+   * - 
+     - ``VDD``
+     - ``VSS``
+   * - rows
+     - seven, at y = 24 um and then 49 um apart up to 318 um
+     - the same rows
+   * - along a row
+     - 43.2 um apart from x = 8.68 um in rows 1, 3, 5 and 7, from 30.28 um
+       in rows 2, 4 and 6
+     - 43.2 um apart from x = 26.68 um in rows 1, 3, 5 and 7, from 5.08 um
+       in rows 2, 4 and 6
+   * - bumps
+     - 116
+     - 115
+
+The chip's bumps must stand at these points, or the chip must count the drop
+between its bumps and these points in its share.
+
+The specification allows 2.5% of static drop on each rail. We split it as
+1.7% for the top's grid and 0.8% inside each slice, since the drops add. The
+split gives the block the whole 2.5% between the bump points and its cells,
+so the chip should plan with the figures below rather than with the limits.
+
+.. list-table:: Static IR drop at 0.7 V, typical corner, power of the bench workload
+   :header-rows: 1
+   :widths: 30 8 16 16 18 12
+
+   * - level
+     - limit
+     - ``VDD``
+     - ``VSS``
+     - power drawn
+     - run
+   * - top, from the bump points to the slices' M6 pins and the top's cells
+     - 1.7%
+     - 1.53% (10.7 mV)
+     - 1.45% (10.1 mV)
+     - 273.4 mW, the whole block
+     - engine-22p
+   * - each slice, from its M6 pins
+     - 0.8%
+     - 0.27% (1.91 mV)
+     - 0.30% (2.08 mV)
+     - 32.75 mW, 28.0 mW of it in the memories
+     - slice-15
+   * - block, at most the sum
+     - 2.5%
+     - 1.80%
+     - 1.74%
+     - 
+     - 
+   * - left for the chip
+     - 
+     - 0.70% (4.9 mV)
+     - 0.76% (5.3 mV)
+     - 
+     - 
+
+The memories' power is an estimate (see `Memory model`_).
+
+Scan and test
+-------------
+
+``scan_en`` and ``test_mode`` must be held low in functional use. Clock gates
+pass the clock while either is high. There are nine chains, from
+``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 7 run on ``core_clk``, each
+through a segment of the top's flops and then, after a lockup latch, through
+the four chains of slice ``u_slice_n`` in series. Chain 8 holds the
+``axi_clk`` flops alone, so no chain crosses between the two clocks.
+
+.. list-table:: Scan chains, run engine-22 (``scan_chains.txt`` of each level's placed database)
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - contents
+     - flops
+   * - 0
+     - ``core_clk``
+     - 1,008 top flops, lockup latch, ``u_slice_0`` (1,203 + 1,203 + 1,203
+       + 1,204)
+     - 5,821
+   * - 1 to 7
+     - ``core_clk``
+     - 1,009 top flops, lockup latch, ``u_slice_n`` (4,813)
+     - 5,822
+   * - 8
+     - ``axi_clk``
+     - the top's 75 ``axi_clk`` flops
+     - 75
+
+ASAP7's scan flop has only an inverted output, so a chain may invert. The
+chain files are written beside the placed databases and are not part of the
+hand-off set. The scan shift was simulated through all nine chains of the
+final netlists in engine-22p.
+
+The hand-off constraints cover two modes. ``func`` holds ``scan_en`` and
+``test_mode`` at 0. ``shift`` holds ``scan_en`` at 1 and runs both clocks at
+100 MHz in phase, with the port budgets at 40% of the period. Capture with
+``test_mode`` high is not a constrained mode.
+
+Limits of the views
+-------------------
+
+Reset inputs
+~~~~~~~~~~~~
+
+Each reset input's bound of one clock period to the first synchronizer
+stage ignores clock latency, which a view cannot express. A view folds the
+latency into its arcs, so it reads both inputs several hundred picoseconds
+better than the netlists, as the table shows. ``rst_n`` and ``axi_aresetn``
+must therefore be timed against the netlists.
+
+.. list-table:: Setup slack of the reset inputs, run engine-22p (``runs/view-timing-engine-22.txt``, ps)
+   :header-rows: 1
+
+   * - corner
+     - ``rst_n``, netlists
+     - ``rst_n``, view
+     - ``axi_aresetn``, netlists
+     - ``axi_aresetn``, view
+   * - SS
+     - 1,082.0
+     - 1,529.9 (+447.9)
+     - 2,270.1
+     - 2,747.1 (+477.0)
+   * - TT
+     - 1,116.3
+     - 1,443.5 (+327.2)
+     - 2,306.5
+     - 2,647.8 (+341.3)
+   * - FF
+     - 1,135.0
+     - 1,392.4 (+257.4)
+     - 2,327.5
+     - 2,589.2 (+261.7)
+
+Paths between the clocks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A view carries each clock pin separately, so skew between ``clk`` and
+``axi_aclk`` at the pins is invisible to chip timing with the views (see
+`Clocks`_).
+
+Port bits without arcs
+~~~~~~~~~~~~~~~~~~~~~~
+
+35 bits have no timing arc, because nothing in the block reads them or
+changes them. They are the 33 AXI inputs that no register reads
+(``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]`` and the bits of
+``s_axi_wdata`` other than 0, 8 and 9) and the two response bits that are always 0
+(``s_axi_bresp[0]`` and ``s_axi_rresp[0]``).
+
+Memory model
+~~~~~~~~~~~~
+
+The SRAM macros (``fakeram_256x64`` and ``fakeram_256x128``) have one
+typical Liberty view, which the slice's constraints
+(``constraints/pws_slice.sdc``) derate by 10% at all corners. No port path
+of the block passes a memory, since each port has a register next to its
+pin, so the port timing of the views does not rest on that model. Two sets
+of figures do. The timing of the paths to or from a memory inside the
+slices is an estimate, and sign-off reports it as one. The power and the
+static drop under `Power`_ are estimates too, because the memories make most
+of each slice's power.
