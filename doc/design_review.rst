@@ -4,10 +4,12 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and who got only the requirements and the plan. They worked concrete cases
 through it and reported only faults that they could show. A second reading
-of the plan and the requirements added cases S1 to S3, and the protocol and
+of the plan and the requirements added cases S1 to S6, and the protocol and
 pipeline models (``model.rst``) added M1 and M2. Each row gives the
 failing case, its severity, the fix now in the plan and the specification,
-and the test or run that covers it. Testbench runs are named by their
+and the test or run that covers it. Cases S4 to S6 were worked through the
+specification and the RTL and are already handled, so their severity is
+none and the fix column gives the reason. Testbench runs are named by their
 ``+test`` argument, and the protocol models by their file in ``model/``.
 
 .. list-table::
@@ -139,6 +141,67 @@ and the test or run that covers it. Testbench runs are named by their
      - Refill data is presented only after every update that it includes
        has been accepted. This is a rule of the host side.
      - ``order`` (refill data held behind an update that waits for ``upd0_ready``); ``pws_message.m``
+   * - S4
+     - A second arm of a word that holds an armed wait. If the second arm
+       read the line before the first arm was evaluated, it would store
+       its wait over the first with no ``REPLACED``, and on a ``FILLING``
+       line it could allocate a second refill entry for the word.
+     - none
+     - None needed. An arm holds its set at the intake, so the second arm
+       issues only after the first has been evaluated and reads the line
+       as the first left it. On an armed ``VALID`` line it sends
+       ``REPLACED`` with the stored index and then evaluates its own wait.
+       On a ``FILLING`` line it sends ``REPLACED`` and stores its wait in
+       the line, and the refill entry, whether its request is out or still
+       in the slice, or the pending refetch is left as it is, so the
+       refill's value is evaluated against the new wait.
+     - ``allocate``: ``test_replaced`` (armed ``VALID`` word, an arm that
+       fires at once, ``FILLING`` word with its refill out, two arms five
+       cycles apart) and ``test_second_arm_before_refill`` (refetch pending
+       with every entry busy, request held in the slice with ``rfq_ready``
+       low), also run alone as ``second_arm``. A temporary probe saw both
+       of the new cases in every slice.
+   * - S5
+     - ``upd0`` and ``upd1`` carry updates of one word in the same cycle,
+       for example a ``SET`` and an ``ADD``. Taken in the other order, or
+       both applied to one copy of the line, the word would end with the
+       wrong value and an ``EQ`` wait on the value between them would not
+       fire.
+     - none
+     - None needed. ``Interface``, section Order, puts ``upd0`` first.
+       The column writes ``upd0`` into the slice's request queue ahead
+       of ``upd1``, and ``upd1_ready`` needs one more free
+       place in every slice than ``upd0_ready``, so an update on ``upd1``
+       is never accepted ahead of one presented with it on ``upd0``. The
+       slice takes one request a cycle, and the second update forwards from
+       the first or waits for it, so the wait is evaluated on both values.
+     - ``order``: ``test_same_cycle_updates`` (``SET`` and ``ADD``, ``ADD``
+       and ``SET``, two ``ADD``\ s of different size, two ``SET``\ s, each
+       checked on the value between and the final value), also run alone
+       as ``same_cycle_updates``. The pairs of ``ADD`` 1 in
+       ``test_merged_adds`` do not show the order.
+   * - S6
+     - Snoops two cycles apart to one set. The first snoop's tag write
+       falls in the cycle of the second snoop's tag read, so the second
+       reads the set as it was before the first. A second snoop of the same
+       word would then answer hit and not filling for a line the first
+       snoop had left ``INVALID`` or ``FILLING``, and write its stale copy
+       back.
+     - none
+     - None needed. A snoop never writes the tag memory itself. Its change
+       enters a tag write slot at the end of its decision cycle, which is
+       the second snoop's read cycle. In the next cycle the second snoop
+       compares, and it takes a waiting slot's line in place of the memory
+       word. A slot that lands in that cycle is still read, because a
+       landing clears it only at the end of the cycle. An evaluation-stage
+       write of the same cycle enters the compare at its last multiplexer.
+     - ``snoop``: ``test_snoop_pair_one_word`` (one word snooped twice two
+       cycles apart, unarmed and armed, both responses checked) and
+       ``test_snoop_pending_pair`` at a gap of 2 (two armed words of one
+       set). A run of ``snoop`` with a temporary probe in the tag lookup
+       saw three such pairs in every slice. In the armed pair on one word
+       the second snoop took the first one's line from the slot, and in
+       the unarmed pair it answered a miss, which the test checks.
    * - M1
      - An arm of X refills and the host reads X = 0. A processor writes
        X = 2, and before its snoop arrives the receive pipeline writes

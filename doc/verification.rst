@@ -42,7 +42,10 @@ Runs
 ----
 
 Each run is one ``+test`` argument. Times are for Verilator on one thread,
-and all nine runs together take about 7 s.
+and all nine runs together take about 7 s. The directed tests added for
+design review rows S4 and S5 and for slice mutants 12 and 106 also run
+alone, for every slice, as ``same_cycle_updates``, ``second_arm``,
+``refetch_beside_snoop`` and ``tag_writes_crowd``.
 
 .. list-table::
    :header-rows: 1
@@ -58,25 +61,27 @@ and all nine runs together take about 7 s.
      - 5165
      - 0.19
    * - ``order``
-     - merged ADD runs crossing each condition, updates behind refills, a
-       stalled update port, floods of ADDs, arm and refill order, words
-       sharing a tag, updates stalled behind held notifications and snooped
-       there, and refill data and an arm held at one place of the column
-       queue (every slice)
-     - 60131
-     - 0.83
+     - merged ADD runs crossing each condition, updates of one word on both
+       ports in one cycle, updates behind refills, a stalled update port,
+       floods of ADDs, arm and refill order, words sharing a tag, updates
+       stalled behind held notifications and snooped there, and refill
+       data and an arm held at one place of the column queue (every slice)
+     - 63383
+     - 0.79
    * - ``allocate``
-     - full sets, arm after fire, ``REPLACED``, busy refill entries, every
-       set, address strides
-     - 46708
-     - 1.01
+     - full sets, arm after fire, ``REPLACED``, a second arm before the
+       refill has left the slice, busy refill entries, every set, address
+       strides
+     - 51904
+     - 1.36
    * - ``snoop``
      - snoops around arms, fires, refills and updates, snoop pairs on one
        word, races up to ``RETRY``, snoops among the tag writes of firing
        updates, refetches inside runs of ADDs and SETs, snoops just after
-       an arm stored in way 2
-     - 183423
-     - 2.45
+       an arm stored in way 2, a refetch leaving the compare stage beside a
+       second snoop of its set, tag writes of one way crowding the slots
+     - 213798
+     - 2.61
    * - ``gating``
      - gated slices woken by a single transfer, snoop streams and storms,
        the same with ``test_mode`` high
@@ -146,23 +151,24 @@ and the same for ``pws_slice``.
      - before
      - after
    * - ``pws_engine``, all
-     - 26 of 30 (86.7 %)
+     - 27 of 30 (90 %)
      - 27 of 30 (90 %)
    * - ``pws_engine``, control
-     - 16 of 20 (80 %)
+     - 18 of 20 (90 %)
      - 18 of 20 (90 %)
    * - ``pws_slice``, all
-     - 26 of 30 (86.7 %)
      - 27 of 30 (90 %)
+     - 28 of 30 (93.3 %)
    * - ``pws_slice``, control
-     - 16 of 20 (80 %)
      - 17 of 20 (85 %)
+     - 18 of 20 (90 %)
 
 Mutants are named below by their level and their number in the last
 draw. The numbers can shift between draws while the text stays, so each is
 also named by its change. The mutants below were applied by hand to a copy
 of the RTL and the bench was run on it. Each test named kills its mutant
-and passes on the real RTL.
+and passes on the real RTL. The sign-off check of this round also catches
+slice 12 and 106, both in run ``snoop``.
 
 .. list-table::
    :header-rows: 1
@@ -229,6 +235,38 @@ and passes on the real RTL.
        on that value does not fire. A first version with the words in way 0
        killed a copy that drops the patch for every way, but not the drawn
        mutant, which drops it for way 2 alone.
+   * - slice 12
+     - ``patch_set == compare_set`` stuck at 0 in ``out_more``
+       (``slice_tag_lookup``)
+     - killed by ``test_refetch_beside_snoop`` in ``snoop``. Two armed
+       words of one set, in ways 0 and 1, are snooped after processor
+       writes 5 and 6 cycles apart, at 8 offsets, while SETs to eight VALID
+       words in way 0 of eight other sets make every other data read wait
+       for a write-back. At two offsets of each gap the refetch of the
+       first word waits a cycle in the compare stage and leaves it in the
+       cycle in which the second snoop makes the other word ``FILLING``.
+       The mutant then clears the set's pending bit with that refetch, the
+       second word is never refetched and its wait does not fire. In
+       ``test_snoop_pair_in_stream`` the SETs cycle over four words, so
+       each word comes back while its last SET is still in flight and the
+       stalls fall differently.
+   * - slice 106
+     - ``tag_fits_push`` inverted (``slice_tag_lookup``)
+     - killed by ``test_tag_writes_crowd`` in ``snoop``. Two refills, an
+       arm that allocates and three SETs that fire write tags of way 0.
+       Snoops of three VALID words of way 0, three and two cycles apart,
+       with snoops of an uncached word before and after them, hold the tag
+       port so that way 0 lands a write only every other cycle. A notification
+       of the slice waits at its port behind ten of the other slice of its
+       column, so the compare stage is short of notification credit until
+       the host takes them. In a cycle with a tag write and no room left,
+       the mutant grants room, and a SET that fires leaves the compare
+       stage while all six slots are claimed. Its tag write finds no free
+       slot and is lost, so the wait it fired stays armed and fires a
+       second time when the word is set to the same value again. The
+       stages line up only when the held notifications are let go at one
+       cycle, which depends on the column (7 to 10 cycles after the start),
+       so the test lets them go at that cycle and at one either side.
 
 Survivors
 ---------
@@ -286,7 +324,9 @@ engine's ports, or are hidden from the engine bench by design.
   transfer is presented. Only the column reads the two readies, so
   nothing reaches a port. We hold this argument to be firm.
 
-No test or argument was found for these, and they stay survivors:
+Slice 12 and 106 had neither a killing test nor a firm argument before
+the tests above were added. The attempts made then were these, as they
+stood:
 
 * Slice 12, ``patch_set == compare_set`` stuck at 0 in ``out_more``
   (``slice_tag_lookup``). The term matters only when a snoop leaves a

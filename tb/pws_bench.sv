@@ -172,6 +172,7 @@ package pws_bench_pkg;
 
     // RECORDS FOR DIRECTED TESTS
     longint     update_accept_cycle [addr_t];
+    longint     port_accept_cycle [2];         // last update accepted on each port
     longint     update_stall_of [addr_t];      // cycles the last update of the word waited
     longint     arm_accept_cycle [int];
     longint     snoop_accept_cycle [addr_t];
@@ -408,6 +409,7 @@ package pws_bench_pkg;
                                           update_slot[port].operand));
           model.accept_update(update_slot[port].op, addr, update_slot[port].operand, !core_reset_active);
           update_accept_cycle[addr] = cycle;
+          port_accept_cycle[port]   = cycle;
           update_stall_of[addr]     = cycle - update_present_cycle[port];
           update_presented[port]    = 1'b0;
           if (measuring) window_updates++;
@@ -1159,6 +1161,45 @@ package pws_bench_pkg;
       tick(200);
     endtask
 
+    // A SET and an ADD, two ADDs of different size and two SETs of one word,
+    // presented on both ports together and accepted in one cycle. upd0 is
+    // the earlier, so an EQ wait on the value between the two fires, and a
+    // new EQ wait on the final value fires at once.
+    task test_same_cycle_updates(int slice);
+      addr_t  addr;
+      bit     ops [4][2] = '{'{1'b0, 1'b1}, '{1'b1, 1'b0}, '{1'b1, 1'b1}, '{1'b0, 1'b0}};
+      word_t  operands [2];
+      word_t  between;
+      word_t  final_value;
+      int     index;
+      longint start;
+
+      model.note($sformatf("updates of one word on both ports in one cycle, slice %0d", slice));
+      addr = new_word(slice, 44);
+      prepare_cached(addr);
+      for (int pair = 0; pair < 4; pair++) begin
+        operands[0] = ops[pair][0] ? word_t'(pair + 1) : model.last_value(addr) + 100;
+        operands[1] = ops[pair][1] ? word_t'(pair + 5) : model.last_value(addr) + 200;
+        between     = ops[pair][0] ? model.last_value(addr) + operands[0] : operands[0];
+        final_value = ops[pair][1] ? between + operands[1] : operands[1];
+        index = new_index();
+        prepare_armed_hit(addr, COND_EQ, between, index);
+
+        // the bench keeps SETs of one word off the two ports at once; these
+        // are presented together, so host memory sees them in port order
+        start = cycle + 4;
+        for (int port = 0; port < 2; port++) send_update(port, ops[pair][port], addr, operands[port], start, 1'b1);
+        expect_outcome(index, NTF_FIRED, between, 500);
+        if (port_accept_cycle[0] != port_accept_cycle[1]) begin
+          mismatch("upd1_ready", $sformatf("both updates of %h accepted at cycle %0d", addr, port_accept_cycle[0]),
+                   $sformatf("upd1 at cycle %0d", port_accept_cycle[1]));
+        end
+        index = new_index();
+        send_arm(addr, COND_EQ, final_value, index);
+        expect_outcome(index, NTF_FIRED, final_value, 300);
+        tick(20);
+      end
+    endtask
 
     task test_update_with_refill(int slice);
       addr_t  addr;
@@ -1396,6 +1437,64 @@ package pws_bench_pkg;
       if (refill_count(addr) > 1) begin
         mismatch("rfq", $sformatf("one refill for %h with two arms in flight", addr), $sformatf("%0d", refill_count(addr)));
       end
+      tick(100);
+    endtask
+
+    // A second arm of a FILLING word whose refill has not left the slice:
+    // first with every refill entry busy, so that the refetch is pending,
+    // then with its request held behind another at the refill port. The
+    // first wait ends with REPLACED and the second fires on the refill.
+    task test_second_arm_before_refill(int slice);
+      addr_t busy [REFILL_DEPTH];
+      addr_t addr;
+      int    first;
+      int    second;
+
+      model.note($sformatf("a second arm of a FILLING word whose refill is not yet sent, slice %0d", slice));
+      for (int entry = 0; entry < REFILL_DEPTH; entry++) begin
+        busy[entry] = new_word(slice, 100 + entry);
+        host.hold(busy[entry]);
+        send_arm(busy[entry], COND_EQ, NEVER + entry, new_index());
+      end
+      for (int entry = 0; entry < REFILL_DEPTH; entry++) wait_refills(busy[entry], 1, 500);
+      addr   = new_word(slice, 109);
+      first  = new_index();
+      second = new_index();
+      model.preload(addr, 30);
+      send_arm(addr, COND_GE, 100, first);
+      wait_inputs_idle();
+      tick(40);
+      send_arm(addr, COND_GE, 20, second);
+      expect_outcome(first, NTF_REPLACED, 0, 500);
+      if (refill_count(addr) != 0) begin
+        mismatch("rfq", $sformatf("no refill for %h while every entry is busy", addr), "a request");
+      end
+      host.release_word(busy[0]);
+      expect_outcome(second, NTF_FIRED, 30, 1000);
+      for (int entry = 1; entry < REFILL_DEPTH; entry++) host.release_word(busy[entry]);
+      for (int entry = 0; entry < REFILL_DEPTH; entry++) wait_answers(busy[entry], 1, 1000);
+
+      // the request waits in the slice while rfq_ready is held low and
+      // requests of every slice fill the path to the port
+      addr   = new_word(slice, 111);
+      first  = new_index();
+      second = new_index();
+      model.preload(addr, 40);
+      host.rfq_pattern.hold = 1'b1;
+      for (int word = 0; word < 4; word++) begin
+        for (int other = 0; other < NUM_SLICES; other++) send_arm(new_word(other, 112 + word), COND_GE, 0, new_index());
+      end
+      send_arm(addr, COND_GE, 100, first);
+      wait_inputs_idle();
+      tick(40);
+      send_arm(addr, COND_GE, 20, second);
+      expect_outcome(first, NTF_REPLACED, 0, 500);
+      host.rfq_pattern.hold = 1'b0;
+      expect_outcome(second, NTF_FIRED, 40, 1000);
+      if (refill_count(addr) != 1) begin
+        mismatch("rfq", $sformatf("one refill for %h", addr), $sformatf("%0d", refill_count(addr)));
+      end
+      for (int entry = 0; entry < REFILL_DEPTH; entry++) send_update(entry % 2, 1'b0, busy[entry], NEVER + entry);
       tick(100);
     endtask
 
@@ -2343,6 +2442,161 @@ package pws_bench_pkg;
       end
     endtask
 
+    // Two armed words of one set, in ways 0 and 1, snooped after processor
+    // writes 5 and 6 cycles apart while SETs to eight VALID words in way 0
+    // of other sets make every other data read wait for a write-back. At
+    // some offsets the refetch of the first word waits in the tag compare
+    // and leaves it in the cycle in which the second snoop makes the other
+    // word FILLING, and the set must then stay pending for its refetch.
+    task test_refetch_beside_snoop(int slice);
+      addr_t  words [$];
+      addr_t  stream [$];
+      int     indices [2];
+      word_t  values [2];
+      longint start;
+
+      model.note($sformatf("refetch beside a second snoop of its set, during SETs of way 0, slice %0d", slice));
+      for (int word = 0; word < 2; word++) words.push_back(new_word(slice, 104));
+      for (int word = 0; word < 8; word++) stream.push_back(new_word(slice, 105 + word));
+      cache_words('{words[0]});
+      cache_words('{words[1]});
+      cache_words(stream);
+      for (int gap = 5; gap <= 6; gap++) begin
+        for (int offset = 0; offset < 8; offset++) begin
+          for (int word = 0; word < 2; word++) begin
+            indices[word] = new_index();
+            values[word]  = model.last_value(words[word]) + 1;
+            send_arm(words[word], COND_GE, values[word], indices[word]);
+          end
+          wait_inputs_idle();
+          tick(30);
+          start = cycle + 4;
+          for (int step = 0; step < 30; step++) send_update(0, 1'b0, stream[step % 8], step, start + step);
+          for (int word = 0; word < 2; word++) send_snoop(words[word], 1'b1, values[word], start + 8 + offset + gap * word);
+          for (int word = 0; word < 2; word++) expect_outcome(indices[word], NTF_FIRED, values[word], 1000);
+          tick(20);
+        end
+      end
+    endtask
+
+
+    // Two refills, an arm and SETs that fire all write tags of way 0 while
+    // snoops of VALID words of way 0 hold the tag port, and a notification
+    // waits at the slice's port behind those of the other slice of the
+    // column. Every tag write must find a slot: a lost one leaves a fired
+    // wait armed, or a snooped word VALID with its old value. The held
+    // notifications are let go at three points around the cycle that lines
+    // this up, which depends on the column.
+    task test_tag_writes_crowd(int slice);
+      addr_t  fillers [$];
+      addr_t  others [$];
+      addr_t  firing [4];
+      addr_t  plain [3];
+      addr_t  alloc;
+      addr_t  filling [2];
+      addr_t  targets [3];
+      addr_t  cold;
+      int     indices [4];
+      word_t  values [4];
+      int     alloc_index;
+      int     again [3];
+      word_t  written [3];
+      int     rounds;
+      longint start;
+
+      model.note($sformatf("tag writes of way 0 under snoops with notifications held, slice %0d", slice));
+      for (int set = 0; set < 2; set++) fillers.push_back(new_word(slice, 70 + set));
+      cache_words(fillers);
+      firing[0]  = new_word(slice, 72);   // way 0
+      firing[1]  = new_word(slice, 73);   // way 0
+      firing[2]  = new_word(slice, 74);   // way 0
+      firing[3]  = new_word(slice, 70);   // way 1
+      plain[0]   = new_word(slice, 75);   // way 0
+      plain[1]   = new_word(slice, 76);   // way 0
+      plain[2]   = new_word(slice, 71);   // way 1
+      alloc      = new_word(slice, 77);   // allocates way 0
+      filling[0] = new_word(slice, 78);   // way 0
+      filling[1] = new_word(slice, 79);   // way 0
+      targets[0] = new_word(slice, 80);   // way 0
+      targets[1] = new_word(slice, 81);   // way 0
+      targets[2] = new_word(slice, 82);   // way 0
+      cold       = new_word(slice, 83);
+      for (int word = 0; word < 10; word++) others.push_back(new_word((slice + 4) % NUM_SLICES, 84 + word));
+      cache_words('{firing[0], firing[1], firing[2], firing[3], plain[0], plain[1], plain[2]});
+      cache_words('{targets[0], targets[1], targets[2]});
+      cache_words(others);
+      for (int word = 0; word < 2; word++) begin
+        host.hold(filling[word]);
+        send_arm(filling[word], COND_EQ, NEVER, new_index());
+      end
+      for (int word = 0; word < 2; word++) wait_refills(filling[word], 1);
+
+      rounds = 0;
+      for (int opening = 6 + slice % 4; opening <= 8 + slice % 4; opening++) begin
+        for (int word = 0; word < 4; word++) begin
+          indices[word] = new_index();
+          values[word]  = model.last_value(firing[word]) + 3;
+          send_arm(firing[word], COND_EQ, values[word], indices[word]);
+        end
+        wait_inputs_idle();
+        tick(30);
+
+        // the other slice fills the path to the port, and a notification
+        // of this slice waits at its own port
+        host.ntf_pattern.hold = 1'b1;
+        foreach (others[word]) send_arm(others[word], COND_GE, 0, new_index());
+        send_arm(fillers[0], COND_GE, 0, new_index());
+        wait_inputs_idle();
+        tick(40);
+
+        // updates, arm, refill data and snoops, timed to the cycle
+        start = cycle + 10;
+        model.note($sformatf("notifications let go %0d cycles after the start", opening));
+        alloc_index = new_index();
+        send_update(0, 1'b0, firing[0], values[0], start - 5);
+        send_update(0, 1'b0, plain[0], model.last_value(plain[0]) + 1, start - 4);
+        send_update(0, 1'b0, plain[1], model.last_value(plain[1]) + 1, start - 3);
+        send_update(0, 1'b0, plain[2], model.last_value(plain[2]) + 1, start - 2);
+        send_update(0, 1'b0, firing[3], values[3], start + 7);
+        send_update(0, 1'b0, firing[1], values[1], start + 9);
+        send_update(0, 1'b0, firing[2], values[2], start + 10);
+        send_arm(alloc, COND_GE, 0, alloc_index, start + 6);
+        for (int word = 0; word < 3; word++) written[word] = model.last_value(targets[word]) + 5;
+        send_snoop(cold, 1'b0, 0, start + 4);
+        send_snoop(targets[0], 1'b1, written[0], start + 9);
+        send_snoop(targets[1], 1'b1, written[1], start + 12);
+        send_snoop(targets[2], 1'b1, written[2], start + 14);
+        send_snoop(cold, 1'b0, 0, start + 16);
+        while (cycle < start - 3) tick();
+        host.release_once(filling[0]);
+        while (cycle < start + 3) tick();
+        host.release_once(filling[1]);
+        while (cycle < start + opening) tick();
+        host.ntf_pattern.hold = 1'b0;
+        for (int word = 0; word < 4; word++) expect_outcome(indices[word], NTF_FIRED, values[word], 500);
+        expect_outcome(alloc_index, NTF_FIRED, 0, 500, 1'b0);
+        wait_inputs_idle();
+        tick(30);
+
+        // each fired wait stays ended and each snooped word is refetched
+        for (int word = 0; word < 3; word++) begin
+          again[word] = new_index();
+          send_arm(targets[word], COND_EQ, written[word], again[word]);
+        end
+        for (int word = 0; word < 4; word++) send_update(word % 2, 1'b0, firing[word], values[word]);
+        for (int word = 0; word < 3; word++) expect_outcome(again[word], NTF_FIRED, written[word], 500);
+
+        // the allocated word is freed, the refilled ones go back to FILLING
+        rounds++;
+        send_snoop(alloc);
+        for (int word = 0; word < 2; word++) send_snoop(filling[word]);
+        for (int word = 0; word < 2; word++) wait_refills(filling[word], rounds + 1, 500);
+        wait_inputs_idle();
+        tick(40);
+      end
+      for (int word = 0; word < 2; word++) host.release_word(filling[word]);
+    endtask
+
     // GATED SLICES
     task test_gated_slice(int slice);
       addr_t addr;
@@ -2999,6 +3253,7 @@ package pws_bench_pkg;
         "order": begin
           for (int slice = 0; slice < NUM_SLICES; slice++) begin
             test_merged_adds(slice);
+            test_same_cycle_updates(slice);
             test_update_with_refill(slice);
             test_stalled_update_port(slice);
             test_flood(slice);
@@ -3014,6 +3269,7 @@ package pws_bench_pkg;
             test_set_full_race(slice);
             test_fire_then_arm(slice);
             test_replaced(slice);
+            test_second_arm_before_refill(slice);
             test_refill_entries_busy(slice);
           end
           test_every_set();
@@ -3035,9 +3291,15 @@ package pws_bench_pkg;
             test_refetch_in_add_run(slice);
             test_snoop_after_way_write(slice);
             test_snoop_pair_in_stream(slice);
+            test_refetch_beside_snoop(slice);
+            test_tag_writes_crowd(slice);
           end
           test_retry();
         end
+        "same_cycle_updates": for (int slice = 0; slice < NUM_SLICES; slice++) test_same_cycle_updates(slice);
+        "second_arm": for (int slice = 0; slice < NUM_SLICES; slice++) test_second_arm_before_refill(slice);
+        "tag_writes_crowd": for (int slice = 0; slice < NUM_SLICES; slice++) test_tag_writes_crowd(slice);
+        "refetch_beside_snoop": for (int slice = 0; slice < NUM_SLICES; slice++) test_refetch_beside_snoop(slice);
         "gating": begin
           for (int slice = 0; slice < NUM_SLICES; slice++) test_gated_slice(slice);
           for (int slice = 0; slice < NUM_SLICES; slice++) test_snoop_stream(slice);
