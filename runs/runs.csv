@@ -39,3 +39,12 @@ engine-22s,2026-12-21,pws_engine,sign-off,35.76,0,15.30,,0,6664.5,27007,"whole s
 slice-14,2026-12-21,pws_slice,sign-off,54.10,0,11.00,,0,4046.9,23910,"whole sign-off of the slice-12 layout again, with the RTL and bench of commit 30764dd: SIGNOFF PASS (28 checks); the top's levels check then passes alone (--only levels)"
 slice-15,2026-12-21,pws_slice,sign-off,54.10,0,11.00,,0,4046.9,23910,"slice-12 rebuilt through every stage by make signoff from commit 6b7460c, same figures; whole sign-off: SIGNOFF PASS (28 checks)"
 engine-22p,2026-12-21,pws_engine,sign-off,35.76,0,15.30,,0,6664.5,27007,"make signoff views from commit 6b7460c: top rebuilt byte for byte as engine-22; whole sign-off SIGNOFF PASS (30 checks, levels included); flat timing unchanged; slices' clock arrival within +25.4 ps of the top's registers (limit 30); hand-off set written; runs/engine-22-signoff.rst"
+engine-22a,2026-12-21,pws_engine,route,40.38,0,15.62,,0,,27007,"engine-22 from the clock tree on with a 4 ps hold margin: hold buffers 6258 against 6208, so the margin does not drive the count (runs/engine-22-repair-buffers.rst); slack from the flow's extraction"
+engine-22c,2026-12-21,pws_engine,route,30.23,0,16.31,,0,,27007,"engine-22 from the clock tree on with 0 ps hold margin before routing, 10 ps in the routed repair: hold buffers 6215; the global-route repair spent 2144 buffers on an end it could not mend"
+slice-16,2026-12-21,pws_slice,sign-off,,,,,,,25024,"first slice on the rebudgeted ports (doc/budget.rst): whole sign-off stopped after electrical failed, port_buffers: scan_in[0..3] reach logic with no buffer; slack, equiv, rtl, lvs, routing and the bench passed"
+slice-17,2026-12-21,pws_slice,sign-off,,,,,,,25024,"setup repair told to keep port buffers: the same electrical failure, since the scan inputs were never buffered (--only parasitics,slack,electrical,clocks); setting taken back"
+slice-18,2026-12-21,pws_slice,GDS,12.89,0,13.39,,0,,25024,"scan stitching buffers each scan input at its pin: electrical, slack and parasitics pass (--only); views written from this run's extraction for the top"
+engine-23,2026-12-21,pws_engine,GDS,31.23,0,13.81,"first routes 49,860, last 31 tracks",0,,27007,"top rebuilt on slice-18's views from sign-off extraction; --only parasitics,slack,electrical pass; flat timing +17.5 ps setup (SS), +13.1 ps hold (FF); slice clock offset +16.5 ps SS, +19.1 ps FF (limit 15); 19144 repair buffers (runs/engine-23-reassembly.rst)"
+engine-23b,2026-12-21,pws_engine,route,6.24,0,11.52,,0,,27007,"engine-23 from the clock tree on without the global-route repair: 3415 slew, 4490 setup and 4369 hold buffers (12,359 in all against 19,144); slack from the flow's extraction; not taken without a flat run"
+engine-23d,2026-12-21,pws_engine,clock tree,,,,,,,27007,"engine-23 with a 20 ps skew limit on the tree builder: latency 635 to 870 ps against 330 to 547 ps; stopped and not kept"
+engine-23f,2026-12-21,pws_engine,clock tree,,,,,,,27007,"engine-23 with the built tree evened to a 25 ps limit before hold repair: its round was undone (skew 89.8 against 87.6 ps estimated); stopped"
