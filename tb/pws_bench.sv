@@ -2407,78 +2407,55 @@ package pws_bench_pkg;
     endtask
 
     // Two armed words of one set, in ways 0 and 1, snooped after processor
-    // writes 5 and 6 cycles apart while SETs of four VALID words of way 0
-    // in other sets stall the data reads behind their write-backs, so the
-    // first refetch sometimes waits in the lookup. Both words must be
-    // refetched.
+    // writes 5 and 6 cycles apart while SETs of VALID words of way 0 in
+    // other sets stall the data reads behind their write-backs, so that the
+    // first word's refetch sometimes waits in the lookup. Both words must
+    // be refetched.
+    task snoop_pair_in_stream(int slice, int base, int stream_words, int offsets);
+      addr_t  words [$];
+      addr_t  stream [$];
+      int     indices [2];
+      word_t  values [2];
+      longint start;
+
+      for (int word = 0; word < 2; word++) words.push_back(new_word(slice, base));
+      for (int word = 0; word < stream_words; word++) stream.push_back(new_word(slice, base + 1 + word));
+      cache_words('{words[0]});
+      cache_words('{words[1]});
+      cache_words(stream);
+      for (int gap = 5; gap <= 6; gap++) begin
+        for (int offset = 0; offset < offsets; offset++) begin
+          for (int word = 0; word < 2; word++) begin
+            indices[word] = new_index();
+            values[word]  = model.last_value(words[word]) + 1;
+            send_arm(words[word], COND_GE, values[word], indices[word]);
+          end
+          wait_inputs_idle();
+          tick(30);
+          start = cycle + 4;
+          for (int step = 0; step < 30; step++) send_update(0, 1'b0, stream[step % stream_words], step, start + step);
+          for (int word = 0; word < 2; word++) send_snoop(words[word], 1'b1, values[word], start + 8 + offset + gap * word);
+          for (int word = 0; word < 2; word++) expect_outcome(indices[word], NTF_FIRED, values[word], 1000);
+          tick(20);
+        end
+      end
+    endtask
+
+    // Four words in the stream, twelve offsets.
     task test_snoop_pair_in_stream(int slice);
-      addr_t  words [$];
-      addr_t  stream [$];
-      int     indices [2];
-      word_t  values [2];
-      longint start;
-
       model.note($sformatf("snoops of two armed words of one set during a stream of SETs, slice %0d", slice));
-      for (int word = 0; word < 2; word++) words.push_back(new_word(slice, 99));
-      for (int word = 0; word < 4; word++) stream.push_back(new_word(slice, 100 + word));
-      cache_words('{words[0]});
-      cache_words('{words[1]});
-      cache_words(stream);
-      for (int gap = 5; gap <= 6; gap++) begin
-        for (int offset = 0; offset < 12; offset++) begin
-          for (int word = 0; word < 2; word++) begin
-            indices[word] = new_index();
-            values[word]  = model.last_value(words[word]) + 1;
-            send_arm(words[word], COND_GE, values[word], indices[word]);
-          end
-          wait_inputs_idle();
-          tick(30);
-          start = cycle + 4;
-          for (int step = 0; step < 30; step++) send_update(0, 1'b0, stream[step % 4], step, start + step);
-          for (int word = 0; word < 2; word++) send_snoop(words[word], 1'b1, values[word], start + 8 + offset + gap * word);
-          for (int word = 0; word < 2; word++) expect_outcome(indices[word], NTF_FIRED, values[word], 1000);
-          tick(20);
-        end
-      end
+      snoop_pair_in_stream(slice, 99, 4, 12);
     endtask
 
-    // Two armed words of one set, in ways 0 and 1, snooped after processor
-    // writes 5 and 6 cycles apart while SETs to eight VALID words in way 0
-    // of other sets make every other data read wait for a write-back. At
-    // some offsets the refetch of the first word waits in the tag compare
-    // and leaves it in the cycle in which the second snoop makes the other
-    // word FILLING, and the set must then stay pending for its refetch.
+    // With eight words in the stream every other data read waits for a
+    // write-back. At some offsets the refetch of the first word waits in the
+    // tag compare and leaves it in the cycle in which the second snoop makes
+    // the other word FILLING, and the set must then stay pending for its
+    // refetch.
     task test_refetch_beside_snoop(int slice);
-      addr_t  words [$];
-      addr_t  stream [$];
-      int     indices [2];
-      word_t  values [2];
-      longint start;
-
       model.note($sformatf("refetch beside a second snoop of its set, during SETs of way 0, slice %0d", slice));
-      for (int word = 0; word < 2; word++) words.push_back(new_word(slice, 104));
-      for (int word = 0; word < 8; word++) stream.push_back(new_word(slice, 105 + word));
-      cache_words('{words[0]});
-      cache_words('{words[1]});
-      cache_words(stream);
-      for (int gap = 5; gap <= 6; gap++) begin
-        for (int offset = 0; offset < 8; offset++) begin
-          for (int word = 0; word < 2; word++) begin
-            indices[word] = new_index();
-            values[word]  = model.last_value(words[word]) + 1;
-            send_arm(words[word], COND_GE, values[word], indices[word]);
-          end
-          wait_inputs_idle();
-          tick(30);
-          start = cycle + 4;
-          for (int step = 0; step < 30; step++) send_update(0, 1'b0, stream[step % 8], step, start + step);
-          for (int word = 0; word < 2; word++) send_snoop(words[word], 1'b1, values[word], start + 8 + offset + gap * word);
-          for (int word = 0; word < 2; word++) expect_outcome(indices[word], NTF_FIRED, values[word], 1000);
-          tick(20);
-        end
-      end
+      snoop_pair_in_stream(slice, 104, 8, 8);
     endtask
-
 
     // Two refills, an arm and SETs that fire all write tags of way 0 while
     // snoops of VALID words of way 0 hold the tag port, and a notification
