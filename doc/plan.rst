@@ -386,8 +386,10 @@ Slice
 The eight memories take 8,427 um2 (four of 16.72 x 42.0 um and four of
 16.72 x 84.0 um), and 24,000 cells about 3,100 um2. At 53% starting
 utilization the core is (8,427 + 3,100) / 0.53 = 21,750 um2, about
-147.4 x 147.4 um, or 546 rows of 0.27 um. The side is set again from the
-first synthesis.
+147.4 x 147.4 um, or 546 rows of 0.27 um. The side was set from the first
+synthesis (22,836 cells, 3,014 um2, 52.6%) and is frozen at 148.5 um. The
+slice synthesized to the rebudgeted ports has 25,024 cells of 3,418 um2
+and starts at 54.5%, which the floorplan check holds to 52% to 55%.
 
 The memories stand in four columns of one data and one tag memory (126 um
 tall), two columns at each side. Their pins are all on the left edge on M4,
