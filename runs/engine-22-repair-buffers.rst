@@ -150,3 +150,14 @@ against the 0 ps least input delay, which the locked port limits fix. The
 top's standard-cell power in the sign-off workload of engine-22p is
 11.39 mW (TT), of which the repair buffers take 1.05 mW (load and slew
 0.60, setup 0.36, hold 0.09) and the clock tree 3.64 mW.
+
+After the reassembly
+--------------------
+
+Release 1.0 (engine-23) has 19,144 repair buffers in 47,379 placed logic
+cells (40.4%): 8,856 for slew and load, 5,975 for hold, 4,224 for setup and
+89 for long wires. Its top's standard-cell power in the sign-off workload is
+11.35 mW (TT), the repair buffers 1.03 mW of it (load and slew 0.56, setup
+0.40, hold 0.07), against 11.39 mW and 1.05 mW in engine-22p. The one run
+that brought the count down by a third, without the repair on global-route
+estimates, is described in ``engine-23-reassembly.rst``.

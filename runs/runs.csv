@@ -44,7 +44,9 @@ engine-22c,2026-12-21,pws_engine,route,30.23,0,16.31,,0,,27007,"engine-22 from t
 slice-16,2026-12-21,pws_slice,sign-off,,,,,,,25024,"first slice on the rebudgeted ports (doc/budget.rst): whole sign-off stopped after electrical failed, port_buffers: scan_in[0..3] reach logic with no buffer; slack, equiv, rtl, lvs, routing and the bench passed"
 slice-17,2026-12-21,pws_slice,sign-off,,,,,,,25024,"setup repair told to keep port buffers: the same electrical failure, since the scan inputs were never buffered (--only parasitics,slack,electrical,clocks); setting taken back"
 slice-18,2026-12-21,pws_slice,GDS,12.89,0,13.39,,0,,25024,"scan stitching buffers each scan input at its pin: electrical, slack and parasitics pass (--only); views written from this run's extraction for the top"
-engine-23,2026-12-21,pws_engine,GDS,31.23,0,13.81,"first routes 49,860, last 31 tracks",0,,27007,"top rebuilt on slice-18's views from sign-off extraction; --only parasitics,slack,electrical pass; flat timing +17.5 ps setup (SS), +13.1 ps hold (FF); slice clock offset +16.5 ps SS, +19.1 ps FF (limit 15); 19144 repair buffers (runs/engine-23-reassembly.rst)"
-engine-23b,2026-12-21,pws_engine,route,6.24,0,11.52,,0,,27007,"engine-23 from the clock tree on without the global-route repair: 3415 slew, 4490 setup and 4369 hold buffers (12,359 in all against 19,144); slack from the flow's extraction; not taken without a flat run"
-engine-23d,2026-12-21,pws_engine,clock tree,,,,,,,27007,"engine-23 with a 20 ps skew limit on the tree builder: latency 635 to 870 ps against 330 to 547 ps; stopped and not kept"
-engine-23f,2026-12-21,pws_engine,clock tree,,,,,,,27007,"engine-23 with the built tree evened to a 25 ps limit before hold repair: its round was undone (skew 89.8 against 87.6 ps estimated); stopped"
+engine-23,2026-12-21,pws_engine,GDS,31.23,0,13.81,"first routes 49,860, last 31 tracks",0,,27010,"top rebuilt on slice-18's views from sign-off extraction; --only parasitics,slack,electrical pass; flat timing +17.5 ps setup (SS), +13.1 ps hold (FF); slice clock offset +16.5 ps SS, +19.1 ps FF (limit 15); 19144 repair buffers (runs/engine-23-reassembly.rst)"
+engine-23b,2026-12-21,pws_engine,route,6.24,0,11.52,,0,,27010,"engine-23 from the clock tree on without the global-route repair: 3415 slew, 4490 setup and 4369 hold buffers (12,359 in all against 19,144); slack from the flow's extraction; not taken without a flat run"
+engine-23d,2026-12-21,pws_engine,clock tree,,,,,,,27010,"engine-23 with a 20 ps skew limit on the tree builder: latency 635 to 870 ps against 330 to 547 ps; stopped and not kept"
+engine-23f,2026-12-21,pws_engine,clock tree,,,,,,,27010,"engine-23 with the built tree evened to a 25 ps limit before hold repair: its round was undone (skew 89.8 against 87.6 ps estimated); stopped"
+slice-18r,2026-12-21,pws_slice,sign-off,26.24,0,13.08,,0,4065.0,25024,"release 1.0: clean clone of 1fd4ec6, make -k signoff views SIGNOFF_FLAGS=--record; slice-18 rebuilt byte for byte; SIGNOFF PASS (27 checks), IR 0.27% VDD, 0.25% VSS, 32.79 mW; runs/release-1.0.rst"
+engine-23r,2026-12-21,pws_engine,sign-off,23.56,0,13.86,"first routes 49,860, last 31 tracks",0,6646.3,27010,"release 1.0: engine-23 rebuilt byte for byte on the release build's slice views; SIGNOFF PASS (28 checks, levels, DRC and LVS included), IR 1.53% VDD, 1.45% VSS, 273.6 mW; flat timing +17.5 ps setup, +13.1 ps hold, clock arrival +16.5 ps SS and +19.1 ps FF against 15 (fails); idle power 13.2%; views within -2.9 and +2.7 ps of the netlists"

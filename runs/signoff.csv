@@ -1,38 +1,38 @@
 name,figure,value
-pws_slice,bench_cycles,5165.0
-pws_slice,bench_idle_end_ns,6222.62
-pws_slice,bench_idle_start_ns,4776.62
-pws_slice,bench_load_end_ns,4239.19
-pws_slice,bench_load_start_ns,1347.19
-pws_slice,bench_update_gups,1.66
-pws_slice,cell_area_um2,4046.88312
-pws_slice,core_area_um2,21732.6564
-pws_slice,die_area_um2,22052.25
-pws_slice,excepted_endpoints,0
-pws_slice,exceptions,3
-pws_slice,hold_slack_ns,0.010995
-pws_slice,period_ns,1.2048
-pws_slice,power_mw,32.756279378248664
-pws_slice,setup_slack_ns,0.054095
-pws_slice,synth_cells,23910
-pws_slice,timed_endpoints,21192
-pws_slice,wire_length_um,249507.983
-pws_engine,bench_cycles,5165.0
+pws_engine,bench_cycles,5165
 pws_engine,bench_idle_end_ns,6222.62
 pws_engine,bench_idle_start_ns,4776.62
 pws_engine,bench_load_end_ns,4239.19
 pws_engine,bench_load_start_ns,1347.19
 pws_engine,bench_update_gups,1.66
-pws_engine,cell_area_um2,6664.54716
-pws_engine,core_area_um2,252504.0216
-pws_engine,die_area_um2,254812.3272
+pws_engine,cell_area_um2,6646.28
+pws_engine,core_area_um2,252504
+pws_engine,die_area_um2,254812
 pws_engine,excepted_endpoints,8
 pws_engine,exceptions,6
-pws_engine,hold_slack_ns,0.015303
+pws_engine,hold_slack_ns,0.013863
 pws_engine,max_delays_ns,13.6144
 pws_engine,period_ns,1.2048
-pws_engine,power_mw,273.44017793703915
-pws_engine,setup_slack_ns,0.035759
-pws_engine,synth_cells,27007
+pws_engine,power_mw,273.632
+pws_engine,setup_slack_ns,0.02356
+pws_engine,synth_cells,27010
 pws_engine,timed_endpoints,37286
-pws_engine,wire_length_um,895069.663
+pws_engine,wire_length_um,881179
+pws_slice,bench_cycles,5165
+pws_slice,bench_idle_end_ns,6222.62
+pws_slice,bench_idle_start_ns,4776.62
+pws_slice,bench_load_end_ns,4239.19
+pws_slice,bench_load_start_ns,1347.19
+pws_slice,bench_update_gups,1.66
+pws_slice,cell_area_um2,4065.05
+pws_slice,core_area_um2,21732.7
+pws_slice,die_area_um2,22052.2
+pws_slice,excepted_endpoints,0
+pws_slice,exceptions,3
+pws_slice,hold_slack_ns,0.013078
+pws_slice,period_ns,1.2048
+pws_slice,power_mw,32.7852
+pws_slice,setup_slack_ns,0.026244
+pws_slice,synth_cells,25024
+pws_slice,timed_endpoints,21192
+pws_slice,wire_length_um,247734
