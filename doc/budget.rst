@@ -780,3 +780,69 @@ Every loop keeps at least 286.8 ps of slack, and each part stays within its
 share: the slice's launch at most 127.4 ps (178.8 and 188.8 ps allowed),
 the top at most 427.9 ps (491.2 and 551.2 ps), and the slice's capture at
 most 418.9 ps (498.8 and 428.8 ps).
+
+Flat slack by placement
+-----------------------
+
+Flat timing of both levels with sign-off's extraction, for the first
+assembly (engine-22) and the reassembly (engine-23, the release build),
+side by side. "In" is a path through a slice input, "out" through a slice
+output, "inside" a path that stays in the slice, and "arrival" the offset
+of the slice's median register clock arrival from the top's core_clk
+registers. The text below is written by ``scripts/flat_compare.py`` from
+``runs/flat-timing-engine-22.txt`` and ``runs/flat-timing-engine-23.txt``
+(``runs/flat-compare-engine-22-23.txt``).
+
+.. code-block:: text
+
+   mode func, corner FF: slack in ps, engine-22 / engine-23
+   placement  orient         setup in             out          inside         hold in             out          inside         arrival
+   u_slice_0  N         406.2 / 435.3   311.3 / 354.0   540.3 / 525.5     53.6 / 37.9     45.2 / 60.4     11.3 / 13.1   +17.6 / +15.5
+   u_slice_1  N         410.0 / 432.6   382.7 / 428.8   540.3 / 525.5     52.4 / 44.9     53.2 / 54.9     11.3 / 13.1     +6.4 / +2.3
+   u_slice_2  N         409.4 / 442.7   368.1 / 425.5   540.3 / 525.5     59.5 / 43.8     50.6 / 58.2     11.3 / 13.1     +5.7 / +4.0
+   u_slice_3  N         403.3 / 448.6   319.1 / 394.8   540.3 / 525.5     65.0 / 34.6     68.4 / 60.3     11.3 / 13.1   +22.3 / +19.1
+   u_slice_4  FS        414.0 / 460.0   299.7 / 386.2   540.3 / 525.5     57.6 / 50.3     60.1 / 60.3     11.3 / 13.1   +18.3 / +15.1
+   u_slice_5  FS        414.4 / 448.6   345.1 / 408.3   540.3 / 525.5     67.2 / 43.5     55.5 / 58.1     11.3 / 13.1     +5.7 / +1.6
+   u_slice_6  FS        402.9 / 438.6   390.0 / 455.5   540.3 / 525.5     61.9 / 40.1     49.9 / 60.3     11.3 / 13.1     +6.7 / +4.5
+   u_slice_7  FS        406.5 / 433.8   323.0 / 384.6   540.3 / 525.5     66.5 / 35.5     64.6 / 60.3     11.3 / 13.1   +18.8 / +18.9
+   axi_clk registers against the top's core_clk registers: -7.0 / -6.6
+
+   mode func, corner SS: slack in ps, engine-22 / engine-23
+   placement  orient         setup in             out          inside         hold in             out          inside         arrival
+   u_slice_0  N         212.7 / 190.1    67.6 / 180.8     76.8 / 35.1   146.3 / 111.6   106.3 / 133.9     30.5 / 34.5   +19.8 / +13.0
+   u_slice_1  N         199.5 / 218.3   174.4 / 256.6     76.8 / 35.1   137.1 / 117.8   120.8 / 133.7     30.5 / 34.5     +7.8 / -0.3
+   u_slice_2  N         213.8 / 119.0   149.7 / 263.4     76.8 / 35.1   147.3 / 121.0   116.8 / 113.2     30.5 / 34.5    +11.9 / +4.8
+   u_slice_3  N         188.1 / 198.5    95.8 / 249.4     76.8 / 35.1   171.9 / 127.4   149.9 / 133.8     30.5 / 34.5   +25.4 / +16.6
+   u_slice_4  FS        229.8 / 187.7    65.7 / 234.2     76.8 / 35.1   162.5 / 133.9   134.7 / 118.7     30.5 / 34.5   +20.0 / +12.2
+   u_slice_5  FS        205.8 / 183.0   112.3 / 225.9     76.8 / 35.1   157.2 / 120.0   124.0 / 131.1     30.5 / 34.5     +6.9 / -1.2
+   u_slice_6  FS        216.0 / 174.7   185.1 / 308.8     76.8 / 35.1   154.0 / 119.6   119.0 / 125.0     30.5 / 34.5    +12.9 / +5.6
+   u_slice_7  FS        206.4 / 187.6    69.0 / 219.2     76.8 / 35.1   171.4 / 129.8   148.8 / 133.8     30.5 / 34.5   +21.5 / +15.8
+   axi_clk registers against the top's core_clk registers: +18.1 / +13.6
+
+   mode shift, corner FF: slack in ps, engine-22 / engine-23
+   placement  orient         setup in             out          inside         hold in             out          inside         arrival
+   u_slice_0  N       4803.8 / 4833.1 5588.4 / 5631.1 9335.5 / 9320.7     53.6 / 37.9     45.2 / 60.4     11.3 / 13.1   +17.6 / +15.5
+   u_slice_1  N       4807.6 / 4830.2 5659.9 / 5705.9 9335.5 / 9320.7     52.4 / 44.9     53.2 / 54.9     11.3 / 13.1     +6.4 / +2.3
+   u_slice_2  N       4807.2 / 4840.3 5645.2 / 5702.6 9335.5 / 9320.7     59.5 / 43.8     50.6 / 58.2     11.3 / 13.1     +5.7 / +4.0
+   u_slice_3  N       4800.9 / 4846.2 5596.2 / 5672.0 9335.5 / 9320.7     65.0 / 34.6     68.4 / 60.3     11.3 / 13.1   +22.3 / +19.1
+   u_slice_4  FS      4811.7 / 4857.6 5576.8 / 5663.3 9335.5 / 9320.7     57.6 / 50.3     60.1 / 60.3     11.3 / 13.1   +18.3 / +15.1
+   u_slice_5  FS      4812.0 / 4846.2 5622.2 / 5685.4 9335.5 / 9320.7     67.2 / 43.5     55.5 / 58.1     11.3 / 13.1     +5.7 / +1.6
+   u_slice_6  FS      4800.5 / 4836.2 5667.2 / 5732.6 9335.5 / 9320.7     61.9 / 40.1     49.9 / 60.3     11.3 / 13.1     +6.7 / +4.5
+   u_slice_7  FS      4804.1 / 4831.6 5600.1 / 5661.8 9335.5 / 9320.7     66.5 / 35.5     64.6 / 60.3     11.3 / 13.1   +18.8 / +18.9
+
+   mode shift, corner SS: slack in ps, engine-22 / engine-23
+   placement  orient         setup in             out          inside         hold in             out          inside         arrival
+   u_slice_0  N       4642.7 / 4701.9 5344.7 / 5457.9 8872.0 / 8830.3   146.3 / 111.6   106.3 / 133.9     30.5 / 34.5   +19.8 / +13.0
+   u_slice_1  N       4634.6 / 4681.4 5451.5 / 5533.7 8872.0 / 8830.3   137.1 / 117.8   120.8 / 133.7     30.5 / 34.5     +7.8 / -0.3
+   u_slice_2  N       4659.9 / 4696.6 5426.8 / 5540.5 8872.0 / 8830.3   147.3 / 121.0   116.8 / 113.2     30.5 / 34.5    +11.9 / +4.8
+   u_slice_3  N       4633.7 / 4700.1 5372.9 / 5526.5 8872.0 / 8830.3   171.9 / 127.4   149.9 / 133.8     30.5 / 34.5   +25.4 / +16.6
+   u_slice_4  FS      4648.7 / 4739.0 5342.8 / 5511.3 8872.0 / 8830.3   162.5 / 133.9   134.7 / 118.7     30.5 / 34.5   +20.0 / +12.2
+   u_slice_5  FS      4640.9 / 4718.8 5389.4 / 5503.0 8872.0 / 8830.3   157.2 / 120.0   124.0 / 131.1     30.5 / 34.5     +6.9 / -1.2
+   u_slice_6  FS      4636.0 / 4681.9 5462.3 / 5592.0 8872.0 / 8830.3   154.0 / 119.6   119.0 / 125.0     30.5 / 34.5    +12.9 / +5.6
+   u_slice_7  FS      4650.7 / 4698.6 5346.1 / 5496.4 8872.0 / 8830.3   171.4 / 129.8   148.8 / 133.8     30.5 / 34.5   +21.5 / +15.8
+
+Every placement meets setup and hold in both modes at both corners, and the
+slice-internal setup slack at SS falls from 76.8 to 35.1 ps because the
+slice now has less time behind its ports. The clock arrival of the outer
+slices (0, 3, 4 and 7) stays over the 15 ps target at FF and, for slices 3
+and 7, at SS (``signoff/pending``).

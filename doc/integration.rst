@@ -7,8 +7,8 @@ ASAP7 for an 830 MHz core clock. It is the top level with the eight
 specified in *Interface*, and these notes give what placing, powering and
 timing the block needs beyond that.
 
-Figures taken from the layout are those of run engine-22 and of its whole
-sign-off, engine-22p (``runs/engine-22-signoff.rst``). Each stands in a
+Figures taken from the layout are those of release 1.0, the build of
+commit 1fd4ec6 (runs slice-18 and engine-23, ``runs/release-1.0.rst``). Each stands in a
 table that names its run, and the tables are renewed whenever the block is
 signed off again.
 
@@ -26,12 +26,14 @@ Hand-off views
    * - layout
      - ``pws_engine.gds``, slices merged, and ``pws_engine.def``
    * - abstract
-     - ``pws_engine.lef``
+     - ``pws_engine.lef``, and the slice's ``pws_slice.lef``
    * - timing
      - ``pws_engine_slow.lib`` (SS, 0.63 V, 100 C), ``pws_engine_typical.lib``
        (TT, 0.70 V, 25 C) and ``pws_engine_fast.lib`` (FF, 0.77 V, 0 C), each
        written with one corner loaded, from the sign-off extraction of both
-       levels
+       levels, and the slice's ``pws_slice_slow.lib``,
+       ``pws_slice_typical.lib`` and ``pws_slice_fast.lib``, on which the
+       top was built
    * - netlist
      - ``pws_engine.v`` (top) and ``pws_slice.v``
    * - parasitics
@@ -54,21 +56,21 @@ fails when a view reads a port bit more than 5 ps better or 20 ps worse than
 the netlists. The clock ports are not compared, and neither are the two
 reset inputs, which the views misstate (see `Limits of the views`_).
 
-.. list-table:: View slack less netlist slack over the 719 timed port bits, run engine-22p (``runs/view-timing-engine-22.txt``)
+.. list-table:: View slack less netlist slack over the 719 timed port bits, release 1.0 (``runs/view-timing-engine-23.txt``)
    :header-rows: 1
 
    * - corner
      - setup (ps)
      - hold (ps)
    * - SS
-     - -6.9 to +0.3
-     - -0.5 to +4.3
+     - -2.9 to +1.2
+     - -1.9 to +2.4
    * - TT
-     - -6.5 to +0.2
-     - -0.4 to +3.8
+     - -2.8 to +2.4
+     - -2.8 to +2.4
    * - FF
-     - -4.7 to +0.2
-     - -0.4 to +3.4
+     - -2.5 to +2.7
+     - -2.3 to +2.1
 
 A positive figure means that the view is optimistic.
 
@@ -81,7 +83,7 @@ LEF). The eight slices stand in two rows of four about a horizontal spine
 of the spine, the host-side ports at its east end, and the AXI, clock, reset
 and test ports at the middle of the north edge. The south edge has no pins.
 
-.. list-table:: Signal pins (``flow/scripts/engine_pins.tcl``, final DEF of engine-22)
+.. list-table:: Signal pins (``flow/scripts/engine_pins.tcl``, final DEF of release 1.0)
    :header-rows: 1
    :widths: 9 39 8 10 24 10
 
@@ -175,7 +177,7 @@ The insertion that the integrator sees is in the timing views, as their
 count from the mean arrival at the block's port registers, which sign-off
 reports (``build/signoff/pws_engine/report.json``).
 
-.. list-table:: Clock insertion, rising edge, 20 ps input transition at the pin, run engine-22p (ps)
+.. list-table:: Clock insertion, rising edge, 20 ps input transition at the pin, release 1.0 (ps)
    :header-rows: 1
 
    * - corner (view)
@@ -184,35 +186,35 @@ reports (``build/signoff/pws_engine/report.json``).
      - ``axi_aclk``, mean at the 73 port registers
      - ``axi_aclk``, tree min to max
    * - SS (slow)
-     - 492.4
-     - 455.4 to 560.2
-     - 513.9
-     - 503.6 to 525.1
+     - 495.5
+     - 458.6 to 555.0
+     - 512.6
+     - 502.2 to 524.2
    * - TT (typical)
      - 361.2
-     - 336.6 to 419.7
-     - 367.0
-     - 362.3 to 377.1
+     - 335.8 to 414.9
+     - 365.6
+     - 361.0 to 375.9
    * - FF (fast)
-     - 284.9
-     - 265.4 to 336.3
-     - 281.2
-     - 278.6 to 290.2
+     - 283.4
+     - 260.6 to 332.3
+     - 279.8
+     - 277.3 to 288.9
 
-.. list-table:: Pulse widths and the shift hop, run engine-22p
+.. list-table:: Pulse widths and the shift hop, release 1.0
    :header-rows: 1
 
    * - figure
      - value
      - source
    * - ``clk`` minimum high and low pulse at SS
-     - 125.8 ps and 166.8 ps
+     - 125.3 ps and 163.1 ps
      - ``pws_engine_slow.lib``, 20 ps transition
    * - ``axi_aclk`` minimum high and low pulse at SS
-     - 59.6 ps and 194.8 ps
+     - 60.1 ps and 194.9 ps
      - ``pws_engine_slow.lib``, 20 ps transition
    * - lockup latch to slice chain in ``shift`` at 50% duty, setup slack at SS
-     - 4.66 ns (``scan_lockup_1`` to ``u_slice_1/scan_in[0]``)
+     - 4.70 ns (``scan_lockup_1`` to ``u_slice_1/scan_in[0]``)
      - sign-off slack check (``build/signoff/pws_engine/report.json``)
 
 Port budgets
@@ -320,7 +322,7 @@ least four cycles of its own clock.
        edge of ``axi_aclk`` after ``axi_aresetn`` falls until the second
        after it rises.
 
-The bench of engine-22p saw the core reset end 266 cycles after ``rst_n``
+The bench of release 1.0 saw the core reset end 266 cycles after ``rst_n``
 rose. Further points for the integrator:
 
 * Transfers at the first four rising edges of ``clk`` after ``rst_n`` falls
@@ -353,7 +355,7 @@ slice the word maps to and whether that slice is idle, clock-gated or busy.
 Responses leave in the order in which the snoops were accepted. The response
 path has the same fixed latency through each column, nine cycles
 (*Implementation plan*, section *Snoop bound*), and the worst case that the
-bench of engine-22p saw was 9 cycles over 1,929 snoops (test ``gating``).
+bench of release 1.0 saw was 9 cycles over 1,929 snoops (test ``gating``).
 
 The bound assumes this of the host side:
 
@@ -447,24 +449,24 @@ so the chip should plan with the figures below rather than with the limits.
      - 1.7%
      - 1.53% (10.7 mV)
      - 1.45% (10.1 mV)
-     - 273.4 mW, the whole block
-     - engine-22p
+     - 273.6 mW, the whole block
+     - release 1.0 (engine-23)
    * - each slice, from its M6 pins
      - 0.8%
      - 0.27% (1.91 mV)
-     - 0.30% (2.08 mV)
-     - 32.75 mW, 28.0 mW of it in the memories
-     - slice-15
+     - 0.25% (1.72 mV)
+     - 32.79 mW, 28.0 mW of it in the memories
+     - release 1.0 (slice-18)
    * - block, at most the sum
      - 2.5%
      - 1.80%
-     - 1.74%
+     - 1.70%
      - 
      - 
    * - left for the chip
      - 
      - 0.70% (4.9 mV)
-     - 0.76% (5.3 mV)
+     - 0.80% (5.6 mV)
      - 
      - 
 
@@ -480,22 +482,22 @@ through a segment of the top's flops and then, after a lockup latch, through
 the four chains of slice ``u_slice_n`` in series. Chain 8 holds the
 ``axi_clk`` flops alone, so no chain crosses between the two clocks.
 
-.. list-table:: Scan chains, run engine-22 (``scan_chains.txt`` of each level's placed database)
+.. list-table:: Scan chains, release 1.0 (``scan_chains.txt`` of each level's placed database)
    :header-rows: 1
 
    * - chain
      - clock
      - contents
      - flops
-   * - 0
+   * - 0 to 3, 5 to 7
      - ``core_clk``
-     - 1,008 top flops, lockup latch, ``u_slice_0`` (1,203 + 1,203 + 1,203
+     - 1,009 top flops, lockup latch, ``u_slice_n`` (1,203 + 1,203 + 1,203
        + 1,204)
-     - 5,821
-   * - 1 to 7
-     - ``core_clk``
-     - 1,009 top flops, lockup latch, ``u_slice_n`` (4,813)
      - 5,822
+   * - 4
+     - ``core_clk``
+     - 1,008 top flops, lockup latch, ``u_slice_4`` (4,813)
+     - 5,821
    * - 8
      - ``axi_clk``
      - the top's 75 ``axi_clk`` flops
@@ -504,7 +506,7 @@ the four chains of slice ``u_slice_n`` in series. Chain 8 holds the
 ASAP7's scan flop has only an inverted output, so a chain may invert. The
 chain files are written beside the placed databases and are not part of the
 hand-off set. The scan shift was simulated through all nine chains of the
-final netlists in engine-22p.
+placed netlists of release 1.0.
 
 The hand-off constraints cover two modes. ``func`` holds ``scan_en`` and
 ``test_mode`` at 0. ``shift`` holds ``scan_en`` at 1 and runs both clocks at
@@ -523,7 +525,7 @@ latency into its arcs, so it reads both inputs several hundred picoseconds
 better than the netlists, as the table shows. ``rst_n`` and ``axi_aresetn``
 must therefore be timed against the netlists.
 
-.. list-table:: Setup slack of the reset inputs, run engine-22p (``runs/view-timing-engine-22.txt``, ps)
+.. list-table:: Setup slack of the reset inputs, release 1.0 (``runs/view-timing-engine-23.txt``, ps)
    :header-rows: 1
 
    * - corner
@@ -532,20 +534,20 @@ must therefore be timed against the netlists.
      - ``axi_aresetn``, netlists
      - ``axi_aresetn``, view
    * - SS
-     - 1,082.0
-     - 1,529.9 (+447.9)
-     - 2,270.1
-     - 2,747.1 (+477.0)
+     - 1,078.2
+     - 1,530.5 (+452.3)
+     - 2,238.5
+     - 2,714.1 (+475.6)
    * - TT
-     - 1,116.3
-     - 1,443.5 (+327.2)
-     - 2,306.5
-     - 2,647.8 (+341.3)
+     - 1,113.2
+     - 1,440.9 (+327.7)
+     - 2,287.3
+     - 2,627.3 (+340.0)
    * - FF
-     - 1,135.0
-     - 1,392.4 (+257.4)
-     - 2,327.5
-     - 2,589.2 (+261.7)
+     - 1,132.5
+     - 1,387.9 (+255.4)
+     - 2,314.4
+     - 2,574.8 (+260.4)
 
 Paths between the clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -168,7 +168,10 @@ draw. The numbers can shift between draws while the text stays, so each is
 also named by its change. The mutants below were applied by hand to a copy
 of the RTL and the bench was run on it. Each test named kills its mutant
 and passes on the real RTL. The sign-off check of this round also catches
-slice 12 and 106, both in run ``snoop``.
+slice 12 and 106, both in run ``snoop``. The bench with these tests also
+passes at gate level on the netlists of release 1.0 (``--only gatesim`` at
+both levels); the whole sign-off runs of the release used the bench before
+them.
 
 .. list-table::
    :header-rows: 1
