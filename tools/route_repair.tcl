@@ -8,8 +8,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 
 # Hold gets its margin here, on extracted wires: 10 ps, or
 # ROUTED_HOLD_MARGIN. The earlier stages repair hold on estimates with the
-# flow's HOLD_SLACK_MARGIN.
-set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
+# flow's HOLD_SLACK_MARGIN. Setup is repaired to ROUTED_SETUP_MARGIN
+# (default 0 ps).
+set setup_margin [expr {[info exists ::env(ROUTED_SETUP_MARGIN)] ? $::env(ROUTED_SETUP_MARGIN) : 0}]
 set hold_margin [expr {[info exists ::env(ROUTED_HOLD_MARGIN)] ? $::env(ROUTED_HOLD_MARGIN) : 10}]
 repair_routed_timing -rounds 4 -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
