@@ -50,3 +50,10 @@ engine-23d,2026-12-21,pws_engine,clock tree,,,,,,,27010,"engine-23 with a 20 ps 
 engine-23f,2026-12-21,pws_engine,clock tree,,,,,,,27010,"engine-23 with the built tree evened to a 25 ps limit before hold repair: its round was undone (skew 89.8 against 87.6 ps estimated); stopped"
 slice-18r,2026-12-21,pws_slice,sign-off,26.24,0,13.08,,0,4065.0,25024,"release 1.0: clean clone of 1fd4ec6, make -k signoff views SIGNOFF_FLAGS=--record; slice-18 rebuilt byte for byte; SIGNOFF PASS (27 checks), IR 0.27% VDD, 0.25% VSS, 32.79 mW; runs/release-1.0.rst"
 engine-23r,2026-12-21,pws_engine,sign-off,23.56,0,13.86,"first routes 49,860, last 31 tracks",0,6646.3,27010,"release 1.0: engine-23 rebuilt byte for byte on the release build's slice views; SIGNOFF PASS (28 checks, levels, DRC and LVS included), IR 1.53% VDD, 1.45% VSS, 273.6 mW; flat timing +17.5 ps setup, +13.1 ps hold, clock arrival +16.5 ps SS and +19.1 ps FF against 15 (fails); idle power 13.2%; views within -2.9 and +2.7 ps of the netlists"
+engine-24,2026-12-21,pws_engine,sign-off,19.7,0,15.4,,0,,27010,"each slice's clock buffer and gate given the threshold flavours nearest the slow-corner aim (CTS_BLOCK_CLOCK); slack from --only parasitics,slack,electrical; flat: slices -4.3 to +6.2 ps (SS), +3.3 to +14.9 ps (FF); AXI registers -16.5 ps at FF: FAIL func FF (runs/engine-24-clock-alignment.rst)"
+engine-24b,2026-12-21,pws_engine,sign-off,11.0,0,14.8,,0,,27010,"engine-24 without the global-route repair, routed repair aiming 15 ps; 12,298 repair buffers against 19,292; flat +11.6 ps setup (SS), +13.1 ps hold (FF); AXI -18.7 ps at FF: FAIL func FF; six flow threads"
+engine-25,2026-12-21,pws_engine,clock tree,,,,,,,27010,"weighed slice flavour choice and AXI aim: stopped twice on faults of the new tree-stage script (renamed buffer, broken line), then replaced by engine-26"
+engine-26,2026-12-21,pws_engine,sign-off,20.5,0,13.2,,0,,27010,"slice flavours chosen for the least larger offset at SS and foreseen FF; AXI aimed -2 ps; flat: slices -11.7 to +2.4 ps (SS), -0.1 to +9.3 ps (FF); AXI +28.4 ps at SS: FAIL func SS; six flow threads"
+engine-27,2026-12-21,pws_engine,route,24.4,0,13.75,,0,,27010,"engine-26 at eight flow threads: same flow figures (slack from the flow's extraction); sign-off run stopped for engine-28"
+engine-28,2026-12-21,pws_engine,route,33.9,0,11.6,,0,,27010,"AXI aimed -20 ps: 10 root buffers, no faster step taken (one SLVT step is about 12 ps); slack from the flow's extraction; its sign-off and flat runs were lost with the machine"
+engine-29,2026-12-21,pws_engine,sign-off,31.0,0,12.4,,0,,27010,"AXI root buffers made faster in LVT then SLVT steps (none taken: the first, 13 ps, overshoots); slack from --only parasitics,slack,electrical; flow +33.9/+11.6 ps; flat PASS both modes at SS and FF, +35.1 ps setup (SS), +13.1 ps hold (FF); slices -10.4 to -0.3 ps (SS), +1.3 to +11.4 ps (FF), limit 15; AXI +6.6 (SS), -10.9 ps (FF); 12,403 repair buffers; four flow threads (runs/engine-24-clock-alignment.rst)"

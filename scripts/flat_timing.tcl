@@ -160,6 +160,29 @@ foreach key [lsort -dictionary [dict keys $arrivals]] {
     lappend lines [format "%-9s %-10s %-9s %7d %7.1f %7.1f %7.1f" {*}$key [llength $values] \
         [lindex $values 0] [median $values] [lindex $values end]]
 }
+# Each slice's clock driver, the top's cell that drives the slice's clock
+# input, and the insertion of the slice's registers beyond its output,
+# which the top's tree builder is given (CTS_BLOCK_CLOCK in the top's
+# configuration).
+lappend lines "slice clock drivers (ps)"
+lappend lines [format "%-10s %9s %9s %9s" placement driver median beyond]
+foreach slice $slices {
+    set at ""
+    foreach net [get_nets -quiet -of_objects [get_pins -quiet $slice/clk]] {
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+            if {[string first $slice/ [get_full_name $driver]] == 0} continue
+            if {[get_property [get_cells -of_objects $driver] is_hierarchical]} continue
+            set path [sta::vertex_worst_arrival_path_rf [lindex [$driver vertices] 0] rise max]
+            if {$path ne "NULL"} { set at [expr {[$path arrival] * 1e12}] }
+        }
+    }
+    if {$at eq "" || ![dict exists $arrivals [list core_clk $slice registers]]} {
+        lappend lines [format "%-10s %9s %9s %9s" $slice - - -]
+        continue
+    }
+    set middle [median [dict get $arrivals [list core_clk $slice registers]]]
+    lappend lines [format "%-10s %9.1f %9.1f %9.1f" $slice $at $middle [expr {$middle - $at}]]
+}
 set arrival_misses {}
 set arrival_worst ""
 if {![dict exists $arrivals {core_clk top registers}]} {

@@ -59,8 +59,37 @@ export SCAN_PARTITIONS        = pws_slice 4
 export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_repair.tcl
-export CTS_ALIGN_CLOCK        = axi_clk core_clk
+# The AXI registers come 16 to 24 ps earlier against the core registers at
+# FF than at SS. Aimed 2 ps before the core registers in this stage's
+# estimate, they came 28.4 ps after them in flat timing at SS and 4.7 ps
+# after them at FF (engine-26): the estimate puts the core tree's long
+# wires 29 ps late and the AXI tree's short ones right. Aimed 20 ps before
+# (engine-29: ten buffers, 14.8 ps before in the estimate, since a faster
+# buffer would have overshot), they came 6.6 ps after the core registers at
+# SS and 10.9 ps before them at FF in flat timing.
+export CTS_ALIGN_CLOCK        = axi_clk core_clk -20
 export HOLD_SLACK_MARGIN      = 10
+
+# REPAIR AFTER GLOBAL ROUTING
+# The flow's repair on global-route estimates put in 6,638 slew and load
+# buffers on nets over the slices and about 3,200 hold buffers, a third of
+# the top's repair buffers, most of which the routed repair, on extracted
+# wires, does not need (runs/engine-22-repair-buffers.rst, engine-24b). It
+# is left out; the routed repair aims setup 15 ps above zero instead,
+# since sign-off's extraction reads the top's worst paths up to 14 ps worse
+# than the flow's.
+export SKIP_INCREMENTAL_REPAIR = 1
+export ROUTED_SETUP_MARGIN     = 15
+# The slices' clock pins are brought to the top's registers
+# (cts_repair.tcl), from figures of engine-23 and engine-24: each slice's
+# registers sit 212 ps beyond the output of the buffer that drives its clock
+# pin at SS (all placements within 0.7 ps, flat timing); that output comes
+# 6 to 12 ps (9 on average) later against the top's registers in sign-off's
+# extraction than in this stage's estimate; the slices' registers come
+# 2.5 ps later against the top's at FF than at SS; and a change of
+# threshold voltage on the buffer and its clock gate keeps a third of its
+# SS gain at FF (20.0 and 6.6 ps, estimated one corner at a time).
+export CTS_BLOCK_CLOCK        = clk core_clk 212 9 2.5 0.33
 
 export SKIP_REPORT_METRICS    = 1
 
