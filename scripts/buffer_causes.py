@@ -6,6 +6,10 @@ The flow names each inserted cell after its step: load_slew (slew,
 capacitance and fanout repair), rebuffer (setup repair), hold (hold repair),
 wire and max_length (long wires), input and output (port buffers), clkbuf
 and clock_delay (clock tree).
+
+With --power, the sign-off power check's table of instance power
+(power/instances.tsv of a sign-off run) is summed for the top's own
+standard cells and for each step's buffers.
 """
 import argparse
 import collections
@@ -31,6 +35,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--block", default="pws_slice", help="module of the hardened blocks")
+    parser.add_argument("--power", help="instance power table of a sign-off run (instances.tsv)")
     args = parser.parse_args()
 
     text = open(args.netlist).read()
@@ -175,6 +180,41 @@ def main():
     print("slew and setup buffers by net (buffers, nets):")
     for kind, count in tree_classes.most_common():
         print(f"  {kind:40s} {count:6d} {tree_nets[kind]:6d}")
+
+    if args.power:
+        print_power(args.power, cells, args.block)
+
+
+def print_power(path, cells, block):
+    """Power of the top's standard cells and of each step's buffers (mW)."""
+    own = 0.0
+    by_step = collections.Counter()
+    rows = 0
+    with open(path) as table:
+        header = table.readline().rstrip("\n").split("\t")
+        if header[:2] != ["instance", "cell"] or "total_w" not in header:
+            sys.exit(f"buffer_causes: {path} is not an instance power table")
+        total = header.index("total_w")
+        for line in table:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(header):
+                sys.exit(f"buffer_causes: unread line in {path}: {line.strip()}")
+            name, cell = fields[0], fields[1]
+            rows += 1
+            if "/" in name or cell == block or cell.startswith("fakeram"):
+                continue
+            watts = float(fields[total])
+            own += watts
+            step = step_of(name)
+            if step:
+                by_step[step] += watts
+    if not rows:
+        sys.exit(f"buffer_causes: no instance in {path}")
+    repair = sum(by_step[step] for step in ("load_slew", "rebuffer", "hold", "wire", "max_length", "split"))
+    print(f"power: {path}")
+    print(f"  top's standard cells {1e3 * own:8.3f} mW, repair buffers {1e3 * repair:.3f} mW")
+    for step in STEPS:
+        print(f"  {step:12s} {1e3 * by_step[step]:8.3f} mW")
 
 
 if __name__ == "__main__":
