@@ -845,4 +845,318 @@ Every placement meets setup and hold in both modes at both corners, and the
 slice-internal setup slack at SS falls from 76.8 to 35.1 ps because the
 slice now has less time behind its ports. The clock arrival of the outer
 slices (0, 3, 4 and 7) stays over the 15 ps target at FF and, for slices 3
-and 7, at SS (``signoff/pending``).
+and 7, at SS. The clock alignment of engine-29, below, brings every slice
+within it.
+
+
+After the clock alignment
+-------------------------
+
+The top was then rebuilt with the slices' and the AXI registers' clocks
+aligned in the tree stage and without the repair on global-route estimates
+(run engine-29, ``runs/engine-24-clock-alignment.rst``); the slice and its
+budgets are unchanged. The same table and the loop table, read from that
+engine's port context:
+
+.. list-table:: Functional budgets against the context of engine-29 (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Budget, max
+     - Worst at SS
+     - Placement
+     - Left
+     - Budget, min
+     - Least at FF
+     - Placement
+     - Left
+   * - ``req_valid`` ``req_kind*`` ``req_addr*`` ``req_operand*`` ``req_cond*`` ``req_index*``
+     - 860
+     - 800.4
+     - u_slice_3
+     - 59.6
+     - 20
+     - 41.4
+     - u_slice_6
+     - 21.4
+   * - ``req_ready``
+     - 550
+     - 420.3
+     - u_slice_0
+     - 129.7
+     - -10
+     - 0.8
+     - u_slice_1
+     - 10.8
+   * - ``snp_valid`` ``snp_addr*`` ``snp_id*``
+     - 380
+     - 286.6
+     - u_slice_7
+     - 93.4
+     - 15
+     - 42.8
+     - u_slice_2
+     - 27.8
+   * - ``snp_rsp_*``
+     - 680
+     - 456.8
+     - u_slice_4
+     - 223.2
+     - -25
+     - -8.3
+     - u_slice_1
+     - 16.7
+   * - ``rfq_entry*`` ``rfq_addr*``
+     - 590
+     - 438.8
+     - u_slice_7
+     - 151.2
+     - -25
+     - 2.1
+     - u_slice_5
+     - 27.1
+   * - ``rfd_ready``
+     - 350
+     - 213.3
+     - u_slice_0
+     - 136.7
+     - -25
+     - -9.7
+     - u_slice_1
+     - 15.3
+   * - ``rfd_valid`` ``rfd_entry*`` ``rfd_data*``
+     - 440
+     - 350.6
+     - u_slice_6
+     - 89.4
+     - 20
+     - 47.1
+     - u_slice_2
+     - 27.1
+   * - ``ntf_index*`` ``ntf_status*`` ``ntf_value*``
+     - 520
+     - 423.8
+     - u_slice_2
+     - 96.2
+     - -25
+     - -4.4
+     - u_slice_5
+     - 20.6
+   * - ``cfg_retry_limit*``
+     - 750
+     - 835.2
+     - u_slice_4
+     - -85.2
+     - 110
+     - 142.4
+     - u_slice_2
+     - 32.4
+   * - ``stat_*``
+     - 320
+     - 225.5
+     - u_slice_0
+     - 94.5
+     - -30
+     - -7.6
+     - u_slice_2
+     - 22.4
+   * - ``idle``
+     - 650
+     - 569.0
+     - u_slice_6
+     - 81.0
+     - -5
+     - -1.2
+     - u_slice_5
+     - 3.8
+   * - ``rst_n``
+     - 320
+     - 268.8
+     - u_slice_2
+     - 51.2
+     - 40
+     - 60.4
+     - u_slice_6
+     - 20.4
+   * - test_mode scan_en
+     - 450
+     - no path
+     - -
+     - -
+     - 0
+     - no path
+     - -
+     - -
+   * - ``scan_in*``
+     - 800
+     - 729.1
+     - u_slice_7
+     - 70.9
+     - 75
+     - 48.5
+     - u_slice_0
+     - -26.5
+   * - ``scan_out*``
+     - 990
+     - 884.3
+     - u_slice_4
+     - 105.7
+     - 50
+     - -4.3
+     - u_slice_0
+     - -54.3
+   * - ``ntf_valid``
+     - 990
+     - 797.3
+     - u_slice_3
+     - 192.7
+     - 20
+     - 22.3
+     - u_slice_4
+     - 2.3
+   * - ``ntf_ready``
+     - 670
+     - 567.3
+     - u_slice_3
+     - 102.7
+     - 50
+     - 60.3
+     - u_slice_5
+     - 10.3
+   * - ``rfq_valid``
+     - 980
+     - 709.9
+     - u_slice_5
+     - 270.1
+     - -5
+     - 14.0
+     - u_slice_0
+     - 19.0
+   * - ``rfq_ready``
+     - 740
+     - 604.6
+     - u_slice_7
+     - 135.4
+     - 35
+     - 68.5
+     - u_slice_7
+     - 33.5
+
+Three rows are exceeded: ``cfg_retry_limit`` arrives 85.2 ps after its
+budget at ``u_slice_4`` (18.7 ps in engine-23, which still had the repair
+on global-route estimates). Traced in flat timing at SS, the bit runs from
+the top's configuration register through eight small slew, length and setup
+buffers (``BUFx2`` to ``BUFx4`` and ``HB1xp67``, 652 ps) to the slice's
+input buffer and register, with 193.6 ps of slack; the routed repair
+leaves it so because it meets setup. The scan
+ports' least delays stay 26.5 ps (``scan_in``) and 54.3 ps (``scan_out``)
+under theirs. The request inputs now meet theirs with 59.6 ps left. The
+budgets are not set again. Flat timing of engine-29, which times the real
+paths, passes at every placement in both modes at SS and FF
+(``runs/flat-timing-engine-29.txt``).
+
+.. list-table:: Handshake loops at SS, engine-29 (ps)
+   :header-rows: 1
+
+   * - Placement
+     - Loop
+     - Slice to valid pin
+     - Top, valid to ready pin
+     - Ready pin to register
+     - Slack
+   * - u_slice_0
+     - ``ntf_valid`` to ``ntf_ready``
+     - 106.0
+     - 234.2
+     - 418.0
+     - 410.6
+   * - u_slice_0
+     - ``rfq_valid`` to ``rfq_ready``
+     - 119.9
+     - 221.2
+     - 283.1
+     - 544.6
+   * - u_slice_1
+     - ``ntf_valid`` to ``ntf_ready``
+     - 99.4
+     - 286.4
+     - 415.8
+     - 367.2
+   * - u_slice_1
+     - ``rfq_valid`` to ``rfq_ready``
+     - 106.6
+     - 361.3
+     - 289.5
+     - 411.4
+   * - u_slice_2
+     - ``ntf_valid`` to ``ntf_ready``
+     - 102.0
+     - 285.3
+     - 406.0
+     - 375.5
+   * - u_slice_2
+     - ``rfq_valid`` to ``rfq_ready``
+     - 117.4
+     - 227.0
+     - 300.0
+     - 524.4
+   * - u_slice_3
+     - ``ntf_valid`` to ``ntf_ready``
+     - 94.7
+     - 382.2
+     - 415.1
+     - 276.8
+   * - u_slice_3
+     - ``rfq_valid`` to ``rfq_ready``
+     - 117.1
+     - 220.1
+     - 300.0
+     - 531.6
+   * - u_slice_4
+     - ``ntf_valid`` to ``ntf_ready``
+     - 104.5
+     - 239.8
+     - 417.4
+     - 407.1
+   * - u_slice_4
+     - ``rfq_valid`` to ``rfq_ready``
+     - 126.1
+     - 248.7
+     - 284.2
+     - 509.8
+   * - u_slice_5
+     - ``ntf_valid`` to ``ntf_ready``
+     - 93.4
+     - 244.0
+     - 413.6
+     - 417.8
+   * - u_slice_5
+     - ``rfq_valid`` to ``rfq_ready``
+     - 113.5
+     - 326.1
+     - 296.3
+     - 432.9
+   * - u_slice_6
+     - ``ntf_valid`` to ``ntf_ready``
+     - 95.2
+     - 260.0
+     - 414.7
+     - 398.9
+   * - u_slice_6
+     - ``rfq_valid`` to ``rfq_ready``
+     - 121.8
+     - 323.5
+     - 295.9
+     - 427.7
+   * - u_slice_7
+     - ``ntf_valid`` to ``ntf_ready``
+     - 109.4
+     - 321.3
+     - 415.7
+     - 322.3
+   * - u_slice_7
+     - ``rfq_valid`` to ``rfq_ready``
+     - 126.7
+     - 415.4
+     - 282.4
+     - 344.3

@@ -7,10 +7,11 @@ ASAP7 for an 830 MHz core clock. It is the top level with the eight
 specified in *Interface*, and these notes give what placing, powering and
 timing the block needs beyond that.
 
-Figures taken from the layout are those of release 1.0, the build of
-commit 1fd4ec6 (runs slice-18 and engine-23, ``runs/release-1.0.rst``). Each stands in a
-table that names its run, and the tables are renewed whenever the block is
-signed off again.
+Figures taken from the layout are those of release 1.1, the build of
+commit e622343 (the slice as in release 1.0, and run engine-29,
+``runs/release-1.1.rst``). Each stands in a table that names its run, and
+the tables are renewed whenever the block is signed off again; the tables
+that still name release 1.0 were not measured again on release 1.1.
 
 Hand-off views
 --------------
@@ -56,21 +57,21 @@ fails when a view reads a port bit more than 5 ps better or 20 ps worse than
 the netlists. The clock ports are not compared, and neither are the two
 reset inputs, which the views misstate (see `Limits of the views`_).
 
-.. list-table:: View slack less netlist slack over the 719 timed port bits, release 1.0 (``runs/view-timing-engine-23.txt``)
+.. list-table:: View slack less netlist slack over the 719 timed port bits, release 1.1 (``runs/view-timing-engine-29.txt``)
    :header-rows: 1
 
    * - corner
      - setup (ps)
      - hold (ps)
    * - SS
-     - -2.9 to +1.2
-     - -1.9 to +2.4
+     - -3.8 to +2.2
+     - -3.9 to +3.3
    * - TT
-     - -2.8 to +2.4
-     - -2.8 to +2.4
+     - -3.7 to +3.7
+     - -3.3 to +3.2
    * - FF
-     - -2.5 to +2.7
-     - -2.3 to +2.1
+     - -3.5 to +4.0
+     - -2.8 to +3.0
 
 A positive figure means that the view is optimistic.
 
@@ -83,7 +84,7 @@ LEF). The eight slices stand in two rows of four about a horizontal spine
 of the spine, the host-side ports at its east end, and the AXI, clock, reset
 and test ports at the middle of the north edge. The south edge has no pins.
 
-.. list-table:: Signal pins (``flow/scripts/engine_pins.tcl``, final DEF of release 1.0)
+.. list-table:: Signal pins (``flow/scripts/engine_pins.tcl``, final DEF of release 1.1)
    :header-rows: 1
    :widths: 9 39 8 10 24 10
 
@@ -177,7 +178,7 @@ The insertion that the integrator sees is in the timing views, as their
 count from the mean arrival at the block's port registers, which sign-off
 reports (``build/signoff/pws_engine/report.json``).
 
-.. list-table:: Clock insertion, rising edge, 20 ps input transition at the pin, release 1.0 (ps)
+.. list-table:: Clock insertion, rising edge, 20 ps input transition at the pin, release 1.1 (ps)
    :header-rows: 1
 
    * - corner (view)
@@ -186,35 +187,35 @@ reports (``build/signoff/pws_engine/report.json``).
      - ``axi_aclk``, mean at the 73 port registers
      - ``axi_aclk``, tree min to max
    * - SS (slow)
-     - 495.5
-     - 458.6 to 555.0
-     - 512.6
-     - 502.2 to 524.2
+     - 491.3
+     - 453.7 to 534.8
+     - 501.9
+     - 491.7 to 513.2
    * - TT (typical)
-     - 361.2
-     - 335.8 to 414.9
-     - 365.6
-     - 361.0 to 375.9
+     - 357.3
+     - 332.2 to 397.3
+     - 356.4
+     - 352.0 to 366.3
    * - FF (fast)
-     - 283.4
-     - 260.6 to 332.3
-     - 279.8
-     - 277.3 to 288.9
+     - 280.0
+     - 257.2 to 321.1
+     - 272.1
+     - 269.8 to 280.8
 
-.. list-table:: Pulse widths and the shift hop, release 1.0
+.. list-table:: Pulse widths and the shift hop, release 1.1
    :header-rows: 1
 
    * - figure
      - value
      - source
    * - ``clk`` minimum high and low pulse at SS
-     - 125.3 ps and 163.1 ps
+     - 122.1 ps and 163.6 ps
      - ``pws_engine_slow.lib``, 20 ps transition
    * - ``axi_aclk`` minimum high and low pulse at SS
-     - 60.1 ps and 194.9 ps
+     - 58.4 ps and 193.8 ps
      - ``pws_engine_slow.lib``, 20 ps transition
    * - lockup latch to slice chain in ``shift`` at 50% duty, setup slack at SS
-     - 4.70 ns (``scan_lockup_1`` to ``u_slice_1/scan_in[0]``)
+     - 4.69 ns (``scan_lockup_3`` to ``u_slice_3/scan_in[0]``)
      - sign-off slack check (``build/signoff/pws_engine/report.json``)
 
 Port budgets
@@ -449,14 +450,14 @@ so the chip should plan with the figures below rather than with the limits.
      - 1.7%
      - 1.53% (10.7 mV)
      - 1.45% (10.1 mV)
-     - 273.6 mW, the whole block
-     - release 1.0 (engine-23)
+     - 273.4 mW, the whole block
+     - release 1.1 (engine-29)
    * - each slice, from its M6 pins
      - 0.8%
      - 0.27% (1.91 mV)
      - 0.25% (1.72 mV)
      - 32.79 mW, 28.0 mW of it in the memories
-     - release 1.0 (slice-18)
+     - release 1.1 (the slice as in release 1.0)
    * - block, at most the sum
      - 2.5%
      - 1.80%
@@ -525,7 +526,7 @@ latency into its arcs, so it reads both inputs several hundred picoseconds
 better than the netlists, as the table shows. ``rst_n`` and ``axi_aresetn``
 must therefore be timed against the netlists.
 
-.. list-table:: Setup slack of the reset inputs, release 1.0 (``runs/view-timing-engine-23.txt``, ps)
+.. list-table:: Setup slack of the reset inputs, release 1.1 (``runs/view-timing-engine-29.txt``, ps)
    :header-rows: 1
 
    * - corner
@@ -534,20 +535,20 @@ must therefore be timed against the netlists.
      - ``axi_aresetn``, netlists
      - ``axi_aresetn``, view
    * - SS
-     - 1,078.2
-     - 1,530.5 (+452.3)
-     - 2,238.5
-     - 2,714.1 (+475.6)
+     - 1,074.1
+     - 1,521.5 (+447.4)
+     - 2,238.3
+     - 2,704.2 (+465.9)
    * - TT
-     - 1,113.2
-     - 1,440.9 (+327.7)
-     - 2,287.3
-     - 2,627.3 (+340.0)
+     - 1,109.5
+     - 1,432.7 (+323.2)
+     - 2,286.9
+     - 2,618.6 (+331.7)
    * - FF
-     - 1,132.5
-     - 1,387.9 (+255.4)
-     - 2,314.4
-     - 2,574.8 (+260.4)
+     - 1,129.3
+     - 1,380.7 (+251.4)
+     - 2,314.1
+     - 2,567.5 (+253.4)
 
 Paths between the clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -161,3 +161,22 @@ cells (40.4%): 8,856 for slew and load, 5,975 for hold, 4,224 for setup and
 0.40, hold 0.07), against 11.39 mW and 1.05 mW in engine-22p. The one run
 that brought the count down by a third, without the repair on global-route
 estimates, is described in ``engine-23-reassembly.rst``.
+
+After the clock alignment
+-------------------------
+
+Release 1.1 (engine-29, rebuilt byte for byte by the release build) leaves
+out the flow's repair on global-route estimates and lets the routed repair,
+on extracted wires, aim setup 15 ps above zero
+(``runs/engine-24-clock-alignment.rst``). It has 12,403 repair buffers in
+40,642 placed logic cells (30.5%): 3,404 for slew and load, 4,490 for
+setup, 4,424 for hold and 85 for long wires, against 19,144 in release 1.0.
+Of the hold buffers, 2,162 pad scan neighbours (QN to SI) and 1,637 pad
+paths within three gates of an input port, two of the causes named
+above, which these runs do not change. The top's
+standard-cell power in the sign-off workload is 11.15 mW (TT), the repair
+buffers 0.83 mW of it (load and slew 0.24, setup 0.56, hold 0.03), against
+11.35 mW and 1.03 mW in release 1.0; the clock tree takes 3.60 mW. The
+counts and the power come from ``scripts/buffer_causes.py`` on the release
+build's sign-off netlist with ``--power`` on its power check's
+instance table (``power/instances.tsv``).

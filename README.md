@@ -8,25 +8,22 @@ eight hardened copies of one partition, `pws_slice`. Each slice caches 1,024
 words in four ways of 256 sets, in eight SRAM macros, so the engine holds
 8,192 words in 64 macros.
 
-![Routed top of release 1.0: eight slices in two rows about the spine, update ports west, host ports east, AXI north](runs/pws_engine.png)
+![Routed top of release 1.1: eight slices in two rows about the spine, update ports west, host ports east, AXI north](runs/pws_engine.png)
 
-The picture is the routed top of release 1.0 (713.88 x 356.94 um), with the
+The picture is the routed top of release 1.1 (713.88 x 356.94 um), with the
 eight slices as their abstracts; `runs/pws_slice.png` shows the routed slice
 (148.5 um square).
 
-Release 1.0 is commit 1fd4ec6. On a clean clone of it, with an
-empty build folder and eight flow threads, `make -k signoff views
-SIGNOFF_FLAGS=--record` rebuilt both levels from RTL to GDS after the
-slice's ports were rebudgeted from the first assembly, and sign-off ended
-with SIGNOFF PASS for `pws_slice` and SIGNOFF PASS for `pws_engine`
-(`runs/release-1.0.rst`). One of the project's own checks fails: flat timing
-reads the outer slices' registers up to 19.1 ps after the top's, against a
-15 ps target, which three attempts did not close (`signoff/pending`). The
-release is therefore not signed off, and the release runs of the sign-off
-command (`--release`), which fail on any open item, were not run. The
-commits after 1fd4ec6 add the records of that build, four bench tests run
-on their own (at RTL and at gate level on the release netlists) and
-documents; none changes the RTL, the constraints or the layout scripts.
+Release 1.1 is commit e622343. On a clean clone of it, with an empty build
+folder and eight flow threads, `make -k signoff views SIGNOFF_FLAGS=--record`
+rebuilt both levels from RTL to GDS: the slice on the ports rebudgeted from
+the first assembly, its views written from sign-off's extraction one corner
+a run, and the top on those views. Sign-off ended with SIGNOFF PASS for
+`pws_slice` and SIGNOFF PASS for `pws_engine`, and the project's own checks
+passed, flat timing across both levels included, with every slice's
+registers within 10.4 ps (SS) and 11.4 ps (FF) of the top's
+(`runs/release-1.1.rst`). The commits after e622343 hold the figures and
+records of that build.
 
 ## Targets and results
 
@@ -34,33 +31,31 @@ The figures come from the release build unless a row names another run:
 the whole sign-off runs of both levels (verdict lines in
 `runs/signoff-pws_slice.txt` and `runs/signoff-pws_engine.txt`) and the
 project's own checks on their final netlists (`make checks`, flat timing in
-`runs/flat-timing-engine-23.txt`). The mutation scores of the last bench,
-whose tests came after the release commit, are from `--only
-lock,design,bench,coverage,mutants` runs on commit 6aebb17. The memories
-have only a typical view, so power and drop that include them are
-estimates.
+`runs/flat-timing-engine-29.txt`, which the release build reproduced byte
+for byte). The memories have only a typical view, so power and drop that
+include them are estimates.
 
 | target | limit | pws_slice | pws_engine |
 |---|---|---|---|
 | sign-off verdict, release build | SIGNOFF PASS | PASS (27 checks) | PASS (28 checks, DRC, LVS and `levels` included) |
-| core clock, setup at SS with 5% OCV | 830 MHz, slack >= 0 | +26.2 ps | +23.6 ps |
-| hold at FF | slack >= 0 | +13.1 ps | +13.9 ps |
-| flat timing across both levels, SS and FF, both modes | slack >= 0 at every placement | | +17.5 ps setup (SS), +13.1 ps hold (FF); each placement in `runs/flat-compare-engine-22-23.txt` |
-| clock arrival of each slice's registers against the top's core registers (medians) | within 15 ps | | **+16.5 ps at SS, +19.1 ps at FF** (`u_slice_3`), open |
-| slice port budgets | set once from the worst flat context | 19 rows, `doc/budget.rst` | exceeded by the reassembled top at 4 rows, covered by flat timing |
+| core clock, setup at SS with 5% OCV | 830 MHz, slack >= 0 | +26.2 ps | +31.0 ps |
+| hold at FF | slack >= 0 | +13.1 ps | +12.4 ps |
+| flat timing across both levels, SS and FF, both modes | slack >= 0 at every placement | | +35.1 ps setup (SS), +13.1 ps hold (FF); each placement beside the first assembly in `runs/flat-compare-engine-22-29.txt` |
+| clock arrival of each slice's registers against the top's core registers (medians) | within 15 ps | | -10.4 ps at SS (`u_slice_7`), +11.4 ps at FF (`u_slice_3`); AXI registers +6.6 ps (SS), -10.9 ps (FF) |
+| slice port budgets | set once from the worst flat context | 19 rows, `doc/budget.rst` | exceeded by the top at 3 rows, covered by flat timing |
 | cells after synthesis | planned 24,000 (slice) and 27,000 (top, corrected from 14,000); at most 1.5 times the locked 48,000 and 28,000 | 25,024 | 27,010 (26,998 without buffers and ties, ceiling 42,000); 227,190 with the eight slices |
-| SLVT share | <= 25% of cells | 6.9% | 0.4% |
+| SLVT share | <= 25% of cells | 5.2% of the final netlist | 1.8% of the top's cells; 4.7% of the whole engine |
 | update throughput | >= 1.66 G/s | 1.66 (bench workload) | 1.66 |
 | snoop response | <= 10 cycles | | 9 cycles at worst (bench, every snoop) |
-| idle standard-cell power | <= 15% of full load | | 13.2% (10.0 of 76.0 mW, typical corner) |
+| idle standard-cell power | <= 15% of full load | | 13.2% (9.95 of 75.66 mW, typical corner) |
 | static IR drop | 0.8% slice, 1.7% top | 0.27% (VDD), 0.25% (VSS) | 1.53% (VDD), 1.45% (VSS) |
 | DRC, LVS, routing | clean | clean | clean (0 DRC, 0 router violations, LVS by trace) |
 | outline | near-square, at most 22,100 um2; 2:1, at most 255,000 um2 | 148.5 x 148.5 um (22,052 um2) | 713.88 x 356.94 um (254,812 um2), 50.2 um spine |
 | starting utilization | 53% | **54.5%** (window 52 to 55%), 57.7% after placement | |
 | channels between slices | <= 12 um | | 11.77 um |
 | coverage | 90% lines and branches | 99.9%, 99.7% | 99.7%, 99.2% |
-| mutants | 85% of 30, 70% of 20 control | 90%, 85% (release run); 93.3%, 90% (bench of 6aebb17) | 90%, 90% (both) |
-| repair buffers at the top | | | 19,144 of 47,379 placed logic cells (`runs/engine-22-repair-buffers.rst`) |
+| mutants | 85% of 30, 70% of 20 control | 93.3%, 90% | 90%, 90% |
+| repair buffers at the top | | | 12,403 of 40,642 placed logic cells, 0.83 of the top's 11.15 mW (`runs/engine-22-repair-buffers.rst`); 19,144 in release 1.0 |
 
 ## What is closed and what is open
 
@@ -68,39 +63,42 @@ Closed: both levels pass their whole sign-off from one build; the slice's
 ports were rebudgeted once from the worst of the eight placements
 (`doc/budget.rst`), the slice closed again on them and the top rebuilt on
 slice views written from sign-off's extraction; flat timing across both
-levels passes at every placement in both modes at SS and FF; the
-specification, the protocol and pipeline models (`make model`), the review
-table with a test for every finding, S4 to S6 included; the bench at both
-levels, with the two slice mutants that had no test now killed; scan chains
-with the scan shift through every chain of the final netlists, and the
-four-state reset check; the hand-off set (`make views`), whose timing views
-match the netlists of both levels at every port bit
-(`runs/view-timing-engine-23.txt`); the integration notes
+levels passes at every placement in both modes at SS and FF; every slice's
+registers arrive within 15 ps of the top's core registers at SS and FF,
+since the tree stage gives each slice's clock buffer and gate the
+threshold flavours that align it and aims the AXI tree's root delay
+(`runs/engine-24-clock-alignment.rst`); the specification, the protocol
+and pipeline models (`make model`), the review table with a test for every
+finding, S4 to S6 included; the bench at both levels, with the two slice
+mutants that had no test now killed, run whole in both sign-off runs; scan
+chains with the scan shift through every chain of the final netlists, and
+the four-state reset check; the hand-off set (`make views`), whose timing
+views match the netlists of both levels at every port bit
+(`runs/view-timing-engine-29.txt`); the integration notes
 (`doc/integration.rst`).
 
 Open:
 
-* The slices' clock arrival. The views from sign-off's extraction brought
-  the largest offset of a slice's registers from the top's down from +25.4
-  to +16.5 ps at SS and from +22.4 to +19.1 ps at FF, over the 15 ps
-  target. The tree builder leaves the outer slices' clock pins 13 ps after
-  the middle ones; a tighter skew limit and evening the built tree did not
-  help (`runs/engine-23-reassembly.rst`, `signoff/pending`).
-* The reassembled top exceeds four of the slice's new budgets (request
-  inputs by 4.3 ps, `cfg_retry_limit` by 18.7 ps, the scan ports' least
-  delays), which flat timing covers with slack (`doc/budget.rst`).
-* The top's repair buffers: 19,144 of 47,379 placed logic cells, counted by
-  cause in `runs/engine-22-repair-buffers.rst`. Leaving out the repair on
-  global-route estimates saved a third of them (run engine-23b) but left 6
-  ps of setup slack, and was not taken without a flat run of its own.
+* The top exceeds three of the slice's budgets (`cfg_retry_limit` by
+  85.2 ps through a chain of small repair buffers, and the scan ports'
+  least delays by 26.5 and 54.3 ps), which flat timing covers with slack
+  (`doc/budget.rst`).
+* The top's repair buffers: 12,403 of 40,642 placed logic cells, down from
+  19,144 by leaving out the repair on global-route estimates; hold on the
+  scan neighbours and on the 0 ps least input delays still takes 3,799 of
+  them (`runs/engine-22-repair-buffers.rst`).
+* The slice clock alignment rests on figures measured on earlier runs (the
+  insertion beyond each slice's clock driver, the estimate's drift against
+  sign-off's extraction, the AXI tree's drift), written in the top's
+  configuration; the AXI drift varied by 11 ps between runs. A change to the
+  top's tree asks for those figures to be measured again from flat timing,
+  which prints them.
 * The slice's starting utilization is 54.5%, against the 53% that set its
   frozen outline, because synthesis to the new budgets gives 3,418 um2 of
   cells against the planned 3,100 (the floorplan check's window is 52% to
   55%).
-* The new bench tests ran at RTL in both benches and at gate level
-  (`--only gatesim` on the release netlists); the whole sign-off runs of the
-  release used the bench before them. Two of them kill their mutants only at
-  exact cycle offsets (`doc/verification.rst`).
+* Two bench tests kill their mutants only at exact cycle offsets
+  (`doc/verification.rst`).
 * `ntf_ready` and `rfq_ready` are not registered at the slice boundary; the
   two handshake loops are budgeted from their parts (`doc/budget.rst`).
 * The top's timing views cannot carry the reset inputs' bound, which
