@@ -785,7 +785,7 @@ Flat slack by placement
 -----------------------
 
 Flat timing of both levels with sign-off's extraction, for the first
-assembly (engine-22) and the reassembly (engine-23, the release build),
+assembly (engine-22) and the reassembly (engine-23, the release 1.0 build),
 side by side. "In" is a path through a slice input, "out" through a slice
 output, "inside" a path that stays in the slice, and "arrival" the offset
 of the slice's median register clock arrival from the top's core_clk
@@ -1053,7 +1053,9 @@ ports' least delays stay 26.5 ps (``scan_in``) and 54.3 ps (``scan_out``)
 under theirs. The request inputs now meet theirs with 59.6 ps left. The
 budgets are not set again. Flat timing of engine-29, which times the real
 paths, passes at every placement in both modes at SS and FF
-(``runs/flat-timing-engine-29.txt``).
+(``runs/flat-timing-engine-29.txt``; beside the first assembly, per
+placement, in ``runs/flat-compare-engine-22-29.txt``, written by
+``scripts/flat_compare.py``).
 
 .. list-table:: Handshake loops at SS, engine-29 (ps)
    :header-rows: 1

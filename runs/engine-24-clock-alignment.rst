@@ -126,7 +126,9 @@ engine-29 brings every slice's registers within 10.4 ps of the top's core
 registers at SS and 11.4 ps at FF (limit 15 ps), from 16.5 and 19.1 ps in
 release 1.0, with flat timing passing at every placement. The per-placement
 figures, with the slice clock drivers' arrival and the insertion beyond
-them, are in ``runs/flat-timing-engine-29.txt``.
+them, are in ``runs/flat-timing-engine-29.txt``. The release 1.1 build
+rebuilt engine-29 byte for byte and gave the same flat timing report
+(``runs/release-1.1.rst``).
 
 .. list-table:: slice registers' median arrival less the top's core
    registers' (ps, flat timing of engine-29)
@@ -135,7 +137,6 @@ them, are in ``runs/flat-timing-engine-29.txt``.
    * - placement
      - SS
      - FF
-
    * - ``u_slice_0``
      - -8.1
      - +8.9
