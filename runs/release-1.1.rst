@@ -59,9 +59,10 @@ e622343), so the ``record`` check compared nothing.
 What was not run
 ----------------
 
-* ``signoff run --release`` on either level in this build, since
-  ``--record`` takes a run of its own; the release runs on the same build
-  folder, after the record was committed, are in the section below.
+* ``signoff run --release`` within ``make signoff``, since the sign-off
+  command takes ``--record`` only in a run of its own; the release runs on
+  the same build folder, after the record was committed, are in the
+  section below.
 * ``make scan-shift-engine``: the scan shift through every chain was
   simulated on the placed netlists of release 1.0 only. The scan stitching
   and the netlists before the clock tree are the same in release 1.1.
@@ -69,7 +70,24 @@ What was not run
 Release runs
 ------------
 
-Not yet finished when this record was first written.
+With the record committed (commit 59f90d0), the sign-off command ran once
+more on each level of the same build folder with the release bars, which
+fail on any open item and compare the figures with ``runs/signoff.csv``
+(14:58 to 17:10 UTC, eight cores each, the two side by side for
+16 minutes):
+
+.. code-block:: sh
+
+   signoff run signoff/pws_slice.toml --release -j 8 --out build/signoff_release/pws_slice
+   signoff run signoff/pws_engine.toml --release -j 8 --out build/signoff_release/pws_engine
+
+.. code-block:: text
+
+   SIGNOFF PASS pws_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pws_engine: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The ``record`` check passed in both: every figure lies within the record's
+bounds. ``signoff/pending`` is empty.
 
 Verdicts
 --------

@@ -59,3 +59,5 @@ engine-28,2026-12-21,pws_engine,route,33.9,0,11.6,,0,,27010,"AXI aimed -20 ps: 1
 engine-29,2026-12-21,pws_engine,sign-off,31.0,0,12.4,,0,,27010,"AXI root buffers made faster in LVT then SLVT steps (none taken: the first, 13 ps, overshoots); slack from --only parasitics,slack,electrical; flow +33.9/+11.6 ps; flat PASS both modes at SS and FF, +35.1 ps setup (SS), +13.1 ps hold (FF); slices -10.4 to -0.3 ps (SS), +1.3 to +11.4 ps (FF), limit 15; AXI +6.6 (SS), -10.9 ps (FF); 12,403 repair buffers; four flow threads (runs/engine-24-clock-alignment.rst)"
 slice-18s,2026-12-21,pws_slice,sign-off,26.24,0,13.08,,0,4065.0,25024,"release 1.1: clean clone of e622343, make -k signoff views SIGNOFF_FLAGS=--record; every recorded figure equal to release 1.0's; SIGNOFF PASS (27 checks), IR 0.27% VDD, 0.25% VSS, 32.79 mW; runs/release-1.1.rst"
 engine-29r,2026-12-21,pws_engine,sign-off,31.02,0,12.36,,0,6134.6,27010,"release 1.1: engine-29 rebuilt byte for byte (final DEF) at eight flow threads on the release build's slice views; SIGNOFF PASS (28 checks, levels, DRC and LVS included), IR 1.53% VDD, 1.45% VSS, 273.4 mW; flat timing PASS +35.1 ps setup, +13.1 ps hold, slices' clock arrival -10.4 ps SS and +11.4 ps FF (limit 15); idle power 13.2%; views within -3.9 and +4.0 ps of the netlists; 12,403 repair buffers"
+slice-18s-release,2026-12-21,pws_slice,sign-off,26.24,0,13.08,,0,4065.0,25024,"signoff run --release on the release 1.1 build after its record was committed: SIGNOFF PASS (28 checks, record compared)"
+engine-29r-release,2026-12-21,pws_engine,sign-off,31.02,0,12.36,,0,6134.6,27010,"signoff run --release on the release 1.1 build after its record was committed: SIGNOFF PASS (29 checks, levels, DRC, LVS and record included)"

@@ -22,8 +22,10 @@ a run, and the top on those views. Sign-off ended with SIGNOFF PASS for
 `pws_slice` and SIGNOFF PASS for `pws_engine`, and the project's own checks
 passed, flat timing across both levels included, with every slice's
 registers within 10.4 ps (SS) and 11.4 ps (FF) of the top's
-(`runs/release-1.1.rst`). The commits after e622343 hold the figures and
-records of that build.
+(`runs/release-1.1.rst`). The sign-off command's release runs, which
+fail on any open item, then passed at both levels on the same build. The
+commits after e622343 hold the figures and records of that build and
+change no RTL, constraint or layout script.
 
 ## Targets and results
 
@@ -37,7 +39,7 @@ include them are estimates.
 
 | target | limit | pws_slice | pws_engine |
 |---|---|---|---|
-| sign-off verdict, release build | SIGNOFF PASS | PASS (27 checks) | PASS (28 checks, DRC, LVS and `levels` included) |
+| sign-off verdict, release build | SIGNOFF PASS | PASS (27 checks); PASS with the release bars (28 checks, record included) | PASS (28 checks, DRC, LVS and `levels` included); PASS with the release bars (29 checks) |
 | core clock, setup at SS with 5% OCV | 830 MHz, slack >= 0 | +26.2 ps | +31.0 ps |
 | hold at FF | slack >= 0 | +13.1 ps | +12.4 ps |
 | flat timing across both levels, SS and FF, both modes | slack >= 0 at every placement | | +35.1 ps setup (SS), +13.1 ps hold (FF); each placement beside the first assembly in `runs/flat-compare-engine-22-29.txt` |
