@@ -253,3 +253,27 @@ checks:
 	  $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) $$target || status=1; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# POWER BREAKDOWN
+# The idle check's two windows split by group of cells, for the top's own
+# cells, the eight slices and the whole engine. The script stops when its
+# standard-cell sum strays more than POWER_MATCH_PCT from the check's.
+POWER_MATCH_PCT ?= 0.5
+POWER_WINDOWS    = $(POWER_DIR)/load.vcd $(POWER_DIR)/idle.vcd
+
+# An idle ratio over its limit fails idle-power but still leaves both
+# windows, and the breakdown is wanted most then.
+$(POWER_WINDOWS) &:
+	$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) idle-power || test -s $(POWER_DIR)/idle.vcd
+
+.PHONY: power-breakdown
+power-breakdown: check-inputs $(POWER_WINDOWS)
+	@rm -f $(CHECKS_BUILD)/power_breakdown.txt
+	@$(call engine_inputs,TT) CHECK_MODE=func POWER_SCOPE=$(POWER_SCOPE) POWER_LOG=$(POWER_DIR)/workload.log \
+	  POWER_LOAD_VCD=$(POWER_DIR)/load.vcd POWER_IDLE_VCD=$(POWER_DIR)/idle.vcd \
+	  POWER_MATCH_PCT=$(POWER_MATCH_PCT) POWER_REPORT=$(CHECKS_BUILD)/power_breakdown.txt \
+	  $(CHECK_RUN) $(PROJECT_DIR)/scripts/power_breakdown.tcl > $(POWER_DIR)/breakdown.log 2>&1; status=$$?; \
+	  if [ -s $(CHECKS_BUILD)/power_breakdown.txt ]; then cat $(CHECKS_BUILD)/power_breakdown.txt; \
+	  else grep -h -E "^\[ERROR|POWER ERROR" $(POWER_DIR)/breakdown.log || tail -5 $(POWER_DIR)/breakdown.log; fi; \
+	  exit $$status
