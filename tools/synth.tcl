@@ -39,6 +39,13 @@ foreach assignment [setting SYNTH_PARAMETERS] {
 read_rtl -top $top -ignore_assertions -undefined [setting SYNTH_UNDEFINED free] {*}$parameters {*}[setting SYNTH_FILES]
 read_sdc -read_dir [setting SYNTH_SDC_DIR /opt/signoff] [setting SYNTH_SDC]
 
+# CLOCK GATING
+# Enables become gates of the named cell. Their test enables are tied low
+# here and joined to scan_en in the layout's scan swap.
+if {[setting SYNTH_CLOCK_GATE] ne ""} {
+    set_clock_gating -cells [setting SYNTH_CLOCK_GATE]
+}
+
 # SYNTHESIS
 synthesize -effort [setting SYNTH_EFFORT medium] -stages [setting SYNTH_STAGES]
 
