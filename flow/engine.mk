@@ -11,17 +11,20 @@ ENGINE_NETLIST  = $(ENGINE_RESULTS)/1_2_yosys.v
 SLICE_LEF       = $(SLICE_VIEWS)/pws_slice.lef
 SLICE_SLOW_LIB  = $(SLICE_VIEWS)/pws_slice_slow.lib
 SLICE_FAST_LIB  = $(SLICE_VIEWS)/pws_slice_fast.lib
+SLICE_SLOW_INSERTION = $(SLICE_VIEWS)/pws_slice_slow.insertion
+SLICE_FAST_INSERTION = $(SLICE_VIEWS)/pws_slice_fast.insertion
 SLICE_GDS       = $(SLICE_RESULTS)/6_final.gds
 
 ENGINE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_DIR)/flow/pws_engine/config.mk WORK_HOME=$(ENGINE_BUILD) \
   NUM_CORES=$(FLOW_THREADS) $(ORFS_TOOL_VARS) DONT_USE_CELLS='$(DONT_USE)' \
   PWS_SDC_FILE=$(ENGINE_SDC) SLICE_LEF=$(SLICE_LEF) SLICE_SLOW_LIB=$(SLICE_SLOW_LIB) SLICE_FAST_LIB=$(SLICE_FAST_LIB) \
-  SLICE_GDS=$(SLICE_GDS) \
+  SLICE_GDS=$(SLICE_GDS) SLICE_SLOW_INSERTION=$(SLICE_SLOW_INSERTION) SLICE_FAST_INSERTION=$(SLICE_FAST_INSERTION) \
   -o $(ENGINE_RESULTS)/1_2_yosys.v -o $(ENGINE_RESULTS)/1_2_yosys.sdc
 
 $(ENGINE_BUILD)/synth.inputs: FORCE | $(SLICE_SLOW_LIB)
-	$(call content_stamp,$@,$(ENGINE_RTL) $(ENGINE_SDC) $(TOOLS_DIR)synth.tcl $(TOOLS_DIR)tools.mk $(SLICE_SLOW_LIB))
+	$(call content_stamp,$@,$(ENGINE_RTL) $(ENGINE_SDC) $(TOOLS_DIR)synth.tcl $(TOOLS_DIR)tools.mk $(SLICE_SLOW_LIB),\
+	  $(SYNTH_CLOCK_GATE) $(SYNTH_DONT_USE))
 
 $(ENGINE_NETLIST): $(ENGINE_BUILD)/synth.inputs
 	$(call synthesize,pws_engine,$@,$(ENGINE_REPORTS)/synth,$(ENGINE_RESULTS)/1_2_stages)
@@ -32,6 +35,10 @@ engine-synth: export SYNTH_FILES = $(ENGINE_RTL)
 engine-synth: export SYNTH_SDC = $(ENGINE_SDC)
 engine-synth: export SYNTH_LIBS = $(SLOW_CELL_LIBS) $(SLICE_SLOW_LIB)
 engine-synth: export SYNTH_LEFS = $(CELL_LEFS) $(SLICE_LEF)
+# The top's registers are clock-gated in synthesis too: at idle its own
+# ungated registers and their tree drew nearly all of the engine's power.
+engine-synth: export SYNTH_CLOCK_GATE = ICGx2_ASAP7_75t_R
+engine-synth: export SYNTH_DONT_USE = $(filter-out ICG*,$(DONT_USE))
 engine-synth: $(ENGINE_NETLIST)
 	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/vt_share.py $(ENGINE_NETLIST)
 
@@ -43,17 +50,19 @@ engine-floorplan: engine-synth
 	$(ENGINE_FLOW) floorplan
 
 engine-place: engine-floorplan
-	$(call refresh,$(ENGINE_RESULTS),3_3_place_gp,$(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/engine_global_place.tcl)
+	$(call refresh,$(ENGINE_RESULTS),3_3_place_gp,$(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/engine_global_place.tcl \
+	  $(FLOW_SCRIPTS)/long_nets.tcl $(TOOLS_DIR)net_layers.tcl)
 	$(call refresh,$(ENGINE_RESULTS),3_4_place_resized,$(FLOW_SCRIPTS)/place_repair.tcl)
 	$(ENGINE_FLOW) place
 	$(MAKE) -f $(FLOW_MAKEFILE) $(ENGINE_RESULTS)/3_place.def
 
 engine-cts: engine-place
-	$(call refresh,$(ENGINE_RESULTS),4_1_cts,$(FLOW_SCRIPTS)/cts_prepare.tcl $(FLOW_SCRIPTS)/cts_repair.tcl $(ENGINE_SDC))
+	$(call refresh,$(ENGINE_RESULTS),4_1_cts,$(FLOW_SCRIPTS)/cts_prepare.tcl $(FLOW_SCRIPTS)/cts_repair.tcl $(ENGINE_SDC) \
+	  $(FLOW_SCRIPTS)/clock_align.tcl $(FLOW_SCRIPTS)/scan_reorder.tcl $(FLOW_SCRIPTS)/port_clocks.tcl $(SLICE_SLOW_INSERTION) $(SLICE_FAST_INSERTION))
 	$(ENGINE_FLOW) cts
 
 engine-route: engine-cts
-	$(call refresh,$(ENGINE_RESULTS),5_2_route,$(TOOLS_DIR)route_repair.tcl)
+	$(call refresh,$(ENGINE_RESULTS),5_2_route,$(TOOLS_DIR)route_repair.tcl $(FLOW_SCRIPTS)/clock_align.tcl)
 	$(ENGINE_FLOW) route
 
 engine-final: engine-route

@@ -31,10 +31,11 @@ export SYNTH_TIE_LOW   = TIELOx1_ASAP7_75t_L L
 export SYNTH_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export SYNTH_THREADS   = $(FLOW_THREADS)
 
-# $(call content_stamp,STAMP,INPUTS): STAMP is rewritten only when the
-# content of INPUTS changes, so that a rule that depends on it ignores dates
+# $(call content_stamp,STAMP,INPUTS,SETTINGS): STAMP is rewritten only when
+# the content of INPUTS or the SETTINGS text changes, so that a rule that
+# depends on it ignores dates
 define content_stamp
-	@mkdir -p $(dir $(1)); sum=$$(cat $(2) | sha256sum | cut -d' ' -f1); \
+	@mkdir -p $(dir $(1)); sum=$$( (cat $(2); echo '$(3)') | sha256sum | cut -d' ' -f1); \
 	if [ "$$(cat $(1) 2>/dev/null)" != "$$sum" ]; then echo $$sum > $(1); fi
 endef
 

@@ -20,7 +20,7 @@ SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SLICE_SOURCES = $(addprefix $(SLICE_RESULTS)/1_2_rtl/,$(notdir $(SLICE_RTL)))
 
 $(SLICE_BUILD)/synth.inputs: FORCE
-	$(call content_stamp,$@,$(SLICE_RTL) $(SLICE_SDC) $(TOOLS_DIR)synth.tcl $(TOOLS_DIR)tools.mk)
+	$(call content_stamp,$@,$(SLICE_RTL) $(SLICE_SDC) $(TOOLS_DIR)synth.tcl $(TOOLS_DIR)tools.mk,$(SYNTH_CLOCK_GATE) $(SYNTH_DONT_USE))
 
 $(SLICE_NETLIST): $(SLICE_BUILD)/synth.inputs
 	rm -rf $(SLICE_RESULTS)/1_2_rtl && mkdir -p $(SLICE_RESULTS)/1_2_rtl && cp $(SLICE_RTL) $(SLICE_RESULTS)/1_2_rtl/
@@ -31,6 +31,11 @@ $(SLICE_NETLIST): $(SLICE_BUILD)/synth.inputs
 slice-synth: export SYNTH_FILES = $(SLICE_SOURCES)
 slice-synth: export SYNTH_SDC = $(SLICE_SDC)
 slice-synth: export SYNTH_PARAMETERS = $(SLICE_PARAMETERS)
+# Registers that share an enable are clock-gated in synthesis: at full load
+# most slice registers hold, and the gates take the place of their
+# multiplexers.
+slice-synth: export SYNTH_CLOCK_GATE = ICGx2_ASAP7_75t_R
+slice-synth: export SYNTH_DONT_USE = $(filter-out ICG*,$(DONT_USE))
 slice-synth: $(SLICE_NETLIST)
 	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/vt_share.py $(SLICE_NETLIST)
 
@@ -47,11 +52,12 @@ slice-place: slice-floorplan
 	$(MAKE) -f $(FLOW_MAKEFILE) $(SLICE_RESULTS)/3_place.def
 
 slice-cts: slice-place
-	$(call refresh,$(SLICE_RESULTS),4_1_cts,$(FLOW_SCRIPTS)/cts_prepare.tcl $(FLOW_SCRIPTS)/cts_repair.tcl $(SLICE_SDC))
+	$(call refresh,$(SLICE_RESULTS),4_1_cts,$(FLOW_SCRIPTS)/cts_prepare.tcl $(FLOW_SCRIPTS)/cts_repair.tcl $(SLICE_SDC) \
+	  $(FLOW_SCRIPTS)/clock_align.tcl $(FLOW_SCRIPTS)/scan_reorder.tcl)
 	$(SLICE_FLOW) cts
 
 slice-route: slice-cts
-	$(call refresh,$(SLICE_RESULTS),5_2_route,$(TOOLS_DIR)route_repair.tcl)
+	$(call refresh,$(SLICE_RESULTS),5_2_route,$(TOOLS_DIR)route_repair.tcl $(FLOW_SCRIPTS)/clock_align.tcl)
 	$(SLICE_FLOW) route
 
 slice-final: slice-route

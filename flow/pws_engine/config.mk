@@ -47,6 +47,11 @@ export MAX_ROUTING_LAYER     = M7
 export PLACE_DENSITY          = 0.25
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/engine_global_place.tcl
 export POST_RESIZE_TCL        = $(FLOW_DIR)/scripts/place_repair.tcl
+# Nets that span more than 80 um after global placement, the spine buses
+# among them, are routed on M4 to M7 and buffered for those layers.
+export LONG_NET_TCL           = $(FLOW_DIR)/../tools/net_layers.tcl
+export LONG_NET_LENGTH        = 80
+export LONG_NET_LAYERS        = M4-M7
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/scripts/place_report.tcl
 export FLOW_SCRIPTS_DIR       = $(FLOW_DIR)/scripts
 export SCAN_CHAINS            = 9
@@ -59,15 +64,16 @@ export SCAN_PARTITIONS        = pws_slice 4
 export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_repair.tcl
-# The AXI registers come 16 to 24 ps earlier against the core registers at
-# FF than at SS. Aimed 2 ps before the core registers in this stage's
-# estimate, they came 28.4 ps after them in flat timing at SS and 4.7 ps
-# after them at FF (engine-26): the estimate puts the core tree's long
-# wires 29 ps late and the AXI tree's short ones right. Aimed 20 ps before
-# (engine-29: ten buffers, 14.8 ps before in the estimate, since a faster
-# buffer would have overshot), they came 6.6 ps after the core registers at
-# SS and 10.9 ps before them at FF in flat timing.
-export CTS_ALIGN_CLOCK        = axi_clk core_clk -20
+# The AXI registers and each slice's registers are aligned with the top's
+# core registers at both corners, on the tree stage's estimate and again on
+# the routed extraction (clock_align.tcl). A slice's registers sit the
+# insertion of its views beyond its clock pin.
+export CTS_ALIGN_CLOCK        = axi_clk core_clk
+export CTS_BLOCK_CLOCK        = clk core_clk
+export CTS_BLOCK_INSERTION    = slow $(SLICE_SLOW_INSERTION) fast $(SLICE_FAST_INSERTION)
+# Registers that capture these inputs are clocked earlier where they miss
+# hold (port_clocks.tcl).
+export PORT_CLOCK_INPUTS      = upd* arm_* snp_* rfq_* rfd_* ntf_* s_axi_*
 export HOLD_SLACK_MARGIN      = 10
 
 # REPAIR AFTER GLOBAL ROUTING
@@ -80,17 +86,6 @@ export HOLD_SLACK_MARGIN      = 10
 # than the flow's.
 export SKIP_INCREMENTAL_REPAIR = 1
 export ROUTED_SETUP_MARGIN     = 15
-# The slices' clock pins are brought to the top's registers
-# (cts_repair.tcl), from figures of engine-23 and engine-24: each slice's
-# registers sit 212 ps beyond the output of the buffer that drives its clock
-# pin at SS (all placements within 0.7 ps, flat timing); that output comes
-# 6 to 12 ps (9 on average) later against the top's registers in sign-off's
-# extraction than in this stage's estimate; the slices' registers come
-# 2.5 ps later against the top's at FF than at SS; and a change of
-# threshold voltage on the buffer and its clock gate keeps a third of its
-# SS gain at FF (20.0 and 6.6 ps, estimated one corner at a time).
-export CTS_BLOCK_CLOCK        = clk core_clk 212 9 2.5 0.33
-
 export SKIP_REPORT_METRICS    = 1
 
 # ROUTING AND FINISH

@@ -1,10 +1,8 @@
 # Cells, taps and memories over the core, after placement repair.
 set target(utilization)   {0.50 0.62}
-# The synthesized netlist with its memories over the core, at floorplan.
-# The outline was set at 53% from the first synthesis and is frozen; the
-# rebudgeted netlist (3,418 um2 of cells against the plan's 3,100) starts
-# at 54.5%, so the window reaches two points above.
-set target(start_utilization) {0.52 0.55}
+# The synthesized netlist with its memories over the core, at floorplan,
+# within half a point of the 53% that set the frozen outline.
+set target(start_utilization) {0.525 0.535}
 # Near-square outline: width over height, and its tolerance.
 set target(aspect)        {1.0 0.02}
 # Every signal port, by pattern, on one edge.

@@ -12,4 +12,6 @@ foreach region [$block getRegions] {
 }
 utl::info FLW 766 "released $released placement regions"
 
+if {[info exists ::env(LONG_NET_TCL)]} { source $::env(LONG_NET_TCL) }
+
 source $::env(FLOW_SCRIPTS_DIR)/scan_stitch.tcl

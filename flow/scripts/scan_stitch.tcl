@@ -289,6 +289,8 @@ foreach {pattern count} $plan {
     }
 }
 close $report
+# The tree stage reorders the chains from this copy.
+file copy -force $::env(RESULTS_DIR)/scan_chains.txt $::env(RESULTS_DIR)/scan_chains_stitched.txt
 
 # The new buffers and latches join the supplies.
 global_connect

@@ -47,6 +47,23 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
+# GATE TEST ENABLES
+# Gates that synthesis inferred come with the test enable tied low. They
+# must pass the clock while the chains shift.
+set joined 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} continue
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr joined
+}
+utl::info FLW 725 "joined the test enables of $joined clock gates to scan_en"
+
 # Clock gates hold state too, but they take no part in the chains.
 foreach entry $left {
     if {![string match *ICG* $entry]} {
