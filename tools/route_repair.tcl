@@ -6,9 +6,7 @@
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# CLOCK ALIGNMENT
-source $::env(FLOW_SCRIPTS_DIR)/clock_align.tcl
-align_clocks routed
+source $::env(FLOW_SCRIPTS_DIR)/routed_timing.tcl
 
 # Hold gets its margin here, on extracted wires: 10 ps, or
 # ROUTED_HOLD_MARGIN. The earlier stages repair hold on estimates with the
