@@ -62,7 +62,8 @@ engine-cts: engine-place
 	$(ENGINE_FLOW) cts
 
 engine-route: engine-cts
-	$(call refresh,$(ENGINE_RESULTS),5_2_route,$(TOOLS_DIR)route_repair.tcl $(FLOW_SCRIPTS)/clock_align.tcl)
+	$(call refresh,$(ENGINE_RESULTS),5_2_route,$(TOOLS_DIR)route_repair.tcl $(FLOW_SCRIPTS)/clock_align.tcl \
+	  $(FLOW_SCRIPTS)/routed_timing.tcl)
 	$(ENGINE_FLOW) route
 
 engine-final: engine-route

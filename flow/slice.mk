@@ -57,7 +57,8 @@ slice-cts: slice-place
 	$(SLICE_FLOW) cts
 
 slice-route: slice-cts
-	$(call refresh,$(SLICE_RESULTS),5_2_route,$(TOOLS_DIR)route_repair.tcl $(FLOW_SCRIPTS)/clock_align.tcl)
+	$(call refresh,$(SLICE_RESULTS),5_2_route,$(TOOLS_DIR)route_repair.tcl $(FLOW_SCRIPTS)/clock_align.tcl \
+	  $(FLOW_SCRIPTS)/routed_timing.tcl)
 	$(SLICE_FLOW) route
 
 slice-final: slice-route

@@ -298,12 +298,6 @@ proc align_block_clocks {stage block_pin block_clock insertions} {
 # views' insertion.
 proc align_clocks {stage} {
     if {![info exists ::env(CTS_ALIGN_CLOCK)] && ![info exists ::env(CTS_BLOCK_CLOCK)]} return
-    if {$stage eq "routed"} {
-        set spef $::env(RESULTS_DIR)/5_2_align.spef
-        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-        write_spef $spef
-        foreach scene [scene_names] { read_spef -corner $scene $spef }
-    }
     if {[info exists ::env(CTS_ALIGN_CLOCK)]} {
         lassign $::env(CTS_ALIGN_CLOCK) late_clock reference_clock
         if {$stage eq "tree"} { build_root_delay $late_clock $reference_clock }
