@@ -80,8 +80,10 @@ signoff-engine: signoff-slice
 	$(MAKE) engine-final engine-image
 	signoff run signoff/pws_engine.toml --out $(SIGNOFF_DIR)/pws_engine $(SIGNOFF_FLAGS)
 
+# The scan shift runs through every chain of the routed netlists.
 signoff: signoff-engine
 	$(MAKE) xcheck
+	$(MAKE) scan-shift-engine SCAN_STAGE=6_final
 	$(MAKE) checks CHECK_INPUTS=final SLICE_SIGNOFF=$(abspath $(SIGNOFF_DIR)/pws_slice) \
 	  ENGINE_SIGNOFF=$(abspath $(SIGNOFF_DIR)/pws_engine)
 

@@ -244,7 +244,7 @@ figures:
 	  --slice-def $(CHECK_SLICE_DEF) --engine-def $(CHECK_ENGINE_DEF) \
 	  --slice-lefs $(CELL_LEFS) $(MEMORY_LEFS) --engine-lefs $(CELL_LEFS) $(SLICE_LEF) \
 	  --slice-report $(SLICE_SIGNOFF)/report.json --engine-report $(ENGINE_SIGNOFF)/report.json \
-	  --origin '$(CHECK_ORIGIN)' --output $(CHECKS_BUILD)/figures.txt
+	  --power-report $(CHECKS_BUILD)/idle_power.txt --origin '$(CHECK_ORIGIN)' --output $(CHECKS_BUILD)/figures.txt
 
 .PHONY: checks
 checks:

@@ -16,6 +16,10 @@ SLVT_LIMIT_PCT = 25.0
 IR_SHARE_PCT = {"pws_slice": 0.8, "pws_engine": 1.7}
 IR_LIMIT_PCT = 2.5
 SLICES = 8
+REPAIR_BUFFER_LIMIT = 6000
+REPAIR_STEPS = re.compile(r"^\\?(load_slew|rebuffer|hold|wire|max_length|split)\d+$")
+LOAD_POWER_LIMIT_MW = 71.9
+IDLE_POWER_LIMIT_MW = 9.95
 PHYSICAL = re.compile(r"^(FILLER|DECAP)")
 
 
@@ -170,6 +174,7 @@ def main():
     parser.add_argument("--engine-lefs", nargs="+", required=True)
     parser.add_argument("--slice-report", required=True, help="the slice's sign-off report.json")
     parser.add_argument("--engine-report", required=True, help="the top's sign-off report.json")
+    parser.add_argument("--power-report", required=True, help="the idle-power check's report")
     parser.add_argument("--origin", default="final layouts")
     parser.add_argument("--output")
     args = parser.parse_args()
@@ -237,6 +242,31 @@ def main():
             upper, lower = sorted(rows, reverse=True)
             spine = upper - max(one["y2"] for one in rows[lower])
             lines.append(f"spine between the rows: {spine:.3f} um")
+
+    # REPAIR BUFFERS AT THE TOP
+    if "pws_engine" in levels:
+        names = [component["name"] for component in levels["pws_engine"]["design"]["components"]]
+        repair = sum(1 for name in names if REPAIR_STEPS.match(name))
+        lines.append(f"repair buffers at the top: {repair} (limit {REPAIR_BUFFER_LIMIT})")
+        if repair > REPAIR_BUFFER_LIMIT:
+            missed.append(f"repair_buffers {repair}")
+
+    # STANDARD-CELL POWER
+    try:
+        with open(args.power_report) as text:
+            report = text.read()
+        rows = dict(re.findall(r"^(load|idle)\s+[\d.]+\s+[\d.]+\s+[\d.]+\s+([\d.]+)\s", report, re.M))
+        if set(rows) != {"load", "idle"}:
+            raise ValueError(f"{args.power_report} gives no load and idle rows")
+        load, idle = float(rows["load"]), float(rows["idle"])
+        lines.append(f"standard-cell power at full load {load:.2f} mW (limit {LOAD_POWER_LIMIT_MW}), "
+                     f"idle {idle:.2f} mW (limit {IDLE_POWER_LIMIT_MW})")
+        if load > LOAD_POWER_LIMIT_MW:
+            missed.append(f"load_power_mw {load:.2f}")
+        if idle > IDLE_POWER_LIMIT_MW:
+            missed.append(f"idle_power_mw {idle:.2f}")
+    except (OSError, ValueError) as error:
+        errors.append(f"power: {error}")
 
     # IR SPLIT
     lines += ["", f"{'static IR drop (% of supply)':30s} {'measured':>9s} {'share':>7s}"]
