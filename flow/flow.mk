@@ -41,16 +41,21 @@ endef
 
 # $(call refresh,RESULTS,STAGE,INPUTS): a stage is redone, with everything
 # after it, when the content of its inputs changes. The results that are
-# kept are touched in their own order, so that the stock flow's date rules
-# redo nothing after a fresh checkout.
+# kept are dated anew a second apart in their own order, so that the stock
+# flow's date rules redo nothing after a fresh checkout. Touched in a row,
+# files share a date; ties go by name, which is the stages' order, since
+# sorting them newest first by name had put later stages before earlier
+# ones.
 define refresh
 	@mkdir -p $(1); sum=$$(cat $(3) | sha256sum | cut -d' ' -f1); \
 	if [ -f $(1)/$(2).odb ] && [ "$$(cat $(1)/$(2).inputs 2>/dev/null)" != "$$sum" ]; then \
 	  echo "inputs of $(2) changed: redo from $(2)"; rm -f $(1)/$(2).odb; \
 	fi; \
 	echo $$sum > $(1)/$(2).inputs; \
-	ls -tr $(1)/*.odb $(1)/*.sdc $(1)/*.v $(1)/*.tcl $(1)/*.def $(1)/*.spef $(1)/*.gds 2>/dev/null | \
-	  while read result; do touch -c $$result; done
+	results=$$(find $(1) -maxdepth 1 -type f \( -name '*.odb' -o -name '*.sdc' -o -name '*.v' -o -name '*.tcl' \
+	  -o -name '*.def' -o -name '*.spef' -o -name '*.gds' \) -printf '%T@ %p\n' | sort -k1,1n -k2,2 | cut -d' ' -f2); \
+	date=$$(( $$(date +%s) - $$(echo "$$results" | wc -l) )); \
+	for result in $$results; do date=$$((date + 1)); touch -c -d @$$date $$result; done
 endef
 
 .PHONY: FORCE
