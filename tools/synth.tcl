@@ -40,10 +40,12 @@ read_rtl -top $top -ignore_assertions -undefined [setting SYNTH_UNDEFINED free] 
 read_sdc -read_dir [setting SYNTH_SDC_DIR /opt/signoff] [setting SYNTH_SDC]
 
 # CLOCK GATING
-# Enables become gates of the named cell. Their test enables are tied low
-# here and joined to scan_en in the layout's scan swap.
+# Enables become gates of the named cell, but for the registers of the
+# modules that SYNTH_CLOCK_GATE_EXCEPT names. The gates' test enables are
+# tied low here and joined to scan_en in the layout's scan swap.
 if {[setting SYNTH_CLOCK_GATE] ne ""} {
-    set_clock_gating -cells [setting SYNTH_CLOCK_GATE]
+    set except [setting SYNTH_CLOCK_GATE_EXCEPT]
+    set_clock_gating -cells [setting SYNTH_CLOCK_GATE] {*}[expr {$except eq "" ? "" : [list -except $except]}]
 }
 
 # SYNTHESIS
