@@ -24,7 +24,7 @@ ENGINE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 $(ENGINE_BUILD)/synth.inputs: FORCE | $(SLICE_SLOW_LIB)
 	$(call content_stamp,$@,$(ENGINE_RTL) $(ENGINE_SDC) $(TOOLS_DIR)synth.tcl $(TOOLS_DIR)tools.mk $(SLICE_SLOW_LIB),\
-	  $(SYNTH_CLOCK_GATE) $(SYNTH_DONT_USE))
+	  $(SYNTH_CLOCK_GATE) $(SYNTH_CLOCK_GATE_EXCEPT) $(SYNTH_DONT_USE))
 
 $(ENGINE_NETLIST): $(ENGINE_BUILD)/synth.inputs
 	$(call synthesize,pws_engine,$@,$(ENGINE_REPORTS)/synth,$(ENGINE_RESULTS)/1_2_stages)
@@ -37,7 +37,11 @@ engine-synth: export SYNTH_LIBS = $(SLOW_CELL_LIBS) $(SLICE_SLOW_LIB)
 engine-synth: export SYNTH_LEFS = $(CELL_LEFS) $(SLICE_LEF)
 # The top's registers are clock-gated in synthesis too: at idle its own
 # ungated registers and their tree drew nearly all of the engine's power.
+# The port modules' registers stay on the ungated tree. Behind gates they
+# came about 80 ps after the mean arrival at FF, from which the ports' 0 ps
+# least input delay counts, and took 3,114 hold buffers (engine-36).
 engine-synth: export SYNTH_CLOCK_GATE = ICGx2_ASAP7_75t_R
+engine-synth: export SYNTH_CLOCK_GATE_EXCEPT = u_update_dist u_host_if u_axi
 engine-synth: export SYNTH_DONT_USE = $(filter-out ICG*,$(DONT_USE))
 engine-synth: $(ENGINE_NETLIST)
 	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/vt_share.py $(ENGINE_NETLIST)
@@ -58,7 +62,7 @@ engine-place: engine-floorplan
 
 engine-cts: engine-place
 	$(call refresh,$(ENGINE_RESULTS),4_1_cts,$(FLOW_SCRIPTS)/cts_prepare.tcl $(FLOW_SCRIPTS)/cts_repair.tcl $(ENGINE_SDC) \
-	  $(FLOW_SCRIPTS)/clock_align.tcl $(FLOW_SCRIPTS)/scan_reorder.tcl $(FLOW_SCRIPTS)/port_clocks.tcl $(SLICE_SLOW_INSERTION) $(SLICE_FAST_INSERTION))
+	  $(FLOW_SCRIPTS)/clock_align.tcl $(FLOW_SCRIPTS)/scan_reorder.tcl $(SLICE_SLOW_INSERTION) $(SLICE_FAST_INSERTION))
 	$(ENGINE_FLOW) cts
 
 engine-route: engine-cts

@@ -71,9 +71,6 @@ export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_repair.tcl
 export CTS_ALIGN_CLOCK        = axi_clk core_clk
 export CTS_BLOCK_CLOCK        = clk core_clk
 export CTS_BLOCK_INSERTION    = slow $(SLICE_SLOW_INSERTION) fast $(SLICE_FAST_INSERTION)
-# Registers that capture these inputs are clocked earlier where they miss
-# hold (port_clocks.tcl).
-export PORT_CLOCK_INPUTS      = upd* arm_* snp_* rfq_* rfd_* ntf_* s_axi_*
 export HOLD_SLACK_MARGIN      = 10
 
 # REPAIR AFTER GLOBAL ROUTING

@@ -60,8 +60,6 @@ source $::env(PWS_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-if {[info exists ::env(PORT_CLOCK_INPUTS)]} { source $::env(FLOW_SCRIPTS_DIR)/port_clocks.tcl }
-
 # CLOCK ALIGNMENT
 source $::env(FLOW_SCRIPTS_DIR)/clock_align.tcl
 align_clocks tree
