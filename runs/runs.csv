@@ -61,3 +61,14 @@ slice-18s,2026-12-21,pws_slice,sign-off,26.24,0,13.08,,0,4065.0,25024,"release 1
 engine-29r,2026-12-21,pws_engine,sign-off,31.02,0,12.36,,0,6134.6,27010,"release 1.1: engine-29 rebuilt byte for byte (final DEF) at eight flow threads on the release build's slice views; SIGNOFF PASS (28 checks, levels, DRC and LVS included), IR 1.53% VDD, 1.45% VSS, 273.4 mW; flat timing PASS +35.1 ps setup, +13.1 ps hold, slices' clock arrival -10.4 ps SS and +11.4 ps FF (limit 15); idle power 13.2%; views within -3.9 and +4.0 ps of the netlists; 12,403 repair buffers"
 slice-18s-release,2026-12-21,pws_slice,sign-off,26.24,0,13.08,,0,4065.0,25024,"signoff run --release on the release 1.1 build after its record was committed: SIGNOFF PASS (28 checks, record compared)"
 engine-29r-release,2026-12-21,pws_engine,sign-off,31.02,0,12.36,,0,6134.6,27010,"signoff run --release on the release 1.1 build after its record was committed: SIGNOFF PASS (29 checks, levels, DRC, LVS and record included)"
+slice-30,2026-12-21,pws_slice,sign-off,23.70,0,14.76,,0,3857.7,19963,"synthesis clock gating (324 gates for 3,652 register bits); whole sign-off: 28 checks pass, record fails on the changed figures; starting utilization 52.8%; slice bench standard cells 2.47 mW (4.79 in release 1.1); 2,731 hold buffers, 1,425 on scan neighbours (runs/slice-30-clock-gating.rst)"
+slice-31,2026-12-21,pws_slice,sign-off,23.14,0,12.47,,,,19963,"scan chains regrouped by clock net in the tree stage (3,123 to 548 neighbours on different clock nets); --only parasitics,slack,electrical"
+engine-30,2026-12-21,pws_engine,route,22.67,0,12.56,,,,22318,"flow figures: top clock-gated (512 gates), slices of slice-31, scan chains by clock net (5,420 to 859), placement buffers removed and nets over 80 um on M4-M7; slices 13 to 29 ps early at the routed stage with their clock cells at the slowest flavour; 9,675 repair buffers (runs/engine-30-repair-buffers.rst)"
+engine-31,2026-12-21,pws_engine,route,,,,,176621,,22318,"long nets on M6-M7 alone: detailed routing ended with 176,621 violations, stopped; the placement repair still put in 5,087 buffers"
+engine-32,2026-12-21,pws_engine,route,36.26,0,12.81,,,,22318,"flow figures: a delay buffer before each slice's clock pin in the tree stage, alignment on the routed extraction (slices within 6.7 ps, AXI -0.1 and -4.3 ps); port registers' clock cells hung further up where the paths they launch lose nothing (7 cells); 9,408 repair buffers (runs/engine-32-clock-alignment.rst)"
+engine-33,2026-12-21,pws_engine,clock tree,,,,,,,22318,"tree builder with a 40 ps useful-skew allowance: the tree and the hold buffers came out the same as engine-32"
+engine-34,2026-12-21,pws_engine,route,28.29,0,14.51,,,,22318,"flow figures: port registers' clock cells hung further up where the ports gain more than the launched paths lose (45 cells, 58 levels); 9,028 repair buffers, 1,079 on port paths"
+engine-35,2026-12-21,pws_engine,sign-off,45.07,0,-21.37,,,,22318,"engine-34 in the working tree; --only parasitics,slack,electrical: hold fails at FF (278 endpoints, port paths) since sign-off counts the port budgets from another reference register than the one the tree stage chose"
+engine-36,2026-12-21,pws_engine,sign-off,16.05,0,17.08,,,,22318,"SDC read again on the routed extraction before the routed repair; slack passes; 12,169 repair buffers, 3,114 on port paths; idle power on slice-36 and engine-36: 40.07 mW load, 3.18 mW idle (7.9%)"
+engine-37,2026-12-21,pws_engine,sign-off,15.72,0,-29.23,,,,22951,"port modules' registers kept out of clock gating (431 gates); the re-hung port clock cells loaded upper tree nets (23 loads, 162 ps slew at SS) and snp_wake hold failed by 29 ps at SS"
+engine-38,2026-12-21,pws_engine,sign-off,24.69,0,10.17,,,,22951,"re-hanging of port clock cells dropped; --only parasitics,slack,electrical PASS; flat timing PASS at SS and FF in both modes on its first run (+22.2 ps setup SS, +11.5 ps hold FF; slices -7.3 to +6.6 ps, AXI -4.9 SS and -10.6 ps FF); idle power 40.80 mW load, 4.29 mW idle (10.5%); 9,751 repair buffers; scan shift through every chain of the routed netlists PASS"
