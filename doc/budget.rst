@@ -1162,3 +1162,322 @@ placement, in ``runs/flat-compare-engine-22-29.txt``, written by
      - 415.4
      - 282.4
      - 344.3
+
+Against release 1.2
+-------------------
+
+Release 1.2 gates the registers of both levels and builds the top's spine
+nets on M4 to M7 without global placement's buffers
+(``runs/engine-30-repair-buffers.rst``). The port context of engine-38,
+measured as before and written by ``scripts/budget_table.py --against
+constraints/pws_slice.sdc``, shows the budgets against the new top:
+
+.. list-table:: Functional budgets against the context of engine-38 (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Budget, max
+     - Worst at SS
+     - Placement
+     - Left
+     - Budget, min
+     - Least at FF
+     - Placement
+     - Left
+   * - ``req_valid`` ``req_kind*`` ``req_addr*`` ``req_operand*`` ``req_cond*`` ``req_index*``
+     - 860
+     - 851.7
+     - u_slice_2
+     - 8.3
+     - 20
+     - 49.2
+     - u_slice_6
+     - 29.2
+   * - ``req_ready``
+     - 550
+     - 427.0
+     - u_slice_6
+     - 123.0
+     - -10
+     - -4.3
+     - u_slice_0
+     - 5.7
+   * - ``snp_valid`` ``snp_addr*`` ``snp_id*``
+     - 380
+     - 350.4
+     - u_slice_6
+     - 29.6
+     - 15
+     - 40.2
+     - u_slice_1
+     - 25.2
+   * - ``snp_rsp_*``
+     - 680
+     - 610.7
+     - u_slice_6
+     - 69.3
+     - -25
+     - -17.2
+     - u_slice_0
+     - 7.8
+   * - ``rfq_entry*`` ``rfq_addr*``
+     - 590
+     - 327.2
+     - u_slice_4
+     - 262.8
+     - -25
+     - -23.1
+     - u_slice_2
+     - 1.9
+   * - ``rfd_ready``
+     - 350
+     - 232.2
+     - u_slice_2
+     - 117.8
+     - -25
+     - -19.1
+     - u_slice_6
+     - 5.9
+   * - ``rfd_valid`` ``rfd_entry*`` ``rfd_data*``
+     - 440
+     - 382.3
+     - u_slice_2
+     - 57.7
+     - 20
+     - 38.7
+     - u_slice_0
+     - 18.7
+   * - ``ntf_index*`` ``ntf_status*`` ``ntf_value*``
+     - 520
+     - 287.0
+     - u_slice_3
+     - 233.0
+     - -25
+     - -29.9
+     - u_slice_2
+     - -4.9
+   * - ``cfg_retry_limit*``
+     - 750
+     - 667.0
+     - u_slice_4
+     - 83.0
+     - 110
+     - 124.2
+     - u_slice_2
+     - 14.2
+   * - ``stat_*``
+     - 320
+     - 232.9
+     - u_slice_4
+     - 87.1
+     - -30
+     - -12.8
+     - u_slice_5
+     - 17.2
+   * - ``idle``
+     - 650
+     - 526.3
+     - u_slice_2
+     - 123.7
+     - -5
+     - -15.6
+     - u_slice_6
+     - -10.6
+   * - ``rst_n``
+     - 320
+     - 210.3
+     - u_slice_6
+     - 109.7
+     - 40
+     - 49.7
+     - u_slice_1
+     - 9.7
+   * - test_mode scan_en
+     - 450
+     - no path
+     - -
+     - -
+     - 0
+     - no path
+     - -
+     - -
+   * - ``scan_in*``
+     - 800
+     - 739.2
+     - u_slice_6
+     - 60.8
+     - 75
+     - 49.2
+     - u_slice_0
+     - -25.8
+   * - ``scan_out*``
+     - 990
+     - 802.2
+     - u_slice_0
+     - 187.8
+     - 50
+     - -20.8
+     - u_slice_0
+     - -70.8
+   * - ``ntf_valid``
+     - 990
+     - 911.9
+     - u_slice_5
+     - 78.1
+     - 20
+     - 1.0
+     - u_slice_6
+     - -19.0
+   * - ``ntf_ready``
+     - 670
+     - 636.9
+     - u_slice_3
+     - 33.1
+     - 50
+     - 86.6
+     - u_slice_0
+     - 36.6
+   * - ``rfq_valid``
+     - 980
+     - 859.8
+     - u_slice_1
+     - 120.2
+     - -5
+     - -9.1
+     - u_slice_2
+     - -4.1
+   * - ``rfq_ready``
+     - 740
+     - 698.7
+     - u_slice_1
+     - 41.3
+     - 35
+     - 69.9
+     - u_slice_0
+     - 34.9
+
+``cfg_retry_limit`` now keeps 83.0 ps of its budget: the chain of small
+placement buffers that took it 85.2 ps over in release 1.1 went with global
+placement's buffers, and the net runs on the upper layers.
+
+Six least delays are exceeded, all on the early side of paths that the top
+captures or passes on: ``ntf_*`` by 4.9 ps, ``idle`` by 10.6 ps,
+``ntf_valid`` by 19.0 ps, ``rfq_valid`` by 4.1 ps, and the scan ports by
+25.8 ps (``scan_in``) and 70.8 ps (``scan_out``). The notification,
+refill-request and idle outputs go to registers in the columns. The scan
+outputs go through a top net, without a register, into the same slice's
+next chain, and the first chain's input comes from a lockup latch beside the
+top's last flop. The top's hold repair pads all of these paths to the slice
+views' own output timing, not to the slice's budgets, which the top's SDC
+does not carry, so nothing in the top's flow holds them to the rows. We
+leave them so in this release: flat timing of engine-38 passes hold at every
+placement in both modes with at least 11.5 ps at FF
+(``runs/flat-timing-engine-38.txt``), and meeting the rows would take hold
+buffers for slack that flat timing already shows. The budgets were set once
+and are not set again.
+
+.. list-table:: Handshake loops at SS, engine-38 (ps)
+   :header-rows: 1
+
+   * - Placement
+     - Loop
+     - Slice to valid pin
+     - Top, valid to ready pin
+     - Ready pin to register
+     - Slack
+   * - u_slice_0
+     - ``ntf_valid`` to ``ntf_ready``
+     - 108.4
+     - 221.3
+     - 379.0
+     - 460.1
+   * - u_slice_0
+     - ``rfq_valid`` to ``rfq_ready``
+     - 131.6
+     - 186.6
+     - 285.4
+     - 565.2
+   * - u_slice_1
+     - ``ntf_valid`` to ``ntf_ready``
+     - 125.5
+     - 447.5
+     - 381.0
+     - 214.8
+   * - u_slice_1
+     - ``rfq_valid`` to ``rfq_ready``
+     - 114.4
+     - 578.5
+     - 281.4
+     - 194.5
+   * - u_slice_2
+     - ``ntf_valid`` to ``ntf_ready``
+     - 107.8
+     - 295.1
+     - 394.4
+     - 371.5
+   * - u_slice_2
+     - ``rfq_valid`` to ``rfq_ready``
+     - 134.8
+     - 359.5
+     - 272.4
+     - 402.1
+   * - u_slice_3
+     - ``ntf_valid`` to ``ntf_ready``
+     - 110.7
+     - 424.4
+     - 397.4
+     - 236.3
+   * - u_slice_3
+     - ``rfq_valid`` to ``rfq_ready``
+     - 129.3
+     - 359.0
+     - 289.7
+     - 390.7
+   * - u_slice_4
+     - ``ntf_valid`` to ``ntf_ready``
+     - 109.7
+     - 300.2
+     - 393.6
+     - 365.3
+   * - u_slice_4
+     - ``rfq_valid`` to ``rfq_ready``
+     - 136.0
+     - 250.3
+     - 288.2
+     - 494.4
+   * - u_slice_5
+     - ``ntf_valid`` to ``ntf_ready``
+     - 88.9
+     - 507.1
+     - 379.4
+     - 193.3
+   * - u_slice_5
+     - ``rfq_valid`` to ``rfq_ready``
+     - 135.8
+     - 430.5
+     - 289.3
+     - 313.1
+   * - u_slice_6
+     - ``ntf_valid`` to ``ntf_ready``
+     - 109.4
+     - 309.2
+     - 382.1
+     - 368.1
+   * - u_slice_6
+     - ``rfq_valid`` to ``rfq_ready``
+     - 153.0
+     - 371.9
+     - 272.3
+     - 371.6
+   * - u_slice_7
+     - ``ntf_valid`` to ``ntf_ready``
+     - 105.2
+     - 354.1
+     - 382.8
+     - 326.7
+   * - u_slice_7
+     - ``rfq_valid`` to ``rfq_ready``
+     - 148.9
+     - 347.3
+     - 271.9
+     - 400.8

@@ -476,38 +476,40 @@ The memories' power is an estimate (see `Memory model`_).
 Scan and test
 -------------
 
-``scan_en`` and ``test_mode`` must be held low in functional use. Clock gates
-pass the clock while either is high. There are nine chains, from
+``scan_en`` and ``test_mode`` must be held low in functional use. The
+columns' clock gates pass the clock while either is high, and the gates
+that synthesis adds to both levels while ``scan_en`` is high, so that in
+capture with ``test_mode`` high they gate as in functional use. There are nine chains, from
 ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 7 run on ``core_clk``, each
 through a segment of the top's flops and then, after a lockup latch, through
 the four chains of slice ``u_slice_n`` in series. Chain 8 holds the
 ``axi_clk`` flops alone, so no chain crosses between the two clocks.
 
-.. list-table:: Scan chains, release 1.0 (``scan_chains.txt`` of each level's placed database)
+.. list-table:: Scan chains, release 1.2 (``scan_chains.txt`` of each level's results, written in the clock-tree stage)
    :header-rows: 1
 
    * - chain
      - clock
      - contents
      - flops
-   * - 0 to 3, 5 to 7
+   * - 0
      - ``core_clk``
-     - 1,009 top flops, lockup latch, ``u_slice_n`` (1,203 + 1,203 + 1,203
+     - 1,008 top flops, lockup latch, ``u_slice_0`` (1,203 + 1,203 + 1,203
        + 1,204)
-     - 5,822
-   * - 4
-     - ``core_clk``
-     - 1,008 top flops, lockup latch, ``u_slice_4`` (4,813)
      - 5,821
+   * - 1 to 7
+     - ``core_clk``
+     - 1,009 top flops, lockup latch, ``u_slice_n`` (4,813)
+     - 5,822
    * - 8
      - ``axi_clk``
      - the top's 75 ``axi_clk`` flops
      - 75
 
 ASAP7's scan flop has only an inverted output, so a chain may invert. The
-chain files are written beside the placed databases and are not part of the
-hand-off set. The scan shift was simulated through all nine chains of the
-placed netlists of release 1.0.
+chain files are written beside the databases and are not part of the
+hand-off set. ``make signoff`` simulates the scan shift through all nine
+chains of the routed netlists of both levels.
 
 The hand-off constraints cover two modes. ``func`` holds ``scan_en`` and
 ``test_mode`` at 0. ``shift`` holds ``scan_en`` at 1 and runs both clocks at

@@ -441,12 +441,16 @@ Scan
 ----
 
 Flops are replaced with scan flops after the floorplan and stitched by
-location after global placement. Each slice has four chains. Top chains 0 to
-7 each run through a segment of the top's ``core_clk`` flops and then
-through the four chains of one slice, with a lockup latch at each change of
-clock tree. Chain 8 holds the ``axi_clk`` flops alone, so no chain crosses
-between the two clocks. Clock gates pass the clock while ``scan_en`` or
-``test_mode`` is high.
+location after global placement. Once the clock tree is built, the flops of
+each chain are regrouped by the clock net that feeds them, each chain's
+first and last flop kept, so that few neighbours sit on different branches
+of the tree. Each slice has four chains. Top chains 0 to 7 each run through
+a segment of the top's ``core_clk`` flops and then through the four chains
+of one slice, with a lockup latch at each change of clock tree. Chain 8
+holds the ``axi_clk`` flops alone, so no chain crosses between the two
+clocks. The columns' clock gates pass the clock while ``scan_en`` or
+``test_mode`` is high, and the gates that synthesis adds while ``scan_en``
+is high.
 
 Flow
 ----
