@@ -1,17 +1,18 @@
 #!/usr/bin/env gatesyn
 
 set project [file dirname [file dirname [file normalize [info script]]]]
-lassign $argv views reports threads
-if {$views eq "" || $reports eq ""} {
-    puts "usage: tools/module_cells.tcl SLICE_VIEWS REPORT_DIR \[THREADS\]"
+lassign $argv level source reports threads clock_gate
+if {$level ni {pws_engine pws_slice} || $source eq "" || $reports eq ""} {
+    puts "usage: tools/module_cells.tcl pws_engine SLICE_VIEWS REPORT_DIR \[THREADS\]"
+    puts "       tools/module_cells.tcl pws_slice SDC REPORT_DIR \[THREADS\] \[CLOCK_GATE_CELL\]"
     exit 2
 }
 if {$threads eq ""} { set threads 4 }
 file mkdir $reports
 
 # LIBRARIES
-# As synth.tcl reads them for the top: the slow corner of every Vt, then
-# the slice's own view.
+# As the flow reads them: the slow corner of every Vt, then the slice's own
+# view for the top or the memories for the slice.
 set kit $::env(FLOW_HOME)/platforms/asap7
 set libs {}
 foreach vt {LVT RVT SLVT} {
@@ -19,13 +20,26 @@ foreach vt {LVT RVT SLVT} {
         if {![string match *_FAKE.lib $lib]} { lappend libs $lib }
     }
 }
-lappend libs $views/pws_slice_slow.lib
 set lefs [list $kit/lef/asap7_tech_1x_201209.lef]
 foreach tag {L R SL} { lappend lefs $kit/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef }
-lappend lefs $views/pws_slice.lef
+if {$level eq "pws_engine"} {
+    lappend libs $source/pws_slice_slow.lib
+    lappend lefs $source/pws_slice.lef
+    set sdc $project/constraints/pws_engine.sdc
+} else {
+    foreach memory {fakeram_256x64 fakeram_256x128} {
+        lappend libs $kit/lib/NLDM/$memory.lib
+        lappend lefs $kit/lef/$memory.lef
+    }
+    set sdc $source
+}
+
+# Clock gates stay barred unless a gate cell is named.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* DFFL* DHL* DLL*}
+if {$clock_gate ne ""} { set dont_use [lsearch -all -inline -not -exact $dont_use ICG*] }
 
 set_thread_count $threads
-read_liberty -dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* DFFL* DHL* DLL*} {*}$libs
+read_liberty -dont_use $dont_use {*}$libs
 read_lef {*}$lefs
 flow_source $kit/setRC.tcl
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L} -per_port
@@ -38,22 +52,27 @@ set_register_policy keep
 set_keep_registers
 
 # HIERARCHY
-# Every module is built in its place, with the times of the whole design,
-# and nothing is optimised across its border. The total is then above the
-# flow's flat netlist. Grouping after optimising across the borders
-# (-across) matches the flat count exactly but leaves most of the register
-# output inverters and the queues' input selection in pws_engine itself.
+# Every module is built in its place with the times of the whole design,
+# and nothing is optimised across its border, so the total parts from the
+# flow's flat netlist by up to two percent either way.
 set_keep_hierarchy -all -in_place
 
 # DESIGN
 set rtl [list $project/rtl/pws_pkg.sv]
 foreach file [lsort [glob $project/rtl/*.sv]] {
     set name [file tail $file]
-    if {$name in {pws_pkg.sv pws_slice.sv tag_ram.sv data_ram.sv} || [string match slice_* $name]} continue
+    set slice_file [expr {$name in {pws_slice.sv tag_ram.sv data_ram.sv} || [string match slice_* $name]}]
+    set top_file [expr {$name eq "pws_engine.sv" || [string match eng_* $name]}]
+    if {$name eq "pws_pkg.sv" || ($level eq "pws_engine" ? $slice_file : $top_file)} continue
     lappend rtl $file
 }
-read_rtl -top pws_engine -ignore_assertions -undefined fixed {*}$rtl
-read_sdc -read_dir /opt/signoff $project/constraints/pws_engine.sdc
+read_rtl -top $level -ignore_assertions -undefined fixed {*}$rtl
+read_sdc -read_dir /opt/signoff $sdc
+
+# CLOCK GATING
+if {$clock_gate ne ""} {
+    set_clock_gating -cells $clock_gate
+}
 
 # SYNTHESIS
 synthesize -effort medium
@@ -62,12 +81,17 @@ report_results > $reports/results.txt
 report_cell_usage > $reports/modules.txt
 
 # TOTALS BY RTL MODULE
-# The report lists each module's own cells once, and its submodules by
-# name. Variants (m__hash, m$1) fold into their RTL module, and each
-# module's own cells count once for every instance in the design. The
-# slices are left out.
+# Each module's own cells, without its submodules, for every instance in
+# the design. Variants (m__hash, m$1) fold into their RTL module. The
+# slices are left out of the top's totals.
+proc add {table key field amount} {
+    upvar #0 $table sums
+    if {![dict exists $sums $key $field]} { dict set sums $key $field 0 }
+    dict set sums $key $field [expr {[dict get $sums $key $field] + $amount}]
+}
+
+set fields {cells registers gates area macros}
 set own [dict create]
-set registers [dict create]
 set children [dict create]
 set module ""
 set listing 0
@@ -77,15 +101,20 @@ while {[gets $file line] >= 0} {
         set module [expr {$name eq "design hierarchy" ? "" : $name}]
         set listing 0
         if {$module ne ""} {
-            dict set own $module 0
-            dict set registers $module 0
+            foreach field $fields { dict set own $module $field 0 }
             dict set children $module {}
         }
     } elseif {$module eq ""} {
         continue
-    } elseif {[regexp {^\s+(\d+)\s+[0-9.]+\s+(\S+_ASAP7_75t_\S+)$} $line -> count cell]} {
-        dict incr own $module $count
-        if {[string match DFF* $cell]} { dict incr registers $module $count }
+    } elseif {[regexp {^\s+(\d+)\s+([0-9.]+)\s+(\S+_ASAP7_75t_\S+|fakeram_\S+)$} $line -> count area cell]} {
+        if {[string match fakeram_* $cell]} {
+            add own $module macros $area
+            continue
+        }
+        add own $module area $area
+        add own $module cells $count
+        if {[string match DFF* $cell]} { add own $module registers $count }
+        if {[string match ICG* $cell]} { add own $module gates $count }
     } elseif {[regexp {^\s+\d+\s+- submodules$} $line]} {
         set listing 1
     } elseif {$listing && [regexp {^\s+(\d+)\s+-\s+(\S+)$} $line -> count name]} {
@@ -93,28 +122,27 @@ while {[gets $file line] >= 0} {
     }
 }
 close $file
+if {![dict exists $own $level]} {
+    puts "no $level in $reports/modules.txt"
+    exit 1
+}
 
-set cells [dict create]
-set flops [dict create]
-set places [dict create]
+set sums [dict create]
 proc tally {module copies} {
     set rtl [regsub {(__[0-9a-f]+)?(\$[0-9]+)?$} $module ""]
-    dict incr ::cells $rtl [expr {$copies * [dict get $::own $module]}]
-    dict incr ::flops $rtl [expr {$copies * [dict get $::registers $module]}]
-    dict incr ::places $rtl $copies
+    add sums $rtl instances $copies
+    foreach field $::fields { add sums $rtl $field [expr {$copies * [dict get $::own $module $field]}] }
     foreach {child count} [dict get $::children $module] { tally $child [expr {$copies * $count}] }
 }
-tally pws_engine 1
+tally $level 1
 
-set lines [list [format "%-20s %9s %9s %9s" module instances cells registers]]
-set total 0
-set total_flops 0
-foreach rtl [lsort [dict keys $cells]] {
-    lappend lines [format "%-20s %9d %9d %9d" $rtl [dict get $places $rtl] [dict get $cells $rtl] [dict get $flops $rtl]]
-    incr total [dict get $cells $rtl]
-    incr total_flops [dict get $flops $rtl]
+set lines [list [format "%-20s %9s %9s %9s %11s %10s %10s" module instances cells registers "clock gates" "area um2" "macro um2"]]
+foreach rtl [lsort [dict keys $sums]] {
+    foreach field $fields { add sums total $field [dict get $sums $rtl $field] }
+    lappend lines [format "%-20s %9d %9d %9d %11d %10.1f %10.1f" $rtl [dict get $sums $rtl instances] \
+        {*}[lmap field $fields { dict get $sums $rtl $field }]]
 }
-lappend lines [format "%-20s %9s %9d %9d" total "" $total $total_flops]
+lappend lines [format "%-20s %9s %9d %9d %11d %10.1f %10.1f" total "" {*}[lmap field $fields { dict get $sums total $field }]]
 set summary [open $reports/summary.txt w]
 puts $summary [join $lines \n]
 close $summary
