@@ -226,8 +226,8 @@ at 27,000 cells. Its sign-off limits keep the 28,000 cells set from the
 first estimate, and the size check allows 1.5 times that, 42,000 cells
 with buffers and ties left out (26,995 in engine-22).
 
-The breakdown below comes from ``tools/module_cells.tcl build/pws_slice/views
-build/module_cells``, run on the RTL of engine-22 with the slice views of
+The breakdown below comes from ``tools/module_cells.tcl pws_engine
+build/pws_slice/views build/module_cells``, run on the RTL of engine-22 with the slice views of
 slice-15. It reads the same libraries, constraints and register rules as
 the flow's synthesis, but builds every module in its own place with nothing
 optimised across module borders, so its total of 29,031 cells is 2,024

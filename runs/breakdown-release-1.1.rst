@@ -165,7 +165,7 @@ counted from the synthesis cell report:
      - 25,024 / 3,418.0
      - 19,963 / 3,050.0
 
-With every module kept in place (``tools/slice_module_cells.tcl``, within
+With every module kept in place (``tools/module_cells.tcl pws_slice``, within
 1.5% of the flat totals), no module grows by more than 8 um2 between the
 two constraint sets:
 
