@@ -217,10 +217,5 @@ if {[llength $failed]} {
     lappend lines "FLAT PASS $mode $corner"
 }
 
-set text [shown [join $lines \n]]
-puts $text
-file mkdir [file dirname $report]
-set file [open $report w]
-puts $file $text
-close $file
+write_report $lines $report
 exit [expr {[llength $failed] ? 1 : 0}]

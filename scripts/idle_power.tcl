@@ -52,16 +52,8 @@ set load [dict get $power load cells]
 set idle [dict get $power idle cells]
 set ratio [expr {$load > 0 ? 100.0 * $idle / $load : 100.0}]
 
-set lines {}
-lappend lines "IDLE POWER pws_engine, typical corner, mode [input CHECK_MODE func], clocks [input CHECK_CLOCKS propagated]"
-lappend lines "inputs: $origin"
-lappend lines {*}$::engine_inputs
-lappend lines "drivers without parasitics: $::engine_annotation"
-foreach window {load idle} {
-    set start [expr {[dict exists $figures ${window}_start_ns] ? [dict get $figures ${window}_start_ns] : "?"}]
-    set end [expr {[dict exists $figures ${window}_end_ns] ? [dict get $figures ${window}_end_ns] : "?"}]
-    lappend lines "$window window: $start to $end ns of the workload, pins with activity [dict get $power $window pins]"
-}
+set lines [power_head "IDLE POWER pws_engine, typical corner, mode [input CHECK_MODE func], clocks [input CHECK_CLOCKS propagated]" \
+    $origin $figures $power]
 lappend lines ""
 lappend lines [format "%-6s %11s %14s %9s %13s %18s" "mW" sequential combinational clock "std cells" "memories (apart)"]
 foreach window {load idle} {
@@ -77,10 +69,5 @@ if {$ratio <= $limit} {
     lappend lines [format "POWER FAIL idle_power_pct %.1f" $ratio]
 }
 
-set text [shown [join $lines \n]]
-puts $text
-file mkdir [file dirname $report]
-set file [open $report w]
-puts $file $text
-close $file
+write_report $lines $report
 exit [expr {$ratio <= $limit ? 0 : 1}]

@@ -150,16 +150,8 @@ proc share {part whole} {
 }
 
 # REPORT
-set lines {}
-lappend lines "POWER BREAKDOWN pws_engine, typical corner, mode [input CHECK_MODE func], clocks [input CHECK_CLOCKS propagated]"
-lappend lines "inputs: $origin"
-lappend lines {*}$::engine_inputs
-lappend lines "drivers without parasitics: $::engine_annotation"
-foreach window {load idle} {
-    set start [expr {[dict exists $figures ${window}_start_ns] ? [dict get $figures ${window}_start_ns] : "?"}]
-    set end [expr {[dict exists $figures ${window}_end_ns] ? [dict get $figures ${window}_end_ns] : "?"}]
-    lappend lines "$window window: $start to $end ns of the workload, pins with activity [dict get $power $window pins]"
-}
+set lines [power_head "POWER BREAKDOWN pws_engine, typical corner, mode [input CHECK_MODE func], clocks [input CHECK_CLOCKS propagated]" \
+    $origin $figures $power]
 lappend lines ""
 lappend lines "groups, first match wins:"
 lappend lines "  memories        memory macros, kept apart from the standard cells"
@@ -223,10 +215,5 @@ foreach window {load idle} {
 foreach mismatch $mismatches { lappend lines "POWER ERROR: $mismatch" }
 if {![llength $mismatches]} { lappend lines "POWER DONE" }
 
-set text [shown [join $lines \n]]
-puts $text
-file mkdir [file dirname $report]
-set file [open $report w]
-puts $file $text
-close $file
+write_report $lines $report
 exit [expr {[llength $mismatches] ? 2 : 0}]

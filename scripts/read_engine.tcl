@@ -117,3 +117,25 @@ proc read_engine {} {
     set ::engine_annotation "[dict get $bare top] of [dict get $cells top] cells at the top, $slice_bare"
     return $slices
 }
+
+# REPORTS
+# The head of a power report: the inputs and both workload windows.
+proc power_head {title origin figures power} {
+    set lines [list $title "inputs: $origin" {*}$::engine_inputs "drivers without parasitics: $::engine_annotation"]
+    foreach window {load idle} {
+        set start [expr {[dict exists $figures ${window}_start_ns] ? [dict get $figures ${window}_start_ns] : "?"}]
+        set end [expr {[dict exists $figures ${window}_end_ns] ? [dict get $figures ${window}_end_ns] : "?"}]
+        lappend lines "$window window: $start to $end ns of the workload, pins with activity [dict get $power $window pins]"
+    }
+    return $lines
+}
+
+# A report on standard output and in its file.
+proc write_report {lines report} {
+    set text [shown [join $lines \n]]
+    puts $text
+    file mkdir [file dirname $report]
+    set file [open $report w]
+    puts $file $text
+    close $file
+}
