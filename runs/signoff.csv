@@ -24,15 +24,15 @@ pws_slice,bench_idle_start_ns,4776.62
 pws_slice,bench_load_end_ns,4239.19
 pws_slice,bench_load_start_ns,1347.19
 pws_slice,bench_update_gups,1.66
-pws_slice,cell_area_um2,4065.05
+pws_slice,cell_area_um2,3770.36
 pws_slice,core_area_um2,21732.7
 pws_slice,die_area_um2,22052.2
 pws_slice,excepted_endpoints,0
 pws_slice,exceptions,3
-pws_slice,hold_slack_ns,0.013078
+pws_slice,hold_slack_ns,0.012473
 pws_slice,period_ns,1.2048
-pws_slice,power_mw,32.7852
-pws_slice,setup_slack_ns,0.026244
-pws_slice,synth_cells,25024
-pws_slice,timed_endpoints,21192
-pws_slice,wire_length_um,247734
+pws_slice,power_mw,30.4715
+pws_slice,setup_slack_ns,0.023148
+pws_slice,synth_cells,19963
+pws_slice,timed_endpoints,21840
+pws_slice,wire_length_um,249584
