@@ -5,19 +5,19 @@ pws_engine,bench_idle_start_ns,4776.62
 pws_engine,bench_load_end_ns,4239.19
 pws_engine,bench_load_start_ns,1347.19
 pws_engine,bench_update_gups,1.66
-pws_engine,cell_area_um2,6134.61
+pws_engine,cell_area_um2,5576.05
 pws_engine,core_area_um2,252504
 pws_engine,die_area_um2,254812
 pws_engine,excepted_endpoints,8
 pws_engine,exceptions,6
-pws_engine,hold_slack_ns,0.012362
+pws_engine,hold_slack_ns,0.010168
 pws_engine,max_delays_ns,13.6144
 pws_engine,period_ns,1.2048
-pws_engine,power_mw,273.432
-pws_engine,setup_slack_ns,0.031017
-pws_engine,synth_cells,27010
-pws_engine,timed_endpoints,37286
-pws_engine,wire_length_um,869460
+pws_engine,power_mw,249.674
+pws_engine,setup_slack_ns,0.024685
+pws_engine,synth_cells,22943
+pws_engine,timed_endpoints,38148
+pws_engine,wire_length_um,874661
 pws_slice,bench_cycles,5165
 pws_slice,bench_idle_end_ns,6222.62
 pws_slice,bench_idle_start_ns,4776.62
