@@ -83,7 +83,7 @@ slice-abstract:
 	for pair in slow:SS fast:FF typical:TT; do \
 	  corner=$${pair%:*}; spef=$(if $(filter 6_final,$(SLICE_VIEW_STAGE)),$(SLICE_RESULTS)/6_final.spef); \
 	  if [ -n "$(SLICE_VIEW_EXTRACTION)" ]; then spef=$(SLICE_VIEW_EXTRACTION)/$${pair#*:}.spef; fi; \
-	  VIEW_CORNER=$$corner VIEW_SOURCE=$(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb \
+	  VIEW_CORNER=$$corner VIEW_SOURCE=$(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb VIEW_INSERTION=1 \
 	  VIEW_PARASITICS=$$spef VIEW_TARGET=$(SLICE_VIEWS)/pws_slice \
 	  SLOW_LIB_FILES="$(SLOW_CELL_LIBS) $(MEMORY_LIBS)" FAST_LIB_FILES="$(FAST_CELL_LIBS) $(MEMORY_LIBS)" \
 	  TYPICAL_LIB_FILES="$(TYPICAL_CELL_LIBS) $(MEMORY_LIBS)" \
