@@ -7,11 +7,11 @@ ASAP7 for an 830 MHz core clock. It is the top level with the eight
 specified in *Interface*, and these notes give what placing, powering and
 timing the block needs beyond that.
 
-Figures taken from the layout are those of release 1.1, the build of
-commit e622343 (the slice as in release 1.0, and run engine-29,
-``runs/release-1.1.rst``). Each stands in a table that names its run, and
-the tables are renewed whenever the block is signed off again; the tables
-that still name release 1.0 were not measured again on release 1.1.
+Figures taken from the layout are those of release 1.2, the build of
+commit ebf7cbf (runs slice-36 and engine-38, ``runs/release-1.2.rst``).
+Each stands in a table that names its run, and the tables are renewed
+whenever the block is signed off again; the tables that still name an
+earlier release were not measured again on release 1.2.
 
 Hand-off views
 --------------
@@ -57,21 +57,21 @@ fails when a view reads a port bit more than 5 ps better or 20 ps worse than
 the netlists. The clock ports are not compared, and neither are the two
 reset inputs, which the views misstate (see `Limits of the views`_).
 
-.. list-table:: View slack less netlist slack over the 719 timed port bits, release 1.1 (``runs/view-timing-engine-29.txt``)
+.. list-table:: View slack less netlist slack over the 719 timed port bits, release 1.2 (``runs/view-timing-release-1.2.txt``)
    :header-rows: 1
 
    * - corner
      - setup (ps)
      - hold (ps)
    * - SS
-     - -3.8 to +2.2
-     - -3.9 to +3.3
+     - -5.8 to +0.7
+     - -2.7 to +5.0
    * - TT
-     - -3.7 to +3.7
-     - -3.3 to +3.2
+     - -5.3 to +1.3
+     - -1.3 to +4.6
    * - FF
-     - -3.5 to +4.0
-     - -2.8 to +3.0
+     - -4.1 to +0.5
+     - -0.4 to +3.6
 
 A positive figure means that the view is optimistic.
 
@@ -84,7 +84,7 @@ LEF). The eight slices stand in two rows of four about a horizontal spine
 of the spine, the host-side ports at its east end, and the AXI, clock, reset
 and test ports at the middle of the north edge. The south edge has no pins.
 
-.. list-table:: Signal pins (``flow/scripts/engine_pins.tcl``, final DEF of release 1.1)
+.. list-table:: Signal pins (``flow/scripts/engine_pins.tcl``, final DEFs of releases 1.1 and 1.2, which place every pin alike)
    :header-rows: 1
    :widths: 9 39 8 10 24 10
 
@@ -178,45 +178,49 @@ The insertion that the integrator sees is in the timing views, as their
 count from the mean arrival at the block's port registers, which sign-off
 reports (``build/signoff/pws_engine/report.json``).
 
-.. list-table:: Clock insertion, rising edge, 20 ps input transition at the pin, release 1.1 (ps)
+.. list-table:: Clock insertion, rising edge, 20 ps input transition at the pin, release 1.2 (ps)
    :header-rows: 1
 
    * - corner (view)
-     - ``clk``, mean at the 853 port registers
+     - ``clk``, mean at the port registers
      - ``clk``, tree min to max
-     - ``axi_aclk``, mean at the 73 port registers
+     - ``axi_aclk``, mean at the port registers
      - ``axi_aclk``, tree min to max
    * - SS (slow)
-     - 491.3
-     - 453.7 to 534.8
-     - 501.9
-     - 491.7 to 513.2
+     - 560.3
+     - 491.6 to 630.7
+     - 563.3
+     - 553.0 to 574.1
    * - TT (typical)
-     - 357.3
-     - 332.2 to 397.3
-     - 356.4
-     - 352.0 to 366.3
+     - 404.6
+     - 359.1 to 464.2
+     - 402.3
+     - 397.5 to 412.3
    * - FF (fast)
-     - 280.0
-     - 257.2 to 321.1
-     - 272.1
-     - 269.8 to 280.8
+     - 314.6
+     - 282.2 to 367.1
+     - 309.5
+     - 306.8 to 318.6
 
-.. list-table:: Pulse widths and the shift hop, release 1.1
+The insertion rose by about 70 ps at SS from release 1.1, since most
+registers now sit behind clock gates that synthesis added, and the tree
+spreads wider for the same reason.
+
+.. list-table:: Pulse widths and the shift hop, release 1.2
    :header-rows: 1
 
    * - figure
      - value
      - source
    * - ``clk`` minimum high and low pulse at SS
-     - 122.1 ps and 163.6 ps
+     - 142.1 ps and 175.4 ps
      - ``pws_engine_slow.lib``, 20 ps transition
    * - ``axi_aclk`` minimum high and low pulse at SS
-     - 58.4 ps and 193.8 ps
+     - 54.2 ps and 209.9 ps
      - ``pws_engine_slow.lib``, 20 ps transition
    * - lockup latch to slice chain in ``shift`` at 50% duty, setup slack at SS
-     - 4.69 ns (``scan_lockup_3`` to ``u_slice_3/scan_in[0]``)
-     - sign-off slack check (``build/signoff/pws_engine/report.json``)
+     - 4.68 ns (``scan_lockup_6`` to ``u_slice_6/scan_in[0]``)
+     - sign-off slack check (``build/signoff/pws_engine/timing/shift/SS/setup.rpt``)
 
 Port budgets
 ------------
@@ -448,26 +452,26 @@ so the chip should plan with the figures below rather than with the limits.
      - run
    * - top, from the bump points to the slices' M6 pins and the top's cells
      - 1.7%
-     - 1.53% (10.7 mV)
-     - 1.45% (10.1 mV)
-     - 273.4 mW, the whole block
-     - release 1.1 (engine-29)
+     - 1.42% (9.9 mV)
+     - 1.35% (9.4 mV)
+     - 249.7 mW, the whole block
+     - release 1.2 (engine-38)
    * - each slice, from its M6 pins
      - 0.8%
      - 0.27% (1.91 mV)
-     - 0.25% (1.72 mV)
-     - 32.79 mW, 28.0 mW of it in the memories
-     - release 1.1 (the slice as in release 1.0)
+     - 0.23% (1.60 mV)
+     - 30.47 mW, 28.0 mW of it in the memories
+     - release 1.2 (slice-36)
    * - block, at most the sum
      - 2.5%
-     - 1.80%
-     - 1.70%
+     - 1.69%
+     - 1.58%
      - 
      - 
    * - left for the chip
      - 
-     - 0.70% (4.9 mV)
-     - 0.80% (5.6 mV)
+     - 0.81% (5.7 mV)
+     - 0.92% (6.5 mV)
      - 
      - 
 
@@ -528,7 +532,7 @@ latency into its arcs, so it reads both inputs several hundred picoseconds
 better than the netlists, as the table shows. ``rst_n`` and ``axi_aresetn``
 must therefore be timed against the netlists.
 
-.. list-table:: Setup slack of the reset inputs, release 1.1 (``runs/view-timing-engine-29.txt``, ps)
+.. list-table:: Setup slack of the reset inputs, release 1.2 (``runs/view-timing-release-1.2.txt``, ps)
    :header-rows: 1
 
    * - corner
@@ -537,20 +541,20 @@ must therefore be timed against the netlists.
      - ``axi_aresetn``, netlists
      - ``axi_aresetn``, view
    * - SS
-     - 1,074.1
-     - 1,521.5 (+447.4)
-     - 2,238.3
-     - 2,704.2 (+465.9)
+     - 1,065.9
+     - 1,574.5 (+508.6)
+     - 2,267.2
+     - 2,791.8 (+524.6)
    * - TT
-     - 1,109.5
-     - 1,432.7 (+323.2)
-     - 2,286.9
-     - 2,618.6 (+331.7)
+     - 1,100.4
+     - 1,463.7 (+363.3)
+     - 2,304.7
+     - 2,680.2 (+375.5)
    * - FF
-     - 1,129.3
-     - 1,380.7 (+251.4)
-     - 2,314.1
-     - 2,567.5 (+253.4)
+     - 1,121.0
+     - 1,401.1 (+280.1)
+     - 2,326.2
+     - 2,615.6 (+289.4)
 
 Paths between the clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~
