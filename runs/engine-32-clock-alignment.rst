@@ -63,7 +63,7 @@ Offsets of the medians from the top's core registers (ps, SS / FF):
      - -6.3 to -0.2 / +1.2 to +8.5
      - +1.8 / -4.7 (5 faster steps)
    * - engine-38, flat timing on sign-off's extraction (first run)
-     - -7.4 to -3.5 / -4.2 to +6.6
+     - -7.3 to -3.5 / -4.2 to +6.6
      - -4.9 / -10.6
 
 Every top build of this job that reached flat timing met the 15 ps limit at
