@@ -75,3 +75,4 @@ engine-38,2026-12-21,pws_engine,sign-off,24.69,0,10.17,,,,22951,"re-hanging of p
 slice-36r,2026-12-21,pws_slice,sign-off,23.15,0,12.47,,0,3770.4,19963,"release 1.2: clean clone of ebf7cbf, make -k signoff views SIGNOFF_FLAGS=""--record -j 12""; final DEF byte for byte that of slice-36; SIGNOFF PASS (27 checks), IR 0.27% VDD, 0.23% VSS, 30.47 mW; starting utilization 52.8%; runs/release-1.2.rst"
 engine-38r,2026-12-21,pws_engine,sign-off,24.69,0,10.17,,0,5576.0,22951,"release 1.2: final DEF byte for byte that of engine-38; SIGNOFF PASS (28 checks, levels, DRC and LVS included), IR 1.42% VDD, 1.35% VSS, 249.7 mW; flat timing PASS +22.2 ps setup, +11.5 ps hold, slices' clock arrival -7.3 to +6.6 ps (limit 15); idle power 40.80 and 4.29 mW (10.5%); figures FAIL on 9,751 repair buffers (limit 6,000); scan shift PASS on the routed netlists; make views failed at the top's abstract, the views then written at 3ba2435 on the same build, VIEW PASS"
 slice-36r-release,2026-12-21,pws_slice,sign-off,23.15,0,12.47,,0,3770.4,19963,"signoff run --release on the release 1.2 build after its record was committed: SIGNOFF PASS (28 checks, record compared)"
+engine-38r-release,2026-12-21,pws_engine,sign-off,24.69,0,10.17,,0,5576.0,22951,"signoff run --release on the release 1.2 build after its record was committed: SIGNOFF PASS (29 checks, levels, DRC, LVS and record included)"

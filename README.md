@@ -8,108 +8,120 @@ eight hardened copies of one partition, `pws_slice`. Each slice caches 1,024
 words in four ways of 256 sets, in eight SRAM macros, so the engine holds
 8,192 words in 64 macros.
 
-![Routed top of release 1.1: eight slices in two rows about the spine, update ports west, host ports east, AXI north](runs/pws_engine.png)
+![Routed top of release 1.2: eight slices in two rows about the spine, update ports west, host ports east, AXI north](runs/pws_engine.png)
 
-The picture is the routed top of release 1.1 (713.88 x 356.94 um), with the
+The picture is the routed top of release 1.2 (713.88 x 356.94 um), with the
 eight slices as their abstracts; `runs/pws_slice.png` shows the routed slice
 (148.5 um square).
 
-Release 1.1 is commit e622343. On a clean clone of it, with an empty build
-folder and eight flow threads, `make -k signoff views SIGNOFF_FLAGS=--record`
-rebuilt both levels from RTL to GDS: the slice on the ports rebudgeted from
-the first assembly, its views written from sign-off's extraction one corner
-a run, and the top on those views. Sign-off ended with SIGNOFF PASS for
-`pws_slice` and SIGNOFF PASS for `pws_engine`, and the project's own checks
-passed, flat timing across both levels included, with every slice's
-registers within 10.4 ps (SS) and 11.4 ps (FF) of the top's
-(`runs/release-1.1.rst`). The sign-off command's release runs, which
-fail on any open item, then passed at both levels on the same build. The
-commits after e622343 hold the figures and records of that build and
-change no RTL, constraint or layout script.
+Release 1.2 is commit ebf7cbf. It recovers power and area from release 1.1
+(commit e622343) at the same clock, outlines, limits and function. Synthesis
+now puts the registers that share an enable behind clock gates at both
+levels, the tree stage regroups the scan chains by clock net, the top keeps
+its long spine nets on M4 to M7, and the slices' and the AXI registers'
+clocks are aligned from arrivals and insertions measured within the run
+(`runs/engine-32-clock-alignment.rst`). On a clean clone of ebf7cbf, with an
+empty build folder, `make -k signoff views SIGNOFF_FLAGS="--record -j 12"`
+rebuilt both levels from RTL to GDS and signed both off; the record is
+`runs/release-1.2.rst`. The build's `make views` stopped at the top's
+abstract on a fault of the view script, which commit 3ba2435 mends without
+changing any layout; the top's views were then written from the same build
+with it. The other commits after ebf7cbf hold the figures and records of
+that build and change no RTL, constraint or layout script.
 
 ## Targets and results
 
-The figures come from the release build unless a row names another run:
-the whole sign-off runs of both levels (verdict lines in
-`runs/signoff-pws_slice.txt` and `runs/signoff-pws_engine.txt`) and the
-project's own checks on their final netlists (`make checks`, flat timing in
-`runs/flat-timing-engine-29.txt`, which the release build reproduced byte
-for byte). The memories have only a typical view, so power and drop that
-include them are estimates.
+The figures come from the release build of ebf7cbf unless a row names
+another run, each beside release 1.1's. The release build's final DEFs are
+byte for byte those of runs slice-36 and engine-38, so the figures of those
+runs hold for it. The memories have only a typical view, so power and drop
+that include them are estimates. The sign-off command measures none of
+release 1.2's four targets as the specification states them, so they stand
+in the project's own checks: the floorplan check holds the starting
+utilization, the figures check the repair buffers and the power, and flat
+timing the clock arrival.
 
-| target | limit | pws_slice | pws_engine |
+| target | limit | pws_slice, 1.2 (1.1) | pws_engine, 1.2 (1.1) |
 |---|---|---|---|
-| sign-off verdict, release build | SIGNOFF PASS | PASS (27 checks); PASS with the release bars (28 checks, record included) | PASS (28 checks, DRC, LVS and `levels` included); PASS with the release bars (29 checks) |
-| core clock, setup at SS with 5% OCV | 830 MHz, slack >= 0 | +26.2 ps | +31.0 ps |
-| hold at FF | slack >= 0 | +13.1 ps | +12.4 ps |
-| flat timing across both levels, SS and FF, both modes | slack >= 0 at every placement | | +35.1 ps setup (SS), +13.1 ps hold (FF); each placement beside the first assembly in `runs/flat-compare-engine-22-29.txt` |
-| clock arrival of each slice's registers against the top's core registers (medians) | within 15 ps | | -10.4 ps at SS (`u_slice_7`), +11.4 ps at FF (`u_slice_3`); AXI registers +6.6 ps (SS), -10.9 ps (FF) |
-| slice port budgets | set once from the worst flat context | 19 rows, `doc/budget.rst` | exceeded by the top at 3 rows, covered by flat timing |
-| cells after synthesis | planned 24,000 (slice) and 27,000 (top, corrected from 14,000); at most 1.5 times the locked 48,000 and 28,000 | 25,024 | 27,010 (26,998 without buffers and ties, ceiling 42,000); 227,190 with the eight slices |
-| SLVT share | <= 25% of cells | 5.2% of the final netlist | 1.8% of the top's cells; 4.7% of the whole engine |
+| sign-off verdict, release build | SIGNOFF PASS | PASS (27 checks); PASS with the release bars (28 checks, record included) | PASS (28 checks, DRC, LVS and `levels` included); PASS with the release bars (29 checks, record included) |
+| core clock, setup at SS with 5% OCV | 830 MHz, slack >= 0 | +23.1 ps (+26.2) | +24.7 ps (+31.0) |
+| hold at FF | slack >= 0 | +12.5 ps (+13.1) | +10.2 ps (+12.4) |
+| flat timing across both levels, SS and FF, both modes | slack >= 0 at every placement | | +22.2 ps setup at SS, +11.5 ps hold at FF (+35.1, +13.1); `runs/flat-timing-engine-38.txt` |
+| clock arrival of each slice's registers against the top's core registers (medians) | within 15 ps, aligned from figures of the same run | | -7.3 to -3.5 ps at SS, -4.2 to +6.6 ps at FF in the first flat timing run; AXI registers -4.9 ps (SS), -10.6 ps (FF) (1.1: -10.4 to -0.3 and +1.3 to +11.4, from figures of earlier runs) |
+| starting utilization | 53% within half a point, frozen outline | 52.8% (54.5%), 56.4% after routing | |
+| engine standard-cell power, bench workload windows, typical corner | full load at most 71.9 mW, idle at most 9.95 mW and 15% of load | | 40.80 mW (75.66), idle 4.29 mW (9.95), 10.5% (13.2%) |
+| repair buffers at the top | at most 6,000 | | **9,751** (12,403) of 34,808 placed logic cells (40,642); `runs/engine-30-repair-buffers.rst` |
+| slice port budgets | set once from the worst flat context | 19 rows, `doc/budget.rst` | exceeded by the top at 6 least-delay rows (3 rows), covered by flat timing |
+| cells after synthesis | planned 24,000 (slice) and 27,000 (top); at most 1.5 times the locked 48,000 and 28,000 | 19,963 (25,024) | 22,951, 22,943 as sign-off counts them (27,010) |
+| clock gates | | 324 | 459, 28 of them in the RTL (28) |
+| SLVT share | <= 25% of cells | 3.3% of the final netlist (5.2%) | 2.1% of the top's cells (1.8%); 3.2% of the whole engine (4.7%) |
 | update throughput | >= 1.66 G/s | 1.66 (bench workload) | 1.66 |
 | snoop response | <= 10 cycles | | 9 cycles at worst (bench, every snoop) |
-| idle standard-cell power | <= 15% of full load | | 13.2% (9.95 of 75.66 mW, typical corner) |
-| static IR drop | 0.8% slice, 1.7% top | 0.27% (VDD), 0.25% (VSS) | 1.53% (VDD), 1.45% (VSS) |
+| static IR drop | 0.8% slice, 1.7% top | 0.27% (VDD), 0.23% (VSS) (0.27%, 0.25%) | 1.42% (VDD), 1.35% (VSS) (1.53%, 1.45%) |
 | DRC, LVS, routing | clean | clean | clean (0 DRC, 0 router violations, LVS by trace) |
 | outline | near-square, at most 22,100 um2; 2:1, at most 255,000 um2 | 148.5 x 148.5 um (22,052 um2) | 713.88 x 356.94 um (254,812 um2), 50.2 um spine |
-| starting utilization | 53% | **54.5%** (window 52 to 55%), 57.7% after placement | |
 | channels between slices | <= 12 um | | 11.77 um |
 | coverage | 90% lines and branches | 99.9%, 99.7% | 99.7%, 99.2% |
 | mutants | 85% of 30, 70% of 20 control | 93.3%, 90% | 90%, 90% |
-| repair buffers at the top | | | 12,403 of 40,642 placed logic cells, 0.83 of the top's 11.15 mW (`runs/engine-22-repair-buffers.rst`); 19,144 in release 1.0 |
 
 ## What is closed and what is open
 
-Closed: both levels pass their whole sign-off from one build; the slice's
-ports were rebudgeted once from the worst of the eight placements
-(`doc/budget.rst`), the slice closed again on them and the top rebuilt on
-slice views written from sign-off's extraction; flat timing across both
-levels passes at every placement in both modes at SS and FF; every slice's
-registers arrive within 15 ps of the top's core registers at SS and FF,
-since the tree stage gives each slice's clock buffer and gate the
-threshold flavours that align it and aims the AXI tree's root delay
-(`runs/engine-24-clock-alignment.rst`); the specification, the protocol
-and pipeline models (`make model`), the review table with a test for every
-finding, S4 to S6 included; the bench at both levels, with the two slice
-mutants that had no test now killed, run whole in both sign-off runs; scan
-chains with the scan shift through every chain of the final netlists, and
-the four-state reset check; the hand-off set (`make views`), whose timing
-views match the netlists of both levels at every port bit
-(`runs/view-timing-engine-29.txt`); the integration notes
-(`doc/integration.rst`).
+Closed in release 1.2:
+
+* Both levels pass their whole sign-off from one build, and then the
+  sign-off command's release runs, which fail on any open item of the
+  command's own (`runs/release-1.2.rst`).
+* The slice starts at 52.8% of its frozen core, inside the floorplan
+  check's window of 52.5% to 53.5%, which release 1.1's netlist (54.5%)
+  fails. Its 318 um2 over the plan predated the port rebudget
+  (`runs/breakdown-release-1.1.rst`); the clock gates take the place of
+  2,807 AND-OR cells that held register values
+  (`runs/slice-30-clock-gating.rst`).
+* The engine's standard cells draw 40.80 mW at full load and 4.29 mW idle,
+  46% and 57% below release 1.1; by group in `runs/breakdown-release-1.1.rst`
+  and `runs/release-1.2.rst`.
+* The slices' and the AXI registers' clocks are aligned from the slice
+  views' insertion and the top's own arrivals, with no figure of an earlier
+  run in the configuration, and every top build that reached flat timing met
+  the 15 ps limit in its first run. What the method still assumes is in
+  `runs/engine-32-clock-alignment.rst`.
+* `cfg_retry_limit` keeps 83 ps of its slice budget (85.2 ps over in
+  release 1.1).
+* `make signoff` shifts a pattern through every chain of both levels' routed
+  netlists, and did so in the release build.
+* Flat timing across both levels passes at every placement in both modes at
+  SS and FF; the specification, the protocol and pipeline models (`make
+  model`), the review table with a test for every finding; the bench at both
+  levels run whole in both sign-off runs; the four-state reset check; the
+  hand-off set (`make views`) with its views timed against the netlists; the
+  integration notes (`doc/integration.rst`).
 
 Open:
 
-* The top exceeds three of the slice's budgets (`cfg_retry_limit` by
-  85.2 ps through a chain of small repair buffers, and the scan ports'
-  least delays by 26.5 and 54.3 ps), which flat timing covers with slack
+* The top keeps 9,751 repair buffers against the aim of 6,000
+  (`signoff/pending`). Regrouping the scan chains cut the scan hold buffers
+  from 2,162 to 367 and the long nets on the upper layers the setup buffers
+  from 4,490 to 1,558, but the placement repair buffers the spine's long nets
+  for load and slew (5,114) whatever their layer or planned repeaters, and
+  the port registers still take 2,033 hold buffers against the 0 ps least
+  input delay (`runs/engine-30-repair-buffers.rst`).
+* Six least delays of the slice budgets are exceeded by the top (`ntf_*`,
+  `idle`, `ntf_valid`, `rfq_valid`, `scan_in`, `scan_out`, by 4.1 to
+  70.8 ps); flat timing covers them with at least 11.5 ps of hold
   (`doc/budget.rst`).
-* The top's repair buffers: 12,403 of 40,642 placed logic cells, down from
-  19,144 by leaving out the repair on global-route estimates; hold on the
-  scan neighbours and on the 0 ps least input delays still takes 3,799 of
-  them (`runs/engine-22-repair-buffers.rst`).
-* The slice clock alignment rests on figures measured on earlier runs (the
-  insertion beyond each slice's clock driver, the estimate's drift against
-  sign-off's extraction, the AXI tree's drift), written in the top's
-  configuration; the AXI drift varied by 11 ps between runs. A change to the
-  top's tree asks for those figures to be measured again from flat timing,
-  which prints them.
-* The slice's starting utilization is 54.5%, against the 53% that set its
-  frozen outline, because synthesis to the new budgets gives 3,418 um2 of
-  cells against the planned 3,100 (the floorplan check's window is 52% to
-  55%).
+* `make views` on a clean clone of ebf7cbf stops at the top's abstract (the
+  view script asked for both clocks' sources at once); commit 3ba2435 mends
+  it, and a clean-clone build of that commit has not been run.
 * Two bench tests kill their mutants only at exact cycle offsets
-  (`doc/verification.rst`).
+  (`doc/verification.rst`); the bench is locked for this release.
 * `ntf_ready` and `rfq_ready` are not registered at the slice boundary; the
   two handshake loops are budgeted from their parts (`doc/budget.rst`).
 * The top's timing views cannot carry the reset inputs' bound, which
   ignores clock latency; an integrator must time `rst_n` and `axi_aresetn`
   against the netlists (`doc/integration.rst`).
 
-The RTL is frozen as of commit e734919 (`runs/rtl-freeze.rst`): from then
-on an RTL change needs a reason from a report, a review finding or a failing
-test, named in its commit.
+The RTL is frozen as of commit e734919 (`runs/rtl-freeze.rst`) and did not
+change in release 1.2.
 
 ## Layout of the repository
 
@@ -137,8 +149,9 @@ version.
 |---|---|
 | `make test` | the landing checks that CI runs (`.ci/run`) |
 | `make model` | the protocol and pipeline model checks |
-| `make signoff` | every level from RTL to GDS, then sign-off and the project's own checks; `SIGNOFF_FLAGS` passes `--record` or `--release` to both sign-off runs |
+| `make signoff` | every level from RTL to GDS, then sign-off, the scan shift through every chain of the routed netlists and the project's own checks; `SIGNOFF_FLAGS` passes `--record` or `--release` to both sign-off runs |
 | `make views` | the sign-off of both levels, then the hand-off set in `build/handoff`: GDS, DEF, LEF, Liberty at three corners for both levels, netlists, SPEF, and an SDC for each mode with every port reference resolved; the top's views are then timed against the netlists |
+| `make power-breakdown` | the engine's standard-cell power in the idle check's windows by group of cells, for the top, the slices and the whole engine |
 | `make port-context` | the outside delay of every slice port per placement in the flat engine, from which `scripts/budget_table.py` sets and checks the slice's budgets |
 
 `make test` runs the bench and its mutants at both levels under the sign-off command, the
