@@ -8,7 +8,7 @@ specified in *Interface*, and these notes give what placing, powering and
 timing the block needs beyond that.
 
 Figures taken from the layout are those of release 1.2, the build of
-commit ebf7cbf (runs slice-36 and engine-38, ``runs/release-1.2.rst``).
+commit 8edc6af (runs slice-36 and engine-38, ``runs/release-1.2.rst``).
 Each stands in a table that names its run, and the tables are renewed
 whenever the block is signed off again; the tables that still name an
 earlier release were not measured again on release 1.2.

@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 is commit ebf7cbf. Its figures come from one build of that
+Release 1.2 is commit 8edc6af. Its figures come from one build of that
 commit, made from a clean clone with an empty build folder:
 
 .. code-block:: sh
@@ -10,13 +10,17 @@ commit, made from a clean clone with an empty build folder:
    make -k signoff views SIGNOFF_FLAGS="--record -j 12"
 
 The flow ran with its pinned eight threads, and sign-off with twelve
-cores; the build ran from 21:45 to 23:58 UTC on 2026-12-21 (2 h 13 min),
-while CI and the release run of the slice shared the machine for part of
-it. The final DEFs of both levels are byte for byte
-those of runs slice-36 and engine-38, built in the working tree, so the
-records of those runs (``runs/slice-30-clock-gating.rst``,
-``runs/engine-30-repair-buffers.rst``, ``runs/engine-32-clock-alignment.rst``)
-hold for this build.
+cores; the build ran from 01:21 to 03:24 UTC on 2026-12-22 (2 h 03 min),
+while the release run of the slice shared the machine for an hour of it.
+The final DEFs of both levels are byte for byte those of runs slice-36 and
+engine-38, built in the working tree, and of the earlier build of ebf7cbf
+(below), so the records of those runs
+(``runs/slice-30-clock-gating.rst``, ``runs/engine-30-repair-buffers.rst``,
+``runs/engine-32-clock-alignment.rst``) hold for this build. Between
+ebf7cbf and 8edc6af no RTL, constraint or layout script changed: the view
+script (commit 3ba2435), the report scripts, which now share the engine
+reader's report writing, the module breakdown script, the pending list and
+the records did.
 
 What was run
 ------------
@@ -35,7 +39,7 @@ What was run
    * - top: synthesis to GDS on those views, whole sign-off with
        ``--record``
      - ``SIGNOFF PASS pws_engine: 28 passed; not applicable: lock, frozen,
-       antenna, rebuilt, faults, record``, after 82 minutes, most of them in DRC
+       antenna, rebuilt, faults, record``, after 83 minutes, most of them in DRC
    * - cross-check of the bench (``make xcheck``)
      - BENCH PASS
    * - scan shift through every chain of both levels' routed netlists, and
@@ -55,20 +59,21 @@ What was run
        3.2% of the engine, channels 11.772 um, static drop 1.69% of 2.5%)
    * - hand-off views (``make views``) and view timing against the
        netlists
-     - failed at the top's abstract: the view script, which the top's
-       views share with the slice's, stopped on the new insertion table
-       with two clocks (commit 3ba2435 mends it). The slice's views were
-       written in the sign-off stage as before. With 3ba2435 checked out in
-       the same clone, the rest of the views recipe ran on the same build
-       (``make engine-abstract engine-handoff-sdc`` from sign-off's
-       extraction, then ``make view-timing view-timing-fails``): VIEW PASS at
-       SS, FF and TT (view less netlist slack within -5.8 and +5.0 ps at
-       every port bit); the fast view read at SS fails as it must
+     - the hand-off set written in ``build/handoff``; VIEW PASS at SS, FF
+       and TT (view less netlist slack within -5.8 and +5.0 ps at every port
+       bit); the fast view read at SS fails as it must
+
+The flat timing report and the view timing report of this build are, but
+for the build paths they name, line for line ``runs/flat-timing-engine-38.txt``
+and ``runs/view-timing-release-1.2.txt``.
 
 ``lock`` is not applicable in a clean clone, which has no locked copy to
 compare with; in the working tree the lock check passes. ``--record``
-wrote the figures of both runs to ``runs/signoff.csv`` (committed after
-ebf7cbf), so the ``record`` check compared nothing.
+wrote the figures of both runs to ``runs/signoff.csv`` (a recording run
+compares nothing, hence ``record`` not applicable). They equal, figure for
+figure, those that the earlier build of ebf7cbf recorded and commits
+847da5a and 10d6a26 committed: the clone's ``runs/signoff.csv`` was
+unchanged after the build, so no new record commit was needed.
 
 Verdicts
 --------
@@ -79,13 +84,10 @@ Verdicts
    SIGNOFF PASS pws_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
 Every check's line is in ``runs/signoff-pws_slice.txt`` and
-``runs/signoff-pws_engine.txt``, flat timing in
-``runs/flat-timing-engine-38.txt`` and the view timing in
-``runs/view-timing-release-1.2.txt``.
+``runs/signoff-pws_engine.txt``.
 
-``make signoff`` ended with an error, on the figures check's miss, and
-``make views`` on the view script's fault. Both misses are listed in the
-README.
+``make signoff`` ended with an error, on the figures check's miss, which
+the README lists; ``make views`` passed.
 
 Power by group
 --------------
@@ -138,10 +140,10 @@ Leakage is 0.138 mW of the load figure (0.212 in release 1.1).
 Release runs
 ------------
 
-With the record committed (commits 847da5a for the slice and 10d6a26 for
-the top), the sign-off command ran once more on each level of the same
-build folder with the release bars, which fail on any open item and compare
-the figures with ``runs/signoff.csv``:
+With the record committed, the sign-off command ran once more on each level
+of the same build folder, from the same clone of 8edc6af, with the release
+bars, which fail on any open item and compare the figures with
+``runs/signoff.csv``:
 
 .. code-block:: sh
 
@@ -157,10 +159,28 @@ The ``record`` check passed in both: every figure lies within the record's
 bounds. The pending row ``repair_buffers`` belongs to the project's figures
 check, not to the command, so the release runs do not read it.
 
+The earlier build of ebf7cbf
+----------------------------
+
+The same command on a clean clone of ebf7cbf, from 21:45 to 23:58 UTC on
+2026-12-21, gave the same final DEFs, the same sign-off verdicts and
+figures (its ``--record`` wrote the rows of commits 847da5a and 10d6a26),
+and release runs that passed at both levels (28 and 29 checks). Its
+``make views`` stopped at the top's abstract: the view script, which the
+top's views share with the slice's, stopped on the new insertion table with
+two clocks. Commit 3ba2435 mends the script, and the build of 8edc6af above
+is the clean-clone build that includes it.
+
+CI
+--
+
+``.ci/run`` on a clean clone of 8edc6af, with an empty home and build
+folder, while the release run of the top shared the machine: ``8 passed, 0
+failed`` in 19 min 41 s.
+
 What was not run
 ----------------
 
-* A clean-clone build of commit 3ba2435, which mends the view script.
-  Nothing in it changes a layout: the slice's views written with it are
-  byte for byte those of the release build, and the top's views came from
-  the recipe's own steps on that build.
+* No bench test was added or changed: the bench is locked for this release.
+* The power breakdown by group (above) was run on engine-38 in the working
+  tree, not again on this build; the final DEFs are the same.

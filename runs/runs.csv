@@ -76,3 +76,7 @@ slice-36r,2026-12-21,pws_slice,sign-off,23.15,0,12.47,,0,3770.4,19963,"release 1
 engine-38r,2026-12-21,pws_engine,sign-off,24.69,0,10.17,,0,5576.0,22951,"release 1.2: final DEF byte for byte that of engine-38; SIGNOFF PASS (28 checks, levels, DRC and LVS included), IR 1.42% VDD, 1.35% VSS, 249.7 mW; flat timing PASS +22.2 ps setup, +11.5 ps hold, slices' clock arrival -7.3 to +6.6 ps (limit 15); idle power 40.80 and 4.29 mW (10.5%); figures FAIL on 9,751 repair buffers (limit 6,000); scan shift PASS on the routed netlists; make views failed at the top's abstract, the views then written at 3ba2435 on the same build, VIEW PASS"
 slice-36r-release,2026-12-21,pws_slice,sign-off,23.15,0,12.47,,0,3770.4,19963,"signoff run --release on the release 1.2 build after its record was committed: SIGNOFF PASS (28 checks, record compared)"
 engine-38r-release,2026-12-21,pws_engine,sign-off,24.69,0,10.17,,0,5576.0,22951,"signoff run --release on the release 1.2 build after its record was committed: SIGNOFF PASS (29 checks, levels, DRC, LVS and record included)"
+slice-36r2,2026-12-22,pws_slice,sign-off,23.15,0,12.47,,0,3770.4,19963,"release 1.2: clean clone of 8edc6af (view script mended), make -k signoff views SIGNOFF_FLAGS=""--record -j 12""; final DEF byte for byte that of slice-36 and slice-36r; SIGNOFF PASS (27 checks), recorded figures equal to slice-36r's; runs/release-1.2.rst"
+engine-38r2,2026-12-22,pws_engine,sign-off,24.69,0,10.17,,0,5576.0,22951,"release 1.2: final DEF byte for byte that of engine-38 and engine-38r; SIGNOFF PASS (28 checks, levels, DRC and LVS included), recorded figures equal to engine-38r's; flat timing PASS as engine-38; idle power 40.80 and 4.29 mW (10.5%); figures FAIL on 9,751 repair buffers (limit 6,000); scan shift PASS on the routed netlists; make views VIEW PASS"
+slice-36r2-release,2026-12-22,pws_slice,sign-off,23.15,0,12.47,,0,3770.4,19963,"signoff run --release on the build of 8edc6af: SIGNOFF PASS (28 checks, record compared)"
+engine-38r2-release,2026-12-22,pws_engine,sign-off,24.69,0,10.17,,0,5576.0,22951,"signoff run --release on the build of 8edc6af: SIGNOFF PASS (29 checks, levels, DRC, LVS and record included)"

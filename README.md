@@ -14,24 +14,22 @@ The picture is the routed top of release 1.2 (713.88 x 356.94 um), with the
 eight slices as their abstracts; `runs/pws_slice.png` shows the routed slice
 (148.5 um square).
 
-Release 1.2 is commit ebf7cbf. It recovers power and area from release 1.1
+Release 1.2 is commit 8edc6af. It recovers power and area from release 1.1
 (commit e622343) at the same clock, outlines, limits and function. Synthesis
 now puts the registers that share an enable behind clock gates at both
 levels, the tree stage regroups the scan chains by clock net, the top keeps
 its long spine nets on M4 to M7, and the slices' and the AXI registers'
 clocks are aligned from arrivals and insertions measured within the run
-(`runs/engine-32-clock-alignment.rst`). On a clean clone of ebf7cbf, with an
+(`runs/engine-32-clock-alignment.rst`). On a clean clone of 8edc6af, with an
 empty build folder, `make -k signoff views SIGNOFF_FLAGS="--record -j 12"`
-rebuilt both levels from RTL to GDS and signed both off; the record is
-`runs/release-1.2.rst`. The build's `make views` stopped at the top's
-abstract on a fault of the view script, which commit 3ba2435 mends without
-changing any layout; the top's views were then written from the same build
-with it. The other commits after ebf7cbf hold the figures and records of
-that build and change no RTL, constraint or layout script.
+rebuilt both levels from RTL to GDS, signed both off and wrote the hand-off
+set; the record is `runs/release-1.2.rst`. The commits after 8edc6af hold
+the figures and records of that build and change no RTL, constraint or
+layout script.
 
 ## Targets and results
 
-The figures come from the release build of ebf7cbf unless a row names
+The figures come from the release build of 8edc6af unless a row names
 another run, each beside release 1.1's. The release build's final DEFs are
 byte for byte those of runs slice-36 and engine-38, so the figures of those
 runs hold for it. The memories have only a typical view, so power and drop
@@ -109,9 +107,6 @@ Open:
   `idle`, `ntf_valid`, `rfq_valid`, `scan_in`, `scan_out`, by 4.1 to
   70.8 ps); flat timing covers them with at least 11.5 ps of hold
   (`doc/budget.rst`).
-* `make views` on a clean clone of ebf7cbf stops at the top's abstract (the
-  view script asked for both clocks' sources at once); commit 3ba2435 mends
-  it, and a clean-clone build of that commit has not been run.
 * Two bench tests kill their mutants only at exact cycle offsets
   (`doc/verification.rst`); the bench is locked for this release.
 * `ntf_ready` and `rfq_ready` are not registered at the slice boundary; the
