@@ -216,7 +216,8 @@ Conditions, with *v* the word's value and *w* the wait operand:
    * - ``NE``
      - *v* != *w*
    * - ``MASKED``
-     - (*v* AND *w*) = *w*
+     - (*v* AND *w*) != 0, so *v* has at least one bit of *w* set; with *w*
+       = 0 it is never met
 
 A wait is evaluated against every value that its word takes while the way is
 ``VALID`` (after each update, so a run of ``ADD``\ s is evaluated at every
@@ -226,6 +227,10 @@ way is ``FILLING`` are not seen, so an ``EQ`` wait on a value that is passed
 during a refill may never fire. ``GE`` and ``MASKED`` suit counters and
 flags that only grow. A wait fires at most once: the armed bit is cleared and
 one ``FIRED`` notification carries its index and the value that met it.
+
+Release 1.2 met ``MASKED`` only when every bit of *w* was set in *v*,
+(*v* AND *w*) = *w*, so a zero operand was met at once. The other
+conditions and the points of evaluation are unchanged.
 
 Updates
 -------
@@ -517,9 +522,18 @@ bytes written.
      - 0
      - snoops accepted
 
-Counters are 32 bits and wrap. A write of any value clears a counter, and an
-event in the same cycle as the clear is lost. ``MERGES`` depends on timing
-and is for performance monitoring only.
+Counters are 32 bits and stop at 0xFFFF_FFFF. A cycle whose events would
+take a counter past it, whether one event or several (``UPDATES`` takes up to
+two a cycle, the slice counters up to eight), leaves it at 0xFFFF_FFFF. A
+write loads the bytes that ``wstrb`` selects and keeps the others, so writing
+0 clears a counter and any value can be preset. An event in the same cycle as
+the write is lost. Requests are served one at a time, and a write and a read
+presented together are served write first, so the read returns the loaded
+value and any events counted after it. ``MERGES`` depends on timing and is
+for performance monitoring only.
+
+Release 1.2 let counters wrap at 2^32 and cleared a counter on any write,
+whatever its data and ``wstrb``.
 
 Slice partition ports
 ---------------------
