@@ -1,27 +1,11 @@
-include = ["signoff/pws_engine.limits.toml", "signoff/pws_engine.bumps.toml"]
+include = ["signoff/pws_engine.limits.toml", "signoff/pws_engine.bumps.toml", "signoff/pws_engine.common.toml"]
 design = "designs/pws_engine.json"
 patience = 3
-related_clocks = [["core_clk", "axi_clk"]]
 
 [files]
 synth = "build/pws_engine/results/asap7/pws_engine/base/1_2_yosys.v"
 def = "build/pws_engine/results/asap7/pws_engine/base/6_final.def"
 gds = "build/pws_engine/results/asap7/pws_engine/base/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/pws_engine.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/pws_engine.sdc"]
-
-# scan ports, which only the layout connects
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_pct = [0, 40]
-output_pct = [0, 40]
 
 [[macro]]
 name = "pws_slice"
@@ -29,23 +13,16 @@ lef = "build/pws_slice/views/pws_slice.lef"
 gds = "build/pws_slice/results/asap7/pws_slice/base/6_final.gds"
 lib = { slow = "build/pws_slice/views/pws_slice_slow.lib", typical = "build/pws_slice/views/pws_slice_typical.lib", fast = "build/pws_slice/views/pws_slice_fast.lib" }
 
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[1]", "s_axi_wdata[2]", "s_axi_wdata[3]", "s_axi_wdata[4]", "s_axi_wdata[5]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "write data bits that no register holds: CTRL keeps bit 0 (GATE_EN) and bits 9:8 (RETRY_LIMIT), and a write to a counter clears it whatever its data"
+
 [[macro]]
 name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeram_256x128"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["rst_n", "axi_aresetn"]
-modes = ["func"]
-reason = "asynchronous reset inputs, each synchronized in its own domain and used as a synchronous reset"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0, "u_slice_*/scan_in*" = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement; the slices' scan inputs, which the RTL ties low, join the top's chains there"
 
 [[allow]]
 what = "latch"
@@ -58,21 +35,6 @@ names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[
 reason = "every register is a 32-bit word, so the two byte-address bits are not decoded"
 
 [[allow]]
-what = "unread_input"
-names = ["s_axi_wdata[1]", "s_axi_wdata[2]", "s_axi_wdata[3]", "s_axi_wdata[4]", "s_axi_wdata[5]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
-reason = "write data bits that no register holds: CTRL keeps bit 0 (GATE_EN) and bits 9:8 (RETRY_LIMIT), and a write to a counter clears it whatever its data"
-
-[[allow]]
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "every response is OKAY or SLVERR, whose low bit is 0"
-
-[[coverage.exclude]]
-module = "eng_axi"
-text = ["default: begin"]
-reason = "the state register is only ever loaded with the five named states, so the default arm of the state case is unreachable"
-
-[[coverage.exclude]]
-module = "slice_atomic"
-text = ["next_value = add_forward ? result_value : stored_value;"]
-reason = "this arm serves arms and refetches, and the intake forwards only updates and refill data, so its forwarded half is unreachable"
