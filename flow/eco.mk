@@ -1,0 +1,73 @@
+# ----------------------------------------------------------------------------
+# ECO 1 (RELEASE 1.3)
+# Release 1.2 is rebuilt from the frozen files, and the change of eco/eco1.patch
+# is then made on each level's routed database by a script, as the variant
+# eco1 of the flow. The patched RTL and bench stand in a copy under the build
+# folder; the patched RTL is synthesized only as the reference for equivalence.
+ECO            := eco1
+ECO_BUILD      ?= $(PROJECT_DIR)/build/$(ECO)
+ECO_PATCH      := $(PROJECT_DIR)/eco/$(ECO).patch
+ECO_SOURCE      = $(ECO_BUILD)/source
+ECO_SLICE_RESULTS  = $(SLICE_BUILD)/results/asap7/pws_slice/$(ECO)
+ECO_SLICE_REPORTS  = $(SLICE_BUILD)/reports/asap7/pws_slice/$(ECO)
+ECO_ENGINE_RESULTS = $(ENGINE_BUILD)/results/asap7/pws_engine/$(ECO)
+ECO_ENGINE_REPORTS = $(ENGINE_BUILD)/reports/asap7/pws_engine/$(ECO)
+ECO_SLICE_VIEWS    = $(ECO_BUILD)/pws_slice/views
+
+# PATCHED COPY
+$(ECO_BUILD)/source.inputs: FORCE
+	$(call content_stamp,$@,$(ECO_PATCH) $(wildcard $(RTL_DIR)/*.sv) $(sort $(wildcard $(PROJECT_DIR)/tb/*.sv $(PROJECT_DIR)/tb/*.f $(PROJECT_DIR)/tb/models/*.sv)),)
+
+$(ECO_SOURCE)/applied: $(ECO_BUILD)/source.inputs
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	cp -r $(RTL_DIR) $(PROJECT_DIR)/tb $(ECO_SOURCE)/
+	patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCE) < $(ECO_PATCH)
+	touch $@
+
+.PHONY: eco-source
+eco-source: $(ECO_SOURCE)/applied
+
+# REFERENCE SYNTHESIS OF THE PATCHED RTL
+# The frozen synthesis recipe of each level, on the patched copy. The top's
+# reads the ECO'd slice's views, whose pins are the frozen ones.
+ECO_SLICE_REFERENCE  = $(ECO_BUILD)/pws_slice/results/asap7/pws_slice/base/1_2_yosys.v
+ECO_ENGINE_REFERENCE = $(ECO_BUILD)/pws_engine/results/asap7/pws_engine/base/1_2_yosys.v
+
+.PHONY: eco-slice-reference eco-engine-reference
+eco-slice-reference: eco-source
+	$(MAKE) -f $(FLOW_MAKEFILE) slice-synth RTL_DIR=$(ECO_SOURCE)/rtl SLICE_BUILD=$(ECO_BUILD)/pws_slice
+
+eco-engine-reference: eco-source
+	$(MAKE) -f $(FLOW_MAKEFILE) engine-synth RTL_DIR=$(ECO_SOURCE)/rtl ENGINE_BUILD=$(ECO_BUILD)/pws_engine \
+	  SLICE_VIEWS=$(ECO_SLICE_VIEWS)
+
+# ECO OF THE ROUTED DATABASES
+# The cut points are found in the frozen netlist by register names and by
+# function (scripts/eco_points.py), then the edit script adds the gates,
+# places them in free sites and routes the nets that they touch. The flow's
+# final report and GDS merge then run on the result as the variant eco1.
+ECO_THREADS ?= $(FLOW_THREADS)
+
+# $(call eco_edit,LEVEL,START,RESULTS,REPORTS,LIBS,LEFS,SCRIPT)
+define eco_edit
+	mkdir -p $(3) $(4)
+	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/eco_points.py --level $(1) --netlist $(2).v \
+	  --libs $(5) --output $(3)/eco_points.tcl > $(4)/eco_points.log 2>&1 || (tail -20 $(4)/eco_points.log; exit 1)
+	FLOW_SCRIPTS_DIR=$(FLOW_SCRIPTS) ECO_START=$(2).odb ECO_POINTS=$(3)/eco_points.tcl ECO_TARGET=$(3)/6_1_fill.odb ECO_REPORT=$(4)/eco_cells.txt \
+	  ECO_LIBS="$(5)" ECO_SDC=$(2).sdc PLATFORM_DIR=$(ASAP7_DIR) \
+	  $(PNR_EXE) -no_init -threads $(ECO_THREADS) -exit $(FLOW_SCRIPTS)/$(7) > $(4)/eco_edit.log 2>&1 \
+	  || (grep -E "ERROR|ECO ERROR" $(4)/eco_edit.log | head; tail -20 $(4)/eco_edit.log; exit 1)
+	cp $(2).sdc $(3)/6_1_fill.sdc
+	cp $(2).sdc $(3)/6_final.sdc
+endef
+
+.PHONY: eco-slice eco-engine
+eco-slice: slice-final
+	$(call eco_edit,pws_slice,$(SLICE_RESULTS)/6_final,$(ECO_SLICE_RESULTS),$(ECO_SLICE_REPORTS),\
+	  $(SLOW_CELL_LIBS) $(MEMORY_LIBS),,eco_slice.tcl)
+	$(SLICE_FLOW) FLOW_VARIANT=$(ECO) do-6_report do-gds
+
+eco-engine: engine-final
+	$(call eco_edit,pws_engine,$(ENGINE_RESULTS)/6_final,$(ECO_ENGINE_RESULTS),$(ECO_ENGINE_REPORTS),\
+	  $(SLOW_CELL_LIBS) $(SLICE_SLOW_LIB),,eco_engine.tcl)
+	$(ENGINE_FLOW) FLOW_VARIANT=$(ECO) SLICE_GDS=$(ECO_SLICE_RESULTS)/6_final.gds do-6_report do-gds
