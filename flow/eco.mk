@@ -61,13 +61,43 @@ define eco_edit
 	cp $(2).sdc $(3)/6_final.sdc
 endef
 
+# The start databases are release 1.2's, which the sign-off chain rebuilds
+# first (Makefile); the edits only check that they are there.
 .PHONY: eco-slice eco-engine
-eco-slice: slice-final
+eco-slice:
+	@test -f $(SLICE_RESULTS)/6_final.odb || { echo "no routed slice to start from"; exit 1; }
 	$(call eco_edit,pws_slice,$(SLICE_RESULTS)/6_final,$(ECO_SLICE_RESULTS),$(ECO_SLICE_REPORTS),\
 	  $(SLOW_CELL_LIBS) $(MEMORY_LIBS),,eco_slice.tcl)
 	$(SLICE_FLOW) FLOW_VARIANT=$(ECO) do-6_report do-gds
 
-eco-engine: engine-final
+# The top's edit and final report read the ECO'd slice's views.
+eco-engine: SLICE_VIEWS = $(ECO_SLICE_VIEWS)
+eco-engine: SLICE_GDS = $(ECO_SLICE_RESULTS)/6_final.gds
+eco-engine:
+	@test -f $(ENGINE_RESULTS)/6_final.odb || { echo "no routed top to start from"; exit 1; }
+	@test -f $(SLICE_SLOW_LIB) || { echo "no views of the ECO'd slice"; exit 1; }
 	$(call eco_edit,pws_engine,$(ENGINE_RESULTS)/6_final,$(ECO_ENGINE_RESULTS),$(ECO_ENGINE_REPORTS),\
 	  $(SLOW_CELL_LIBS) $(SLICE_SLOW_LIB),,eco_engine.tcl)
-	$(ENGINE_FLOW) FLOW_VARIANT=$(ECO) SLICE_GDS=$(ECO_SLICE_RESULTS)/6_final.gds do-6_report do-gds
+	$(ENGINE_FLOW) FLOW_VARIANT=$(ECO) do-6_report do-gds
+
+# Views of the ECO'd slice for the top, from its sign-off extraction.
+.PHONY: eco-slice-abstract
+eco-slice-abstract:
+	$(MAKE) -f $(FLOW_MAKEFILE) slice-abstract SLICE_RESULTS=$(ECO_SLICE_RESULTS) SLICE_VIEWS=$(ECO_SLICE_VIEWS) \
+	  SLICE_VIEW_EXTRACTION=$(PROJECT_DIR)/build/signoff/pws_slice-$(ECO)/parasitics
+
+# PICTURES
+# Each ECO'd level's placement, with the ECO's cells (eco_g_* and the added
+# write data registers) marked.
+ECO_MARKS = 'eco_g_*' '*request_wdata*'
+
+.PHONY: eco-slice-image eco-engine-image
+eco-slice-image:
+	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/eco_image.py --def $(ECO_SLICE_RESULTS)/6_final.def \
+	  --lefs $(filter-out %tech_1x_201209.lef,$(CELL_LEFS)) $(MEMORY_LEFS) --mark $(ECO_MARKS) --margin 0.6 \
+	  --pixels 800 --output $(ECO_SLICE_REPORTS)/pws_slice-$(ECO).png 2>&1 | grep -v "^Warning"
+
+eco-engine-image:
+	$(PYTHON_EXE) $(PROJECT_DIR)/scripts/eco_image.py --def $(ECO_ENGINE_RESULTS)/6_final.def \
+	  --lefs $(filter-out %tech_1x_201209.lef,$(CELL_LEFS)) $(ECO_SLICE_VIEWS)/pws_slice.lef --mark $(ECO_MARKS) \
+	  --margin 1.5 --pixels 1400 --output $(ECO_ENGINE_REPORTS)/pws_engine-$(ECO).png 2>&1 | grep -v "^Warning"

@@ -283,7 +283,6 @@ def slice_points(netlist, out):
     conditions = {name: 0 for name in ("eval_cond", "after_cond", "eval_line_cond")}
     control = {"eval_arm": 0, "eval_forward": 0}
     met = 0
-    masked = 0
     for position in range(WIDTH):
         w = rng.getrandbits(64) & rng.getrandbits(64)
         kind = rng.randrange(6)
@@ -307,7 +306,6 @@ def slice_points(netlist, out):
             codes["after_cond"] if flags["eval_forward"] else codes["eval_line_cond"])
         result = [v == w, v >= w, v != w, (v & w) == w][condition]
         met |= int(result) << position
-        masked |= int((v & w) == w) << position
         for bit in range(64):
             value[bit] |= ((v >> bit) & 1) << position
             operand[bit] |= ((w >> bit) & 1) << position
@@ -334,15 +332,6 @@ def slice_points(netlist, out):
         out.write(f"  {{{net} {int(inverted)}}}\n")
     out.write("}\n")
     print(f"met: {len(found)} root net(s): {found}")
-    masked_found = roots(netlist, matches(nets, masked))
-    if not masked_found:
-        raise PointError("no net carries the old MASKED term, (v AND w) = w")
-    out.write("# nets that carry the old MASKED term, as (net, inverted)\n")
-    out.write("set eco_masked_nets {\n")
-    for net, inverted in masked_found:
-        out.write(f"  {{{net} {int(inverted)}}}\n")
-    out.write("}\n")
-    print(f"old MASKED term: {len(masked_found)} root net(s): {masked_found}")
 
 
 def engine_points(netlist, out):
@@ -372,7 +361,7 @@ def engine_points(netlist, out):
     any_strobe = strobe[0] | strobe[1] | strobe[2] | strobe[3]
     write_enable = execute & write_request & any_strobe
     reset = values["u_clkrst.core_reset"]
-    out.write("# each counter's write strobe, as (net, inverted)\n")
+    out.write("# each counter's write strobe, alone or with the reset, as (net, inverted)\n")
     for counter in range(10):
         selected = MASK
         for bit in range(10):
@@ -381,7 +370,11 @@ def engine_points(netlist, out):
         write = write_enable & selected
         if write == 0:
             raise PointError(f"counter {counter}: no pattern writes it")
-        found = roots(netlist, matches(nets, write))
+        # Synthesis may keep the strobe alone or joined with the reset.
+        for form, reference in (("write", write), ("clear", write | reset)):
+            found = roots(netlist, matches(nets, reference))
+            if found:
+                break
         if len(found) != 1:
             raise PointError(f"counter {counter}: {len(found)} nets carry its write strobe: {found}")
         net, inverted = found[0]
@@ -391,8 +384,8 @@ def engine_points(netlist, out):
             cell, instance, pins = netlist.register(register)
             if nets[pins["D"]] & (reset | write):
                 raise PointError(f"{register}: its next value is not 0 under reset or a write")
-        out.write(f"set eco_counter_write({counter}) {{{net} {int(inverted)}}}\n")
-        print(f"counter {counter}: write strobe {net} inverted {inverted}")
+        out.write(f"set eco_counter_{form}({counter}) {{{net} {int(inverted)}}}\n")
+        print(f"counter {counter}: {form} {net} inverted {inverted}")
 
     # The write data handshake loads the kept write data registers.
     wvalid = nets["s_axi_wvalid"]

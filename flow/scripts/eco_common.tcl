@@ -206,10 +206,15 @@ proc eco_register_centre {names} {
 }
 
 # A new cell with its pins joined to the nets given ({pin net} pairs); the
-# output net is made here unless it exists.
+# output net is made here unless it exists. A gate is named after its output
+# net with the prefix eco_g_ in place of eco_, because netlist readers
+# refuse a cell and a net of one name.
 proc eco_cell {name master connections} {
     global eco_new_nets eco_touched_nets
     set block [ord::get_db_block]
+    if {[string match eco_* $name]} {
+        set name eco_g_[string range $name 4 end]
+    }
     set db_master [[ord::get_db] findMaster $master]
     if {$db_master eq "NULL"} {
         eco_error "no cell $master in the libraries"
@@ -234,9 +239,13 @@ proc eco_cell {name master connections} {
 
 # Moves every load pin of one net to another.
 proc eco_move_loads {from to} {
-    global eco_touched_nets
+    global eco_touched_nets eco_new_nets
     set source [eco_net $from]
-    set target [eco_net $to]
+    set target [[ord::get_db_block] findNet $to]
+    if {$target eq "NULL"} {
+        set target [odb::dbNet_create [ord::get_db_block] $to]
+        lappend eco_new_nets $to
+    }
     set moved 0
     foreach iterm [$source getITerms] {
         if {[$iterm isOutputSignal]} {

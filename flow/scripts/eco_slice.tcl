@@ -20,14 +20,20 @@ eco_index_registers
 eco_index_rows
 
 # CUT POINT
-# eco_points.py names the one net that carries the old MASKED term, found by
-# its function of the word and operand registers.
+# eco_points.py names the one net that carries the condition's result, met,
+# found by its function of the word, operand and condition registers.
+# Synthesis shares terms between the four conditions, so the old MASKED
+# term has no net of its own that could be swapped; met is chosen anew
+# where condition 3 is selected.
 source $::env(ECO_POINTS)
-if {[llength $eco_masked_nets] != 1} {
-    eco_error "expected one net of the old MASKED term, got $eco_masked_nets"
+if {[llength $eco_met_nets] != 1} {
+    eco_error "expected one net of the condition's result, got $eco_met_nets"
 }
-lassign [lindex $eco_masked_nets 0] old_term old_inverted
-eco_net $old_term
+lassign [lindex $eco_met_nets 0] old_met old_inverted
+eco_net $old_met
+if {$old_inverted} {
+    eco_error "the condition's result is found only inverted ($old_met)"
+}
 
 global_route -start_incremental
 
@@ -58,9 +64,6 @@ foreach width {4 4 4} {
         set net eco_masked_or${level}_$group
         set connections [list A [lindex $inputs 0] B [lindex $inputs 1] C [lindex $inputs 2] D [lindex $inputs 3] Y $net]
         set master OR4x1_ASAP7_75t_L
-        if {$level == 2 && $old_inverted} {
-            set master NOR4xp75_ASAP7_75t_L
-        }
         set inst [eco_cell $net $master $connections]
         eco_place $inst {*}[eco_centre $inputs]
         lappend next_nets $net
@@ -70,10 +73,43 @@ foreach width {4 4 4} {
 }
 set new_term [lindex $level_nets 0]
 
-# The old term's loads take the new one; the old term's cone is left
-# driving nothing but the flow's own loads, if any.
-set moved [eco_move_loads $old_term $new_term]
-puts "ECO: $moved loads of $old_term moved to $new_term"
+# CONDITION 3
+# condition = eval_arm ? eval_cond : (eval_forward ? after_cond : eval_line_cond),
+# each bit built in low polarity from the registers' QN.
+set arm_low [eco_register_net u_wait_eval.eval_arm QN]
+set forward_low [eco_register_net u_wait_eval.eval_forward QN]
+set condition_registers [list u_wait_eval.eval_arm u_wait_eval.eval_forward]
+foreach bit {0 1} {
+    foreach name {eval_cond after_cond eval_line_cond} {
+        lappend condition_registers u_wait_eval.$name\[$bit\]
+    }
+}
+set centre [eco_register_centre $condition_registers]
+eco_place [eco_cell eco_arm INVx1_ASAP7_75t_L [list A $arm_low Y eco_arm]] {*}$centre
+eco_place [eco_cell eco_forward INVx1_ASAP7_75t_L [list A $forward_low Y eco_forward]] {*}$centre
+foreach bit {0 1} {
+    set after_low [eco_register_net u_wait_eval.after_cond\[$bit\] QN]
+    set line_low [eco_register_net u_wait_eval.eval_line_cond\[$bit\] QN]
+    set arm_cond_low [eco_register_net u_wait_eval.eval_cond\[$bit\] QN]
+    eco_place [eco_cell eco_line_cond_n_$bit AO22x1_ASAP7_75t_L \
+        [list A1 eco_forward A2 $after_low B1 $forward_low B2 $line_low Y eco_line_cond_n_$bit]] {*}$centre
+    eco_place [eco_cell eco_condition_n_$bit AO22x1_ASAP7_75t_L \
+        [list A1 eco_arm A2 $arm_cond_low B1 $arm_low B2 eco_line_cond_n_$bit Y eco_condition_n_$bit]] {*}$centre
+}
+set driver [[[eco_net $old_met] getFirstOutput] getInst]
+set box [$driver getBBox]
+set met_centre [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+eco_place [eco_cell eco_masked_chosen NOR2x1_ASAP7_75t_L \
+    [list A eco_condition_n_0 B eco_condition_n_1 Y eco_masked_chosen]] {*}$met_centre
+eco_place [eco_cell eco_masked_other OR2x2_ASAP7_75t_L \
+    [list A eco_condition_n_0 B eco_condition_n_1 Y eco_masked_other]] {*}$met_centre
+
+# NEW RESULT
+# met's loads move to met = condition 3 ? new term : old met.
+set moved [eco_move_loads $old_met eco_met]
+eco_place [eco_cell eco_met AO22x2_ASAP7_75t_L \
+    [list A1 eco_masked_chosen A2 $new_term B1 eco_masked_other B2 $old_met Y eco_met]] {*}$met_centre
+puts "ECO: $moved loads of $old_met moved to eco_met"
 
 # ROUTING
 global_connect
@@ -95,7 +131,7 @@ set report [open $::env(ECO_REPORT) w]
 puts $report "cells added [llength $eco_placed]"
 puts $report "fillers removed $eco_removed_fillers"
 puts $report "nets rerouted [llength $rerouted]"
-puts $report "loads moved $moved from $old_term to $new_term"
+puts $report "loads moved $moved from $old_met to eco_met"
 foreach name $eco_placed {
     set inst [[ord::get_db_block] findInst $name]
     puts $report "cell $name [[$inst getMaster] getName] [$inst getLocation]"
