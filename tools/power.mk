@@ -3,6 +3,8 @@ POPPY            ?= poppy
 POWER_SEED       ?= 1
 POWER_PERIOD_NS  ?= 1.2048
 POWER_PLUSARGS   ?= +test=workload
+# the folder that holds rtl/ and tb/: the project, or an ECO's patched copy
+POWER_SOURCE     ?= $(PROJECT_DIR)
 
 # $(call power_workload,NETLISTS,CELL_MODELS,FOLDER) runs the workload on
 # the gate netlists and leaves FOLDER/workload.log and the whole run's
@@ -12,7 +14,7 @@ POWER_PLUSARGS   ?= +test=workload
 # stops on the kit's own Verilog models (unnamed primitive instances), so
 # the cells come from their Liberty functions.
 define power_workload
-	cd $(PROJECT_DIR) && $(POPPY) sim --threads 1 --build-threads $(CHECK_THREADS) --cache $(3)/poppy-cache \
+	cd $(POWER_SOURCE) && $(POPPY) sim --threads 1 --build-threads $(CHECK_THREADS) --cache $(3)/poppy-cache \
 	  rtl/pws_pkg.sv $(1) $(2) -f tb/pws_engine_tb.f --top pws_engine_tb --seed $(POWER_SEED) \
 	  --two-state=random:$(POWER_SEED) --two-state-module pws_engine \
 	  $(POWER_PLUSARGS) +period_ns=$(POWER_PERIOD_NS) -vcd $(3)/workload.vcd > $(3)/workload.log 2>&1; \

@@ -11,9 +11,11 @@ SIM_THREADS   ?= 2
 SIM_PERIOD_NS ?= 1.2048
 SIM_SEED      ?= 1
 SIM_CELLS     ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-SIM_RTL       := rtl/pws_pkg.sv $(filter-out rtl/pws_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# SIM_SOURCE holds rtl/ and tb/: the project, or the patched copy of an ECO.
+SIM_SOURCE    ?= .
+SIM_RTL       := $(SIM_SOURCE)/rtl/pws_pkg.sv $(filter-out $(SIM_SOURCE)/rtl/pws_pkg.sv,$(sort $(wildcard $(SIM_SOURCE)/rtl/*.sv)))
 SIM_BENCH     := $(shell cat tb/pws_engine_tb.f)
-SIM_MODELS    := tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv
+SIM_MODELS    := $(SIM_SOURCE)/tb/models/fakeram_256x64.sv $(SIM_SOURCE)/tb/models/fakeram_256x128.sv
 
 # One entry a run; a comma stands for a space between plusargs.
 SIM_RUNS ?= test=workload test=order test=allocate test=snoop test=gating test=reset test=axi \
@@ -74,7 +76,7 @@ bench-poppy4:
 xcheck:
 	@mkdir -p $(SIM_DIR)
 	$(POPPY) sim --threads 1 --build-threads $(SIM_THREADS) --cache $(SIM_DIR)/poppy-cache \
-	  $(SIM_RTL) $(SIM_CELLS) $(SIM_MODELS) tb/pws_engine_xcheck_tb.sv \
+	  $(SIM_RTL) $(SIM_CELLS) $(SIM_MODELS) $(SIM_SOURCE)/tb/pws_engine_xcheck_tb.sv \
 	  --top pws_engine_xcheck_tb --seed $(SIM_SEED) $(POPPY_GENERATION) > $(SIM_DIR)/xcheck.log 2>&1 \
 	  || (grep -m 10 -E "MISMATCH|BENCH FAIL|error" $(SIM_DIR)/xcheck.log; exit 1)
 	@tail -n 1 $(SIM_DIR)/xcheck.log
@@ -90,6 +92,9 @@ SCAN_STAGE        ?= 3_place
 SCAN_SLICE_BASE   ?= build/pws_slice/results/asap7/pws_slice/base
 SCAN_ENGINE_BASE  ?= build/pws_engine/results/asap7/pws_engine/base
 SCAN_SLICE_LEF    ?= build/pws_slice/views/pws_slice.lef
+# The chains of an ECO'd level are those of its start.
+SCAN_SLICE_CHAINS  ?= $(SCAN_SLICE_BASE)/scan_chains.txt
+SCAN_ENGINE_CHAINS ?= $(SCAN_ENGINE_BASE)/scan_chains.txt
 SCAN_LEFS         := $(SCAN_KIT)/lef/asap7_tech_1x_201209.lef \
                      $(foreach flavour,L R SL,$(SCAN_KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
                      $(SCAN_KIT)/lef/fakeram_256x64.lef $(SCAN_KIT)/lef/fakeram_256x128.lef
@@ -130,11 +135,11 @@ $(SCAN_DIR)/cells.v: scripts/scan_shift_bench.py
 scan-shift-slice: $(SCAN_DIR)/cells.v
 	$(call scan_netlist,$(SCAN_SLICE_BASE)/$(SCAN_STAGE).def,$(SCAN_DIR)/slice/netlist.v,$(SCAN_LEFS))
 	$(SCAN_BENCH) bench --netlist $(SCAN_DIR)/slice/netlist.v --top pws_slice \
-	  --report $(SCAN_SLICE_BASE)/scan_chains.txt --clock clk $(SCAN_HOLD) --output $(SCAN_DIR)/slice/scan_shift_tb.sv
+	  --report $(SCAN_SLICE_CHAINS) --clock clk $(SCAN_HOLD) --output $(SCAN_DIR)/slice/scan_shift_tb.sv
 	@$(call scan_shift,$(SCAN_DIR)/slice,$(SCAN_DIR)/slice/netlist.v,$(SCAN_DIR)/slice/shift.log) \
 	  || { grep -v warning $(SCAN_DIR)/slice/shift.log | tail -15; exit 1; }
 	@grep -E "^chain|^SCAN" $(SCAN_DIR)/slice/shift.log
-	$(SCAN_BENCH) cut --netlist $(SCAN_DIR)/slice/netlist.v --report $(SCAN_SLICE_BASE)/scan_chains.txt \
+	$(SCAN_BENCH) cut --netlist $(SCAN_DIR)/slice/netlist.v --report $(SCAN_SLICE_CHAINS) \
 	  --chain 1 --output $(SCAN_DIR)/slice/netlist_cut.v
 	$(call scan_shift_fails,$(SCAN_DIR)/slice,$(SCAN_DIR)/slice/netlist_cut.v)
 
@@ -144,12 +149,12 @@ scan-shift-slice: $(SCAN_DIR)/cells.v
 scan-shift-engine: scan-shift-slice
 	$(call scan_netlist,$(SCAN_ENGINE_BASE)/$(SCAN_STAGE).def,$(SCAN_DIR)/engine/netlist.v,$(SCAN_LEFS) $(SCAN_SLICE_LEF))
 	$(SCAN_BENCH) bench --netlist $(SCAN_DIR)/engine/netlist.v --top pws_engine \
-	  --report $(SCAN_ENGINE_BASE)/scan_chains.txt --through-report $(SCAN_SLICE_BASE)/scan_chains.txt \
+	  --report $(SCAN_ENGINE_CHAINS) --through-report $(SCAN_SLICE_CHAINS) \
 	  --through-chains 8 --clock clk --clock axi_aclk $(SCAN_HOLD) --hold axi_aresetn=1 \
 	  --output $(SCAN_DIR)/engine/scan_shift_tb.sv
 	@$(call scan_shift,$(SCAN_DIR)/engine,$(SCAN_DIR)/slice/netlist.v $(SCAN_DIR)/engine/netlist.v,$(SCAN_DIR)/engine/shift.log) \
 	  || { grep -v warning $(SCAN_DIR)/engine/shift.log | tail -15; exit 1; }
 	@grep -E "^chain|^SCAN" $(SCAN_DIR)/engine/shift.log
-	$(SCAN_BENCH) cut --netlist $(SCAN_DIR)/engine/netlist.v --report $(SCAN_ENGINE_BASE)/scan_chains.txt \
+	$(SCAN_BENCH) cut --netlist $(SCAN_DIR)/engine/netlist.v --report $(SCAN_ENGINE_CHAINS) \
 	  --chain 3 --output $(SCAN_DIR)/engine/netlist_cut.v
 	$(call scan_shift_fails,$(SCAN_DIR)/engine,$(SCAN_DIR)/slice/netlist.v $(SCAN_DIR)/engine/netlist_cut.v)
