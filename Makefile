@@ -39,11 +39,13 @@ test:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-ci-bench-slice:
-	signoff run signoff/pws_slice.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/slice_bench
+# The bench, coverage and mutants run on the released design, the patched
+# copy of ECO 1; the frozen bench of release 1.2 is not repeated.
+ci-bench-slice: eco-source
+	signoff run signoff/pws_slice-$(ECO).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/slice_bench
 
-ci-bench-engine:
-	signoff run signoff/pws_engine.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/engine_bench
+ci-bench-engine: eco-source
+	signoff run signoff/pws_engine-$(ECO).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/engine_bench
 
 ci-slice-place: slice-ci-place
 
@@ -92,7 +94,7 @@ signoff-engine: base-engine
 
 .PHONY: eco-signoff-slice eco-signoff-engine
 eco-signoff-slice: base-check
-	$(MAKE) eco-slice-reference eco-slice eco-slice-image
+	$(MAKE) eco-slice-reference eco-slice eco-fails eco-slice-image
 	signoff run signoff/pws_slice-$(ECO).toml --out $(SIGNOFF_DIR)/pws_slice-$(ECO) $(SIGNOFF_FLAGS)
 	$(MAKE) eco-slice-abstract
 

@@ -11,6 +11,10 @@ and the test or run that covers it. Cases S4 to S6 were worked through the
 specification and the RTL and are already handled, so their severity is
 none and the fix column gives the reason. Testbench runs are named by their
 ``+test`` argument, and the protocol models by their file in ``model/``.
+Rows E1 to E8 work the two changes of release 1.3 (``MASKED`` on any bit
+of the operand, saturating and loadable counters) through the plan and the
+specification. Their tests are in the bench of ``eco/eco1.patch``, and the
+ECO'd netlists are also proved equal to the patched RTL.
 
 .. list-table::
    :header-rows: 1
@@ -221,3 +225,81 @@ none and the fix column gives the reason. Testbench runs are named by their
      - An arm issues only into a set with no earlier operation in flight.
      - ``pws_pipeline.m``; ``allocate`` (a fire followed by arm misses into
        the set in each of the next six cycles)
+   * - E1
+     - Word 0x0F with a ``MASKED`` wait on 0x10, then four ``ADD`` 1 that
+       merge. The values are 0x10, 0x11, 0x12 and 0x13, and every one has
+       bit 4 set. Evaluated only on the last value, or with the armed bit
+       read before the first fire, the wait would fire late with 0x13, or
+       four times.
+     - none
+     - None needed. Each value of a merged run is evaluated and the first
+       fire clears the armed bit that the rest see (R1), whatever the
+       condition computes. The wait fires once, with 0x10.
+     - ``masked``: a merged run that passes through a firing value
+   * - E2
+     - A ``MASKED`` wait armed on a ``VALID`` word that already has a bit of
+       the operand set (word 0x5, operand 0x4) must fire at the arm; with
+       operand 0x8 it must stay armed. Release 1.2 fired only when every
+       bit was set (0x5 with 0x6 stayed armed, and now fires).
+     - none
+     - The arm evaluates the same met term as an update, so the change of
+       the term covers it.
+     - ``masked``: arm on a ``VALID`` word, with and without a common bit
+   * - E3
+     - A ``MASKED`` wait armed on a missing word fills; the refill installs
+       a value with one operand bit set. Evaluated on the refill only with
+       the old term, the wait would stay armed and the word never notify.
+     - none
+     - The refill install uses the same met term.
+     - ``masked``: refill of a value with and without an operand bit
+   * - E4
+     - A ``MASKED`` wait with a zero operand. Release 1.2 met it at once,
+       since (v AND 0) = 0. Now it is never met, so the wait holds its way
+       until a later arm of the word replaces it, a raced refill runs out
+       of retries or the core is reset, and software that arms it by
+       mistake loses the way until then.
+     - low
+     - Specified as never met (``Interface``, Conditions). No hardware
+       change: a zero operand is a software error, and the way is freed as
+       for any armed wait (``REPLACED``, ``RETRY`` or a reset).
+     - ``masked``: zero operand at arm and under updates, no notification
+   * - E5
+     - ``UPDATES`` at 0xFFFF_FFFE takes two updates in one cycle, and a
+       slice counter at 0xFFFF_FFF9 takes eight events in one cycle. A
+       test of the carry of a single increment would miss both, and the
+       counters would wrap to 0 and 1.
+     - medium
+     - A counter stops at 0xFFFF_FFFF whenever the sum passes it. Because
+       one cycle adds 15 at most, the ECO'd top detects this from bits 31
+       to 4 all set and a carry that clears bit 4, which the equivalence
+       proof against the patched RTL covers for every increment.
+     - ``counters``: presets near the top with one and with several events
+       a cycle; equivalence of the ECO'd top
+   * - E6
+     - A write to ``UPDATES`` in the cycle that an update is counted. The
+       counter could take the written value plus one, or the old count
+       plus one in the bytes not written.
+     - none
+     - Specified: the event of the write's cycle is lost, and the bytes not
+       written keep the value from before that cycle.
+     - ``counters``: a load and an event in one cycle
+   * - E7
+     - A write of 0x0000_00AB with ``wstrb`` 0001 to a counter at
+       0x1234_5678 must give 0x1234_56AB. Release 1.2 stored only the write
+       data bits that ``CTRL`` reads, so the other 29 bits had no register
+       to load from.
+     - medium
+     - The ECO adds the 29 write data registers in the AXI domain, loaded
+       on the write data handshake as the kept ones are. They reach the
+       core domain only while the request is pending and held, as the
+       other request fields do.
+     - ``counters``: partial ``wstrb`` loads and a clear by writing 0;
+       ``crossings`` and ``equiv`` of the ECO'd top
+   * - E8
+     - A read of a counter presented with a write to it. Served in the
+       other order, or in one cycle, the read would return the count from
+       before the write.
+     - none
+     - Requests are served one at a time and a write goes first, so the
+       read returns the loaded value and any events counted after it.
+     - ``counters``: a write and a read presented together

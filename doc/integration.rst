@@ -206,6 +206,16 @@ The insertion rose by about 70 ps at SS from release 1.1, since most
 registers now sit behind clock gates that synthesis added, and the tree
 spreads wider for the same reason.
 
+Two figures are the starting point for the chip's clock plan. The block's
+registers sit about 600 ps of insertion behind the pins at SS (the table
+above, 491.6 to 630.7 ps on ``clk``), and the clock network draws 15.7 of
+the engine's 40.8 mW at full load and 2.3 of its 4.3 mW idle (``make
+power-breakdown`` on release 1.2, ``runs/release-1.2.rst``). A chip tree
+that reaches the pins late, or whose own power counts against the same
+budget, should plan with both. Release 1.3 leaves both trees as they were:
+its ECO adds 29 write data registers to the AXI tree's four leaves and no
+clock cell.
+
 .. list-table:: Pulse widths and the shift hop, release 1.2
    :header-rows: 1
 

@@ -176,7 +176,11 @@ from the vector as entries free. An arm that misses when no entry is free is
 handled the same way, so neither a snoop nor an arm ever waits for an entry,
 and refill data queued behind an arm can always free one. ``REFILL_DEPTH``
 can then be set anywhere from 4 to 16, and it moves the slice's size most.
-It is set from the first synthesis to bring the slice nearest 24,000 cells.
+It was set from the first synthesis to bring the slice nearest 24,000 cells,
+and stays at 8. The planned slice size is now 20,000 cells, from release
+1.2's synthesis (19,963 cells): there synthesis puts the registers that share
+an enable behind clock gates, which take the place of 2,807 AND-OR cells
+that held register values, so the slice shrank with no change of function.
 
 Top
 ---

@@ -80,6 +80,23 @@ eco-engine:
 	  $(SLOW_CELL_LIBS) $(SLICE_SLOW_LIB),,eco_engine.tcl)
 	$(ENGINE_FLOW) FLOW_VARIANT=$(ECO) do-6_report do-gds
 
+# The edit must stop on a cut point that the database lacks.
+.PHONY: eco-fails
+eco-fails:
+	@test -f $(ECO_SLICE_RESULTS)/eco_points.tcl || { echo "run eco-slice first"; exit 1; }
+	@mkdir -p $(ECO_BUILD)/fails
+	sed -E 's/\{_[0-9]+_ 0\}/{no_such_net 0}/' $(ECO_SLICE_RESULTS)/eco_points.tcl > $(ECO_BUILD)/fails/eco_points.tcl
+	@grep -q no_such_net $(ECO_BUILD)/fails/eco_points.tcl
+	@FLOW_SCRIPTS_DIR=$(FLOW_SCRIPTS) ECO_START=$(SLICE_RESULTS)/6_final.odb ECO_POINTS=$(ECO_BUILD)/fails/eco_points.tcl \
+	  ECO_TARGET=$(ECO_BUILD)/fails/6_1_fill.odb ECO_REPORT=$(ECO_BUILD)/fails/eco_cells.txt \
+	  ECO_LIBS="$(SLOW_CELL_LIBS) $(MEMORY_LIBS)" ECO_SDC=$(SLICE_RESULTS)/6_final.sdc PLATFORM_DIR=$(ASAP7_DIR) \
+	  $(PNR_EXE) -no_init -threads 2 -exit $(FLOW_SCRIPTS)/eco_slice.tcl > $(ECO_BUILD)/fails/eco_edit.log 2>&1; status=$$?; \
+	grep -h "^ECO ERROR" $(ECO_BUILD)/fails/eco_edit.log; \
+	if [ $$status -eq 0 ] || ! grep -q "^ECO ERROR: no net no_such_net" $(ECO_BUILD)/fails/eco_edit.log \
+	   || [ -f $(ECO_BUILD)/fails/6_1_fill.odb ]; then \
+	  echo "the edit did not stop on a missing net"; exit 1; fi; \
+	echo "the edit stops on a missing net, as it must"
+
 # Views of the ECO'd slice for the top, from its sign-off extraction.
 .PHONY: eco-slice-abstract
 eco-slice-abstract:

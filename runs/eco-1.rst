@@ -48,3 +48,79 @@ was written after that trial and before the top's first run.
      - about 1,500: some 810 new nets, the 320 old next-value nets, the
        320 counter outputs, the request fields, strobes, reset, clock and
        write data port nets; bound 2,000
+
+Cut points
+----------
+
+Synthesis names no combinational net, so ``scripts/eco_points.py`` finds
+each cut point by its function. It reads the frozen routed netlist and the
+cells' Liberty functions, sets the registers named in the RTL to 4,096
+drawn states (drawn so that each condition, strobe and handshake is true
+about half the time), and keeps the nets that equal the wanted function or
+its complement and are not a buffered copy of another such net.
+
+* Slice: one net, ``_09876_``, carries met (the selected condition's
+  result). One net, ``_09833_``, carries the old MASKED term.
+* Top: one net for each counter carries its write strobe joined with the
+  core reset (``_16553_`` for ``UPDATES``); no net carries the strobe
+  alone. One net, ``_14539_``, carries the write data handshake. Synthesis
+  kept write data registers for bits 0, 8 and 9 only.
+
+Each edit script stops with ``ECO ERROR`` when a named register, net, pin
+or cell is missing; ``make eco-fails`` runs the slice's edit on a copy of
+its cut points with the net renamed and passes only when the edit stops
+there and writes no database.
+
+Trials
+------
+
+The edits were tried on the rebuilt release 1.2 databases and judged on the
+flow's final report (slow corner, its own extraction) and by sign-off's
+equivalence check before any full run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - result
+     - change that followed
+   * - slice: 32 OAI22 over bit pairs and an OR tree, loads of the old
+       MASKED term moved to the new one
+     - worst setup -3.5 ps (release 1.2 +5.2): the word register
+       ``result_value[0]`` (SDFHx1, QN) went from 0.7 to 1.8 fF and 13 ps
+       slower on its path to the data memory
+     - a NOR2 of the smallest input for each bit, beside its word register
+   * - slice: 64 NOR2 and an OR tree of 21, same cut
+     - worst setup +4.0 ps, but equivalence failed on 808 registers:
+       synthesis shares terms between the conditions, so the old MASKED
+       net is not only MASKED
+     - met chosen anew: condition 3 ? new term : old met, with the
+       condition decoded from its registers (AO22 and nine cells more)
+   * - slice: the same bit products, met chosen anew
+     - equivalence passes; worst setup +3.8 ps
+     - kept
+   * - top: saturation from old bit 31, reset register output loading the
+       counters' write terms, the added write data registers on one clock
+       leaf
+     - worst setup -97.9 ps at the counters (old bit 31 ends the adder's
+       carry chain, and the saturation term then drives 32 bits), worst
+       hold -39.5 ps at the added registers
+     - saturation from bits 31 to 4 and old bit 4; a hold buffer on each
+       added write data input
+   * - top: those changes
+     - worst setup -22.4 ps at ``u_column_0.col_snp_wake[0]``: the core
+       reset register's output, which leads the reset tree, lost 125 ps
+       under ten new loads
+     - one buffer beside the reset register drives the counters
+   * - top: that change
+     - setup +12.05 ps, hold +3.40 ps at FF at the added register
+       ``request_wdata[11]`` behind its HB2 buffer
+     - HB3 in place of HB2
+   * - top: that change
+     - setup +12.05 ps, hold +8.89 ps at the kept register
+       ``request_wdata[8]``, whose clock leaf now drove 29 more flops
+     - the added registers dealt to the four AXI leaves, seven or eight a
+       leaf of some twenty
+   * - top: that change
+     - setup +12.05 ps, hold +12.81 ps (release 1.2 +12.06, +12.84)
+     - kept
