@@ -71,24 +71,30 @@ ci-floorplan-fails: check-floorplan-fails
 # passing run.
 SIGNOFF_DIR := build/signoff
 
-.PHONY: signoff signoff-slice signoff-engine base-engine base-check views
+.PHONY: signoff signoff-slice signoff-engine base-slice base-engine base-check views
 # The top is built on the slice's views written from sign-off's extraction,
 # one corner a run, so that its tree balances against the slice's real
 # insertion. The flow's own extraction gives about 13 ps less.
 SIGNOFF_FLAGS ?=
 
-signoff-slice:
+# Release 1.2's top is rebuilt on the slice's views from sign-off's
+# extraction, which base-slice runs alone; the check of the final DEFs shows
+# that the views were the release's.
+base-slice:
 	$(MAKE) slice-final slice-image
-	signoff run signoff/pws_slice.toml --out $(SIGNOFF_DIR)/pws_slice $(SIGNOFF_FLAGS)
+	signoff run signoff/pws_slice.toml --only parasitics --out $(SIGNOFF_DIR)/pws_slice -j 12
 	$(MAKE) slice-abstract SLICE_VIEW_EXTRACTION=$(abspath $(SIGNOFF_DIR)/pws_slice/parasitics)
 
-base-engine: signoff-slice
+# Release 1.2's own sign-off of each level, which the ECO chain does not need.
+signoff-slice: base-slice
+	signoff run signoff/pws_slice.toml --out $(SIGNOFF_DIR)/pws_slice $(SIGNOFF_FLAGS)
+
+base-engine: base-slice
 	$(MAKE) engine-final engine-image
 
 base-check: base-engine
 	sha256sum --check runs/release-1.2.sha256
 
-# Release 1.2's own sign-off of the top, which the ECO chain does not need.
 signoff-engine: base-engine
 	signoff run signoff/pws_engine.toml --out $(SIGNOFF_DIR)/pws_engine $(SIGNOFF_FLAGS)
 
