@@ -18,7 +18,8 @@ report = "build/signoff/pws_slice-eco1/report.json"
 [frozen]
 start = "build/pws_engine/results/asap7/pws_engine/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "ECO 1 on release 1.2's routed top: gates and the write data registers added in free sites, no start cell moved"
+except = ["u_axi.request_wdata*"]
+reason = "ECO 1 on release 1.2's routed top: gates added in free sites, no start cell moved; the 29 write data registers that synthesis of release 1.2 dropped are added as sinks of the AXI tree's leaves, and no clock cell changes"
 
 # bounds from the estimate in runs/eco-1.rst, written before the first ECO run
 [[goal]]

@@ -110,6 +110,20 @@ for {set bit 0} {$bit < 32} {incr bit} {
 }
 eco_index_registers
 
+# Each write data bit and each strobe reaches the ten counters through one
+# buffer beside its register, since the registers' QN (x1) drove the ten
+# loads and the wire to u_csr with 0.43 ns of slew, over the 0.32 ns limit.
+for {set bit 0} {$bit < 32} {incr bit} {
+    set wdata_far($bit) eco_wdata_far_n_$bit
+    eco_place [eco_cell eco_wdata_far_n_$bit BUFx4f_ASAP7_75t_R [list A $wdata_low($bit) Y $wdata_far($bit)]] \
+        {*}[eco_register_centre [list u_axi.request_wdata\[$bit\]]]
+}
+for {set byte 0} {$byte < 4} {incr byte} {
+    set strobe_far($byte) eco_wstrb_far_n_$byte
+    eco_place [eco_cell eco_wstrb_far_n_$byte BUFx4f_ASAP7_75t_R [list A $strobe_low($byte) Y $strobe_far($byte)]] \
+        {*}[eco_register_centre [list u_axi.request_wstrb\[$byte\]]]
+}
+
 # COUNTERS
 # With L the write of a selected byte and H the write of another, the next
 # value is (L & wdata) | (H & Q) | old | S: old, the frozen next value, is 0
@@ -139,7 +153,7 @@ for {set counter 0} {$counter < 10} {incr counter} {
         eco_place [eco_cell ${prefix}_load_n_$byte NAND2x1_ASAP7_75t_R \
             [list A ${prefix}_write B $strobe_high($byte) Y ${prefix}_load_n_$byte]] {*}$byte_centre
         eco_place [eco_cell ${prefix}_hold_n_$byte NAND2x1_ASAP7_75t_R \
-            [list A ${prefix}_write B $strobe_low($byte) Y ${prefix}_hold_n_$byte]] {*}$byte_centre
+            [list A ${prefix}_write B $strobe_far($byte) Y ${prefix}_hold_n_$byte]] {*}$byte_centre
     }
 
     # saturation: bits 31 to 4 all ones, old bit 4 clear, and no clear
@@ -174,7 +188,7 @@ for {set counter 0} {$counter < 10} {incr counter} {
         set q_low [eco_register_net u_csr.counter\[$counter\]\[$bit\] QN]
         set here [eco_register_centre [list u_csr.counter\[$counter\]\[$bit\]]]
         eco_place [eco_cell ${prefix}_data_$bit OAI22x1_ASAP7_75t_R \
-            [list A1 ${prefix}_load_n_$byte A2 $wdata_low($bit) B1 ${prefix}_hold_n_$byte B2 $q_low Y ${prefix}_data_$bit]] {*}$here
+            [list A1 ${prefix}_load_n_$byte A2 $wdata_far($bit) B1 ${prefix}_hold_n_$byte B2 $q_low Y ${prefix}_data_$bit]] {*}$here
         eco_place [eco_cell ${prefix}_next_$bit OR3x1_ASAP7_75t_SL \
             [list A ${prefix}_data_$bit B $old C ${prefix}_full Y ${prefix}_next_$bit]] {*}$here
         $d_pin disconnect
