@@ -7,11 +7,17 @@ ASAP7 for an 830 MHz core clock. It is the top level with the eight
 specified in *Interface*, and these notes give what placing, powering and
 timing the block needs beyond that.
 
+Release 1.3 is release 1.2 with the functional ECO of ``runs/eco-1.rst``
+(``MASKED`` on any bit of the operand, saturating and loadable event
+counters). The ECO added cells in free sites and moved none, so the
+outline, the pins and their order, the abstract (the slice's LEF is byte
+for byte release 1.2's) and the clock trees stand as in release 1.2, and
+the hand-off set of ``make views`` is written from the ECO'd databases.
 Figures taken from the layout are those of release 1.2, the build of
-commit 8edc6af (runs slice-36 and engine-38, ``runs/release-1.2.rst``).
-Each stands in a table that names its run, and the tables are renewed
-whenever the block is signed off again; the tables that still name an
-earlier release were not measured again on release 1.2.
+commit 8edc6af (runs slice-36 and engine-38, ``runs/release-1.2.rst``),
+unless a table names release 1.3 (``runs/release-1.3.rst``). Each stands
+in a table that names its run; the tables that name an earlier release
+were not measured again since.
 
 Hand-off views
 --------------

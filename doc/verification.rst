@@ -42,7 +42,11 @@ Runs
 ----
 
 Each run is one ``+test`` argument. Times are for Verilator on one thread,
-and all nine runs together take about 7 s. The directed tests added for
+and all nine runs of release 1.2 together take about 7 s. Release 1.3's
+bench is that of ``eco/eco1.patch``, which the build applies to a copy of
+``tb/``: it adds the runs ``masked`` and ``counters`` and holds the model,
+``order`` and ``axi`` to the new ``MASKED`` and counter rules, so it has
+eleven runs, about 5 s together under sign-off. The directed tests added for
 design review rows S4 and S5 and for slice mutants 12 and 106 also run
 alone, for every slice, as ``same_cycle_updates``, ``second_arm``,
 ``refetch_beside_snoop`` and ``tag_writes_crowd``.
@@ -97,6 +101,22 @@ alone, for every slice, as ``same_cycle_updates``, ``second_arm``,
        counters, ``RETRY_LIMIT`` values, AXI reset alone
      - 10362
      - 0.29
+   * - ``masked`` (release 1.3)
+     - ``MASKED`` at an arm on a ``VALID`` word, at updates and at refills,
+       a zero operand (never met, ended by ``REPLACED``), values with only
+       other bits set, a merged run of ADDs that passes through the first
+       value that meets the wait, and each of the 64 bits alone (every
+       slice)
+     - 41158
+     - 0.28
+   * - ``counters`` (release 1.3)
+     - loads of every counter by byte lane and a write with no strobe, a
+       clear by writing 0, a read presented with a write, saturation of
+       counters preset near the top under one and two events a cycle and
+       of all ten at once, and a load in the cycle of an event, swept over
+       32 cycles from a fixed phase of ``axi_aclk``
+     - 12714
+     - 0.10
    * - ``random`` seed 1
      - eight phases of random mixed traffic with random host stalls
      - 7754

@@ -80,3 +80,13 @@ slice-36r2,2026-12-22,pws_slice,sign-off,23.15,0,12.47,,0,3770.4,19963,"release 
 engine-38r2,2026-12-22,pws_engine,sign-off,24.69,0,10.17,,0,5576.0,22951,"release 1.2: final DEF byte for byte that of engine-38 and engine-38r; SIGNOFF PASS (28 checks, levels, DRC and LVS included), recorded figures equal to engine-38r's; flat timing PASS as engine-38; idle power 40.80 and 4.29 mW (10.5%); figures FAIL on 9,751 repair buffers (limit 6,000); scan shift PASS on the routed netlists; make views VIEW PASS"
 slice-36r2-release,2026-12-22,pws_slice,sign-off,23.15,0,12.47,,0,3770.4,19963,"signoff run --release on the build of 8edc6af: SIGNOFF PASS (28 checks, record compared)"
 engine-38r2-release,2026-12-22,pws_engine,sign-off,24.69,0,10.17,,0,5576.0,22951,"signoff run --release on the build of 8edc6af: SIGNOFF PASS (29 checks, levels, DRC, LVS and record included)"
+slice-36r3,2026-12-22,pws_slice,sign-off,23.15,0,12.47,,0,3770.4,19963,"release 1.2 rebuilt in the working tree on a new machine: final DEF sha256 9cdec22 (runs/release-1.2.sha256), its picture equal to runs/pws_slice.png byte for byte; SIGNOFF PASS (29 checks, record included)"
+engine-38r3,2026-12-22,pws_engine,final,12.06,0,12.84,,,,,"release 1.2's top rebuilt to its final DEF on the slice views of slice-36r3 (flow's report, own extraction); sha256 65ca173, picture equal to runs/pws_engine.png byte for byte; not signed off"
+slice-eco1-a,2026-12-22,pws_slice,ECO routed,-3.49,-3.49,12.72,,,,,"ECO trial: 32 OAI22 over bit pairs, old MASKED term's loads moved to the new term; 43 cells; flow's report: result_value[0] QN 0.7 to 1.8 fF, 13 ps slower to the data memory"
+slice-eco1-b,2026-12-22,pws_slice,ECO routed,3.97,0,12.72,,,,,"ECO trial: 64 NOR2 of the smallest input beside the word registers, same cut; 85 cells; sign-off --only: equiv FAIL (808 registers differ, the old MASKED net is shared by other conditions), frozen, slack, electrical, routing PASS"
+slice-eco1-c,2026-12-22,pws_slice,ECO sign-off,12.25,0,12.47,,0,,19869,"ECO edit as released: met chosen anew on condition 3 (94 cells, 234 nets rerouted, 0 moved); flow's setup +3.81 ps; sign-off in the working tree, bench of eco/eco1.patch: every check run PASS (lock, design, bench, gatesim, coverage, equiv, rtl, frozen, slack, electrical, routing, lvs, crossings and more), setup 12.25 ps (release 1.2: 23.15)"
+engine-eco1-a,2026-12-22,pws_engine,ECO routed,-97.90,-18050,-39.50,,,,,ECO trial on base slice views: saturation from old bit 31 (end of the carry chain) -98 ps at the counters; added write data registers on one leaf without hold buffer -39.5 ps
+engine-eco1-b,2026-12-22,pws_engine,ECO routed,-22.41,,3.41,,,,,"ECO trial: saturation from bits 31 to 4 and old bit 4, HB2 on the write data inputs; the reset register's QN loaded by the counters made u_column_0.col_snp_wake[0] miss by 22.4 ps"
+engine-eco1-c,2026-12-22,pws_engine,ECO routed,12.05,0,8.89,,,,,"ECO trial: one buffer beside the reset register, HB3 on the write data inputs (HB2 left +3.40 ps at FF); hold +8.89 ps at the kept request_wdata[8], whose clock leaf took the 29 added registers"
+engine-eco1-d,2026-12-22,pws_engine,ECO sign-off,,,,,,,,"ECO trial: added registers dealt to the four AXI leaves; flow's setup +12.05, hold +12.81 ps; sign-off --only: equiv, rtl, crossings, slack PASS; frozen FAIL on the 29 added clock sinks, electrical FAIL (443 pins over the 0.32 ns slew: write data and strobe QN driving ten counters); scan shift PASS through every chain of its routed netlists"
+engine-eco1-e,2026-12-22,pws_engine,ECO sign-off,21.85,0,10.57,,,,,"ECO edit as released: a buffer beside each write data and strobe register for the counters (998 cells, 1,690 nets rerouted, 0 moved); added registers listed under [frozen] except; sign-off --only frozen, slack, electrical, routing PASS (working tree); flat timing PASS in all four sessions, idle power 40.86 and 4.31 mW (10.6%); the scan shift passed on the netlists of engine-eco1-d"
