@@ -124,3 +124,110 @@ equivalence check before any full run.
    * - top: that change
      - setup +12.05 ps, hold +12.81 ps (release 1.2 +12.06, +12.84)
      - kept
+
+Result
+------
+
+Both edits as released, from the release 1.3 build (``runs/release-1.3.rst``).
+Flow figures are the flow's final report (SS, own extraction); sign-off
+figures are sign-off's, with its own extraction and every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice, release 1.2
+     - slice, ECO 1
+     - top, release 1.2
+     - top, ECO 1
+   * - cells added, removed, resized, moved
+     - 
+     - 94, 0, 0, 0
+     - 
+     - 998, 0, 0, 0
+   * - nets rerouted
+     - 
+     - 234
+     - 
+     - 1,690
+   * - fillers taken (their sites refilled around the new cells)
+     - 
+     - 89
+     - 
+     - 1,016
+   * - placed cells (sign-off)
+     - 24,445
+     - 24,539
+     - 34,808
+     - 35,806
+   * - setup at SS (sign-off)
+     - +23.1 ps
+     - +12.3 ps
+     - +24.7 ps
+     - +21.9 ps
+   * - hold, worst corner (sign-off)
+     - +12.5 ps
+     - +12.5 ps
+     - +10.2 ps
+     - +10.6 ps
+   * - worst setup and hold in the flow's final report
+     - +5.2, +12.7 ps
+     - +3.8, +12.7 ps
+     - +12.1, +12.8 ps
+     - +12.1, +12.8 ps
+   * - slice power, bench workload (sign-off, memories included)
+     - 30.47 mW
+     - 30.47 mW
+     - 
+     - 
+   * - engine standard cells, full load and idle (idle-power check)
+     - 
+     - 
+     - 40.80, 4.29 mW
+     - 40.86, 4.31 mW
+
+Flat across both levels, the ECO'd design's setup at SS is +11.3 ps
+(release 1.2: +22.2 ps), its hold at FF +12.5 ps (+11.5 ps), and each
+slice's and the AXI registers' clock arrival stays within the 15 ps limit
+(slices -7.4 to -3.4 ps at SS; AXI registers +14.7 ps at SS, +4.0 ps at FF,
+against -4.9 and -10.6 ps in release 1.2). The 29 added write data registers
+load the AXI clock's leaf nets, and every AXI register now arrives about
+19 ps later at SS (median 620.8 ps against 600.9): within the limit by
+0.3 ps, and sign-off's clock checks pass. Flat report:
+``runs/flat-timing-eco1.txt``.
+
+The hand-off views' timing check fails on the 32 write data inputs: the
+top's view reads ``s_axi_wdata`` up to 24.7 ps worse for setup at SS and
+up to 19.1 ps better for hold than the netlists (limits 20 and 5 ps;
+``runs/view-timing-eco1.txt``). In release 1.2 only three of these bits
+were read; now each bit drives a buffer beside each counter's write data
+register. The cause in the view writer was not analysed; an integrator
+must time ``s_axi_wdata`` against the netlists and SPEF.
+
+The slice gave up 10.9 ps of setup: the bit product of the lowest word bit
+is one more load on ``result_value[0]``, whose QN (SDFHx1) starts the carry
+chain of the add to the data memory's write data. The new load was kept to
+the smallest NOR2 input beside the register; the rest would need a larger
+register, which the ECO did not size. The top's counter paths kept their
+margin, since saturation is taken from the counter's upper bits and not
+from the end of its carry chain.
+
+Pictures
+--------
+
+``runs/pws_slice-eco1.png`` and ``runs/pws_engine-eco1.png`` (drawn by
+``scripts/eco_image.py`` from each ECO'd DEF) show the placed cells in grey,
+the macros in blue and the ECO's cells in red. In the slice they stand in
+one column beside the word and operand registers of the atomic stage; in
+the top they stand about ``u_csr`` and ``u_axi`` in the middle of the
+spine.
+
+What failed or was not run
+--------------------------
+
+* The trials above, each as its row says. The first clean-clone build was
+  stopped because its commit lacked the write data buffers (see
+  ``runs/release-1.3.rst``).
+* No routed repair was run: timing met without it at both levels, so the
+  edit scripts end after routing and refill.
+* The added write data registers are outside the scan chains.

@@ -90,3 +90,7 @@ engine-eco1-b,2026-12-22,pws_engine,ECO routed,-22.41,,3.41,,,,,"ECO trial: satu
 engine-eco1-c,2026-12-22,pws_engine,ECO routed,12.05,0,8.89,,,,,"ECO trial: one buffer beside the reset register, HB3 on the write data inputs (HB2 left +3.40 ps at FF); hold +8.89 ps at the kept request_wdata[8], whose clock leaf took the 29 added registers"
 engine-eco1-d,2026-12-22,pws_engine,ECO sign-off,,,,,,,,"ECO trial: added registers dealt to the four AXI leaves; flow's setup +12.05, hold +12.81 ps; sign-off --only: equiv, rtl, crossings, slack PASS; frozen FAIL on the 29 added clock sinks, electrical FAIL (443 pins over the 0.32 ns slew: write data and strobe QN driving ten counters); scan shift PASS through every chain of its routed netlists"
 engine-eco1-e,2026-12-22,pws_engine,ECO sign-off,21.85,0,10.57,,,,,"ECO edit as released: a buffer beside each write data and strobe register for the counters (998 cells, 1,690 nets rerouted, 0 moved); added registers listed under [frozen] except; sign-off --only frozen, slack, electrical, routing PASS (working tree); flat timing PASS in all four sessions, idle power 40.86 and 4.31 mW (10.6%); the scan shift passed on the netlists of engine-eco1-d"
+release-1.3-slice,2026-12-22,pws_slice,ECO sign-off,12.25,0,12.47,,0,3777.17,24539,"release 1.3 build of 7799a8c, clean clone, empty build folder: release 1.2 rebuilt and its DEFs equal to runs/release-1.2.sha256; slice ECO SIGNOFF PASS with --record (28 checks); runs/signoff-pws_slice-eco1.txt"
+release-1.3-engine,2026-12-22,pws_engine,ECO sign-off,21.85,0,10.57,,0,5700.77,35806,"release 1.3 build of 7799a8c: top ECO SIGNOFF PASS with --record (29 checks); flat timing FLAT PASS (+11.3 ps setup SS, +12.5 ps hold FF; AXI registers +14.7 ps against core registers at SS); idle power 10.6%; figures FAIL repair buffers 9,751; view timing FAIL on s_axi_wdata (24.7 ps setup pessimism, 19.1 ps hold optimism at SS); runs/signoff-pws_engine-eco1.txt"
+release-1.3-slice-release,2026-12-22,pws_slice,release sign-off,12.25,0,12.47,,0,3777.17,24539,"signoff run --release in the release build's clone after --record: SIGNOFF PASS (29 checks)"
+release-1.3-engine-release,2026-12-22,pws_engine,release sign-off,21.85,0,10.57,,0,5700.77,35806,"signoff run --release in the release build's clone after --record: SIGNOFF PASS (30 checks)"
