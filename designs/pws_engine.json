@@ -70,6 +70,8 @@
       "+test=gating",
       "+test=reset",
       "+test=axi",
+      "+test=masked",
+      "+test=counters",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

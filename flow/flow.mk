@@ -92,4 +92,3 @@ endef
 include $(PROJECT_DIR)/flow/slice.mk
 include $(PROJECT_DIR)/flow/engine.mk
 include $(PROJECT_DIR)/flow/checks.mk
-include $(PROJECT_DIR)/flow/eco.mk

@@ -202,7 +202,7 @@ module slice_wait_eval
       COND_EQ:     met = value == wait_operand;
       COND_GE:     met = value >= wait_operand;
       COND_NE:     met = value != wait_operand;
-      default:     met = (value & wait_operand) == wait_operand;
+      default:     met = (value & wait_operand) != '0;
     endcase
   end
 

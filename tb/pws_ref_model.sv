@@ -114,8 +114,28 @@ package pws_ref_model_pkg;
       COND_EQ:     return value == operand;
       COND_GE:     return value >= operand;
       COND_NE:     return value != operand;
-      default:     return (value & operand) == operand;
+      default:     return (value & operand) != '0;
     endcase
+  endfunction
+
+  // EVENT COUNTERS
+  // A counter stops at all ones. Adding events one at a time with this stop
+  // gives the same count as adding a whole cycle's events at once.
+  localparam int unsigned COUNT_MAX = 32'hFFFF_FFFF;
+
+  function automatic int unsigned count_up(int unsigned count, int unsigned events = 1);
+    logic [32:0] sum;
+    sum = {1'b0, count} + {1'b0, events};
+    return sum[32] ? COUNT_MAX : sum[31:0];
+  endfunction
+
+  function automatic int unsigned count_load(int unsigned count, logic [31:0] data, logic [3:0] strb);
+    logic [31:0] loaded;
+    loaded = count;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (strb[lane]) loaded[8*lane +: 8] = data[8*lane +: 8];
+    end
+    return loaded;
   endfunction
 
   function automatic string status_name(logic [1:0] status);
@@ -294,7 +314,7 @@ package pws_ref_model_pkg;
       pending_updates[addr]--;
       value = op ? history[addr][$] + operand : operand;
       history[addr].push_back(value);
-      if (counted) count_updates++;
+      if (counted) count_updates = count_up(count_updates);
       count_event(addr);
     endfunction
 
@@ -328,7 +348,7 @@ package pws_ref_model_pkg;
       if (index_live(index)) begin
         mismatch("arm", $sformatf("a free index for the arm of %h", addr), $sformatf("index %0d still live", index));
       end
-      count_arms++;
+      count_arms = count_up(count_arms);
       armed_since_reset[addr] = 1'b1;
       // A wait that replaces another on a FILLING word takes over its refill
       // entry, and with it the races counted so far.
@@ -416,7 +436,7 @@ package pws_ref_model_pkg;
                                       history_text(entry.addr, entry.first_value)),
                      $sformatf("FIRED value %0d", value));
           end
-          count_fires++;
+          count_fires = count_up(count_fires);
         end
         NTF_SET_FULL: begin
           if (entry.others_live < NUM_WAYS) begin
@@ -424,7 +444,7 @@ package pws_ref_model_pkg;
                                       index, hash_slice(entry.addr), hash_set(entry.addr)),
                      $sformatf("SET_FULL with %0d", entry.others_live));
           end
-          count_set_fulls++;
+          count_set_fulls = count_up(count_set_fulls);
         end
         NTF_RETRY: begin
           effective_limit = (entry.limit_at_arm == retry_limit) ? ((retry_limit == 0) ? 1 : retry_limit) : 1;
@@ -432,7 +452,7 @@ package pws_ref_model_pkg;
             mismatch("ntf", $sformatf("RETRY index %0d only after %0d updates or snoops of %h", index, effective_limit, entry.addr),
                      $sformatf("RETRY after %0d", entry.events));
           end
-          count_retries++;
+          count_retries = count_up(count_retries);
         end
         default: begin
           if (!entry.replaceable) begin
@@ -493,7 +513,7 @@ package pws_ref_model_pkg;
       end
       refills[int'(id)] = '{addr: addr, epoch: epoch};
       refill_requests_for[addr] = refill_requests_for.exists(addr) ? refill_requests_for[addr] + 1 : 1;
-      count_refills++;
+      count_refills = count_up(count_refills);
     endfunction
 
     function void refill_answered(refill_id_t id);
@@ -534,7 +554,7 @@ package pws_ref_model_pkg;
       int held;
       int indices [$];
       touch(addr);
-      count_snoops++;
+      count_snoops = count_up(count_snoops);
       held = -1;
       if (live_by_word.exists(addr)) begin
         indices = live_by_word[addr];
@@ -571,7 +591,7 @@ package pws_ref_model_pkg;
       if (snoop.held_wait >= 0 && (!hit || !armed || (snoop.refill_out && refill_outstanding(snoop.addr) && !filling))) begin
         owe_retry(snoop.held_wait, $sformatf("hit %b armed %b filling %b for %h", hit, armed, filling, snoop.addr));
       end
-      if (hit) count_snoop_hits++;
+      if (hit) count_snoop_hits = count_up(count_snoop_hits);
     endfunction
 
     function void owe_retry(int index, string response);
