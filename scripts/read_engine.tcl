@@ -64,12 +64,14 @@ proc read_engine {} {
     if {$clocks eq "propagated"} { set_propagated_clock [all_clocks] }
 
     # The top's SDC never sees the memories inside the slices, which have a
-    # typical view only, so their 10% derate is set here as the slice's SDC
-    # sets it.
+    # typical view only, so their 10% derates on delays and on setup and
+    # hold checks are set here as the slice's SDC sets them.
     set memories [get_lib_cells -quiet {*/fakeram_256x64 */fakeram_256x128}]
     if {[llength $memories]} {
         set_timing_derate -early 0.90 -cell_delay $memories
         set_timing_derate -late 1.10 -cell_delay $memories
+        set_timing_derate -late 1.10 -cell_check $memories
+        set_timing_derate -early 1.10 -cell_check $memories
     }
 
     # The SDC sets the port loads after the top's parasitics were read, and
