@@ -163,6 +163,7 @@ module pws_slice
   logic [WORD_W-1:0]        result_value;
   logic [WORD_W-1:0]        result_wait_operand;
   logic                     merge;
+  logic                     merge_eval;
 
   logic [ENTRY_W-1:0]       query_entry;
   logic                     query_raced;
@@ -569,6 +570,16 @@ module pws_slice
   );
 
   // EVENTS AND IDLE
+  // An ADD counts as a merge only if it is applied, that is if its line is
+  // VALID when it is evaluated, one stage after the add.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      merge_eval <= 1'b0;
+    end else begin
+      merge_eval <= merge;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       stat_update_hit  <= 1'b0;
@@ -583,7 +594,7 @@ module pws_slice
     end else begin
       stat_update_hit  <= update_hit;
       stat_update_miss <= update_miss;
-      stat_merge       <= merge;
+      stat_merge       <= merge_eval && update_hit;
       stat_fire        <= fire;
       stat_set_full    <= set_full;
       stat_retry       <= retry;
