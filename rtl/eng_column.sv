@@ -3,7 +3,7 @@ module eng_column
   import pws_pkg::*;
 #(
   parameter int COLUMN     = 0,
-  parameter int DEPTH_LOG2 = 2
+  parameter int DEPTH_LOG2 = 3
 ) (
   input  logic                        clk,
   input  logic                        scan_en,

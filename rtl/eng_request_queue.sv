@@ -2,7 +2,7 @@
 module eng_request_queue
   import pws_pkg::*;
 #(
-  parameter int DEPTH_LOG2 = 2                      // 2**DEPTH_LOG2 update entries
+  parameter int DEPTH_LOG2 = 3                      // 2**DEPTH_LOG2 update entries
 ) (
   input  logic                 clk,
   input  logic                 core_reset,

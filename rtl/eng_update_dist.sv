@@ -2,7 +2,7 @@
 module eng_update_dist
   import pws_pkg::*;
 #(
-  parameter int CREDITS = 4                        // slice queue entries per slice
+  parameter int CREDITS = 8                        // slice queue entries per slice
 ) (
   input  logic                  clk,
   input  logic                  core_reset,
@@ -38,7 +38,7 @@ module eng_update_dist
   output logic [1:0]            accepted
 );
 
-  localparam int CREDIT_W = 3;
+  localparam int CREDIT_W = $clog2(CREDITS + 1);
 
   logic                  ready0;
   logic                  ready1;

@@ -85,7 +85,7 @@ module pws_engine
   // Each slice has 2**QUEUE_LOG2 update entries in its column, all of them
   // credits of the west strip, and one place each for an arm and a refill
   // word, whose data waits in the east port registers.
-  localparam int QUEUE_LOG2 = 2;
+  localparam int QUEUE_LOG2 = 3;
 
   // CLOCKS AND RESETS
   logic                          reset_pending;
