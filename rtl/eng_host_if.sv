@@ -139,11 +139,12 @@ module eng_host_if
   end
 
   // REFILL DATA PORT
-  // The generation is left out of the core reset and stepped once at the
-  // start of each one, so data for a request issued before the reset is
-  // recognised, accepted and dropped. Current data takes the refill place
-  // of its slice in the column and stays in the port register, as an arm
-  // does, and dropped data leaves the port register alone.
+  // The generation is left out of the core reset and moved at the start of
+  // each one to a value of which no request is owed, so data for a request
+  // issued before the reset is recognised, accepted and dropped. Current
+  // data takes the refill place of its slice in the column and stays in the
+  // port register, as an arm does, and dropped data leaves the port register
+  // alone.
   logic [GEN_W-1:0]      generation;
   logic                  rfd_ready_q;
   logic                  rfd_transfer;
@@ -151,11 +152,15 @@ module eng_host_if
   logic [NUM_SLICES-1:0] rfd_hit;
   logic [NUM_SLICES-1:0] rfd_free;
   logic [NUM_SLICES-1:0] rfd_free_now;
+  logic                  rfq_valid_q;
 
   eng_generation u_generation (
-    .clk        (clk),
-    .step       (reset_pending & ~core_reset),
-    .generation (generation)
+    .clk               (clk),
+    .step              (reset_pending & ~core_reset),
+    .issue             (rfq_valid_q & rfq_ready),
+    .answer            (rfd_transfer),
+    .answer_generation (rfd_id[RFD_ID_W-1 -: GEN_W]),
+    .generation        (generation)
   );
 
   assign rfd_transfer = rfd_valid & rfd_ready_q;
@@ -352,9 +357,8 @@ module eng_host_if
   assign {ntf_index, ntf_status, ntf_value} = ntf_out_data;
 
   // REFILL REQUEST OUTPUT
-  // The output register empties at the edge that steps the generation, so
+  // The output register empties at the edge that moves the generation, so
   // a request issued before the reset never leaves with the new one.
-  logic        rfq_valid_q;
   logic [51:0] rfq_out_data;
   logic        rfq_output_reset;
 
