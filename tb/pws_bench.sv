@@ -186,6 +186,7 @@ package pws_bench_pkg;
     int         snoop_latency_worst;
     int         snoop_latency_count;
     refill_id_t last_rfq_id;
+    refill_id_t rfq_id_of [addr_t];            // id of the last refill request for the word
     reset_request_t reset_requests [$];        // refill requests taken while a core reset starts or acts
 
     // RESET STATE
@@ -241,6 +242,7 @@ package pws_bench_pkg;
     // WORKLOAD MEASUREMENT
     bit       measuring;
     longint   window_updates;
+    longint   updates_accepted;                // on both ports since the start
 
     function new(real period);
       period_ns        = period;
@@ -417,6 +419,7 @@ package pws_bench_pkg;
           update_stall_of[addr]     = cycle - update_present_cycle[port];
           update_presented[port]    = 1'b0;
           if (measuring) window_updates++;
+          updates_accepted++;
         end else if (valid) begin
           update_stall_cycles[port]++;
         end
@@ -477,6 +480,7 @@ package pws_bench_pkg;
         model.refill_request(sample.rfq_id, sample.rfq_addr);
         host.rfq_accepted(sample.rfq_id, sample.rfq_addr, cycle);
         last_rfq_id = sample.rfq_id;
+        rfq_id_of[sample.rfq_addr] = sample.rfq_id;
         last_activity_cycle = cycle;
       end
 
@@ -1255,6 +1259,41 @@ package pws_bench_pkg;
       end
     endtask
 
+    // Updates of a flood, one list a port, accepted in cycles before the given one.
+    function int accepted_before(addr_t flood [2][$], longint accepted);
+      int count;
+      count = 0;
+      for (int port = 0; port < 2; port++) begin
+        foreach (flood[port][step]) begin
+          if (update_accept_cycle.exists(flood[port][step]) && update_accept_cycle[flood[port][step]] < accepted) count++;
+        end
+      end
+      return count;
+    endfunction
+
+    // upd1 is never accepted ahead of an update presented on upd0 in the
+    // same or an earlier cycle. Each word of the flood is updated once.
+    function void check_port_order(addr_t flood [2][$], string what);
+      longint presented [2][$];
+      longint accepted [2][$];
+      for (int port = 0; port < 2; port++) begin
+        foreach (flood[port][step]) begin
+          accepted[port].push_back(update_accept_cycle[flood[port][step]]);
+          presented[port].push_back(update_accept_cycle[flood[port][step]] - update_stall_of[flood[port][step]]);
+        end
+      end
+      foreach (flood[1][later]) begin
+        foreach (flood[0][earlier]) begin
+          if (presented[0][earlier] <= presented[1][later] && accepted[0][earlier] > accepted[1][later]) begin
+            mismatch("upd1_ready", $sformatf("upd1's update %0d of %s (presented at %0d) accepted no earlier than upd0's update %0d, presented at %0d",
+                                             later, what, presented[1][later], earlier, presented[0][earlier]),
+                     $sformatf("upd1 at %0d, upd0 at %0d", accepted[1][later], accepted[0][earlier]));
+            return;
+          end
+        end
+      end
+    endfunction
+
     task test_stalled_update_port(int slice);
       addr_t  addr;
       addr_t  flood [2][$];
@@ -1269,26 +1308,35 @@ package pws_bench_pkg;
         for (int port = 0; port < 2; port++) flood[port].push_back(new_word(slice, random_below(256)));
       end
 
-      // a first flood of two updates a cycle to the slice shows where a port stalls
+      // A first flood of two updates a cycle to the slice shows where a port
+      // stalls. The ports offer two a cycle and the slice takes one, so its
+      // queue is full long before 40 updates of the flood have gone in. The
+      // ADD takes the place of an update that waited on its port, either
+      // port, and went in behind at least 40 others.
       start = cycle + 3;
       for (int step = 0; step < 60; step++) begin
         for (int port = 0; port < 2; port++) send_update(port, 1'b0, flood[port][step], step, start);
       end
       wait_inputs_idle();
       tick(50);
+      check_port_order(flood, $sformatf("a flood of two updates a cycle to slice %0d", slice));
       chosen_port = -1;
-      for (int step = 20; step < 60 && chosen_port < 0; step++) begin
+      for (int step = 0; step < 60 && chosen_port < 0; step++) begin
         for (int port = 0; port < 2 && chosen_port < 0; port++) begin
-          if (update_stall_of.exists(flood[port][step]) && update_stall_of[flood[port][step]] > 0) begin
+          if (update_stall_of.exists(flood[port][step]) && update_stall_of[flood[port][step]] > 0 &&
+              accepted_before(flood, update_accept_cycle[flood[port][step]]) >= 40) begin
             chosen_port = port;
             chosen_step = step;
           end
         end
       end
       if (chosen_port < 0) begin
-        mismatch("upd0_ready", $sformatf("a stall in a flood of two updates a cycle to slice %0d", slice), "none");
+        mismatch("upd_ready", $sformatf("an update that waited on its port in a flood of two updates a cycle to slice %0d, behind at least 40 others",
+                                        slice), "none");
         return;
       end
+      model.note($sformatf("upd%0d stalled at step %0d, behind %0d updates of the flood", chosen_port, chosen_step,
+                           accepted_before(flood, update_accept_cycle[flood[chosen_port][chosen_step]])));
 
       // the same flood again, with the ADD in place of an update that stalled
       addr  = new_word(slice, 90);
@@ -1314,6 +1362,8 @@ package pws_bench_pkg;
         tick();
       end
       wait_inputs_idle();
+      flood[chosen_port][chosen_step] = addr;
+      check_port_order(flood, $sformatf("the flood to slice %0d with the ADD", slice));
       expect_outcome(index, NTF_FIRED, 11, 1000);
       if (!update_stall_of.exists(addr) || update_stall_of[addr] == 0) begin
         mismatch($sformatf("upd%0d_ready", chosen_port), "low for the ADD, as for the update it replaced in the same flood",
@@ -1853,6 +1903,129 @@ package pws_bench_pkg;
         for (int port = 0; port < 2; port++) send_update(port, 1'b1, words[port], 1, start + step);
       end
       for (int port = 0; port < 2; port++) expect_outcome(indices[port], NTF_FIRED, targets[port], 1000);
+      tick(40);
+    endtask
+
+    // UPDATE RATES
+    // The updates queued on each port, all due at one cycle, are presented
+    // at every edge of a window of the given length, and those accepted in
+    // it give the rate. Updates still queued at its end are not sent.
+    task update_window(longint start, int cycles, output real rate);
+      longint first_count;
+      while (cycle < start - 1) tick();
+      first_count = updates_accepted;
+      while (cycle < start + cycles - 1) tick();
+      rate = real'(updates_accepted - first_count) / real'(cycles);
+      for (int port = 0; port < 2; port++) update_queue[port].delete();
+      wait_inputs_idle();
+      tick(40);
+    endtask
+
+    // A slice takes one request a cycle, and a hot word's merged ADDs run at
+    // one a cycle. Random words sustain about 1.8 updates a cycle on the two
+    // ports, words spread evenly over the slices two a cycle, and words that
+    // all fall in one way of a lightly filled cache about one every two
+    // cycles. Every output is ready throughout.
+    localparam int  HOT_CYCLES     = 2000;
+    localparam int  RANDOM_CYCLES  = 8000;
+    localparam int  SPREAD_CYCLES  = 2000;
+    localparam int  ONE_WAY_CYCLES = 2000;
+    localparam real HOT_RATE_MIN     = 0.99;
+    localparam real RANDOM_RATE_MIN  = 1.72;
+    localparam real SPREAD_RATE_MIN  = 1.99;
+    localparam real ONE_WAY_RATE_MIN = 0.49;
+
+    task check_rate(string name, string port, real rate, real least);
+      $display("FIGURE %s %0.4f", name, rate);
+      if (rate < least) begin
+        mismatch(port, $sformatf("at least %0.3f updates a cycle for %s", least, name), $sformatf("%0.4f", rate));
+      end
+    endtask
+
+    task test_update_rates();
+      addr_t  word;
+      addr_t  one_way [$];
+      addr_t  cached [NUM_SLICES][$];
+      int     index;
+      longint start;
+      real    rate;
+      real    worst;
+      bit     op;
+
+      model.note("update rates with every output ready");
+      drain();
+
+      // ADD 1 to one VALID word on upd0 at every edge, in each slice
+      worst = 2.0;
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        word = new_word(slice, 236);
+        prepare_cached(word);
+        start = cycle + 4;
+        for (int step = 0; step < HOT_CYCLES + 400; step++) send_update(0, 1'b1, word, 1, start);
+        update_window(start, HOT_CYCLES, rate);
+        model.note($sformatf("hot word of slice %0d: %0.4f updates a cycle", slice, rate));
+        if (rate < worst) worst = rate;
+        // every ADD accepted was applied
+        index = new_index();
+        send_arm(word, COND_EQ, model.last_value(word), index);
+        expect_outcome(index, NTF_FIRED, model.last_value(word), 300);
+      end
+      check_rate("hot_word_updates_per_cycle", "upd0_ready", worst, HOT_RATE_MIN);
+
+      // both ports at random words
+      start = cycle + 4;
+      for (int step = 0; step < RANDOM_CYCLES; step++) begin
+        for (int port = 0; port < 2; port++) begin
+          op = random_chance(60);
+          send_update(port, op, addr_t'(random_next()), op ? word_t'(1 + random_below(4)) : word_t'(random_below(4096)),
+                      start);
+        end
+      end
+      update_window(start, RANDOM_CYCLES, rate);
+      check_rate("random_updates_per_cycle", "upd_ready", rate, RANDOM_RATE_MIN);
+
+      // both ports at random VALID words, sixteen in each slice, eight of
+      // them for each port, none in the sets of the hot words or of the
+      // test in one way
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        cached[slice].delete();
+        for (int position = 0; position < 16; position++) cached[slice].push_back(new_word(slice, random_below(236)));
+        cache_words(cached[slice]);
+      end
+      start = cycle + 4;
+      for (int step = 0; step < RANDOM_CYCLES; step++) begin
+        for (int port = 0; port < 2; port++) begin
+          op   = random_chance(60);
+          word = cached[random_below(NUM_SLICES)][8 * port + random_below(8)];
+          send_update(port, op, word, op ? word_t'(1 + random_below(4)) : word_t'(random_below(4096)), start);
+        end
+      end
+      update_window(start, RANDOM_CYCLES, rate);
+      check_rate("random_hit_updates_per_cycle", "upd_ready", rate, RANDOM_RATE_MIN);
+
+      // both ports, the slices in turn
+      start = cycle + 4;
+      for (int step = 0; step < SPREAD_CYCLES + 100; step++) begin
+        for (int port = 0; port < 2; port++) begin
+          send_update(port, 1'b0, new_word((2 * step + port) % NUM_SLICES, random_below(256)), step, start);
+        end
+      end
+      update_window(start, SPREAD_CYCLES, rate);
+      check_rate("spread_updates_per_cycle", "upd_ready", rate, SPREAD_RATE_MIN);
+
+      // SETs on upd0 to sixteen VALID words of one slice, all in way 0 of
+      // sets that held nothing
+      for (int set = 240; set < 256; set++) one_way.push_back(new_word(5, set));
+      cache_words(one_way);
+      start = cycle + 4;
+      for (int step = 0; step < ONE_WAY_CYCLES + 200; step++) send_update(0, 1'b0, one_way[step % 16], step, start);
+      update_window(start, ONE_WAY_CYCLES, rate);
+      check_rate("one_way_updates_per_cycle", "upd0_ready", rate, ONE_WAY_RATE_MIN);
+      foreach (one_way[position]) begin
+        index = new_index();
+        send_arm(one_way[position], COND_EQ, model.last_value(one_way[position]), index);
+        expect_outcome(index, NTF_FIRED, model.last_value(one_way[position]), 300);
+      end
       tick(40);
     endtask
 
@@ -2870,6 +3043,155 @@ package pws_bench_pkg;
       check_counters("after the core reset");
     endtask
 
+    // REFILL GENERATIONS
+    // Refill data of a request issued before a core reset carries an
+    // earlier generation and is dropped, however many resets ago it was
+    // issued. Every id is taken from rfq.
+    task reset_and_wait_ready();
+      core_reset(4);
+      expect_register(REG_STATUS, 32'h1, 32'h1, "STATUS.READY after the core reset");
+    endtask
+
+    // A request of slice 6 is owed through sixteen core resets, then its
+    // answer comes while a new request of the slice is outstanding for a
+    // word with an EQ wait on the old answer's value.
+    task test_answer_sixteen_resets_late();
+      addr_t      first;
+      addr_t      later;
+      refill_id_t first_id;
+      refill_id_t later_id;
+      int         index;
+      int         again;
+
+      model.note("refill data owed through sixteen core resets, presented beside a new request of its slice");
+      drain();
+      first = new_word(6, 24);
+      model.preload(first, 64'h467);
+      host.hold(first);
+      send_arm(first, COND_GE, 0, new_index());
+      wait_refills(first, 1);
+      first_id = rfq_id_of[first];
+      for (int reset = 1; reset <= 16; reset++) begin
+        reset_and_wait_ready();
+        prepare_cached(new_word(6, 24 + reset));
+      end
+
+      later = new_word(6, 60);
+      model.preload(later, 64'h4D2);
+      host.hold(later);
+      index = new_index();
+      send_arm(later, COND_EQ, 64'h467, index);
+      wait_refills(later, 1);
+      later_id = rfq_id_of[later];
+      model.note($sformatf("request %h owed from sixteen resets before request %h", first_id, later_id));
+      if (later_id == first_id) begin
+        mismatch("rfq_id", $sformatf("an id other than %h, which a request of an earlier generation still holds", first_id),
+                 $sformatf("%h for %h", later_id, later));
+      end
+
+      // the old answer is dropped: the word stays FILLING and its wait silent
+      host.release_word(first);
+      wait_answers(first, 1);
+      expect_silent(index, 60);
+      send_snoop(later);
+      wait_response(later, 1);
+      if (!snoop_result.exists(later) || snoop_result[later] !== 3'b111) begin
+        mismatch("snp_rsp", $sformatf("hit, armed and filling for %h after the answer of an earlier generation", later),
+                 snoop_result.exists(later) ? $sformatf("hit %b armed %b filling %b", snoop_result[later][2],
+                                                        snoop_result[later][1], snoop_result[later][0]) : "none");
+      end
+
+      // its own answer, raced by the snoop, then the reissue's: the word
+      // holds host memory's value and the EQ wait stays silent
+      host.release_word(later);
+      wait_answers(later, 2);
+      expect_silent(index, 60);
+      again = new_index();
+      send_arm(later, COND_EQ, 64'h4D2, again);
+      expect_outcome(index, NTF_REPLACED, 0, 300);
+      expect_outcome(again, NTF_FIRED, 64'h4D2, 300);
+      drain();
+    endtask
+
+    // Answers of five earlier generations held back through twenty core
+    // resets, each generation with one request in every slice. At the end
+    // every slice has a current request outstanding for a word with a GE 0
+    // wait, which fires on any value installed. Every held answer is then
+    // presented, with data that host memory never held, and dropped, so the
+    // waits stay silent; then every current request completes with its own
+    // data.
+    localparam int HELD_RESETS = 20;
+
+    task test_answers_of_many_generations();
+      int         held_at [5] = '{0, 4, 9, 13, 15};
+      addr_t      held [$];
+      refill_id_t held_ids [$];
+      addr_t      current [NUM_SLICES];
+      int         current_indices [NUM_SLICES];
+      int         again [NUM_SLICES];
+      addr_t      word;
+
+      model.note($sformatf("answers of %0d earlier generations held through %0d core resets", $size(held_at), HELD_RESETS));
+      drain();
+      for (int reset = 0; reset <= HELD_RESETS; reset++) begin
+        if (reset > 0) reset_and_wait_ready();
+        // a request of this generation, answered at once
+        prepare_cached(new_word(reset % NUM_SLICES, 100 + reset));
+        foreach (held_at[position]) begin
+          if (held_at[position] != reset) continue;
+          for (int slice = 0; slice < NUM_SLICES; slice++) begin
+            word = new_word(slice, 130 + reset);
+            host.hold(word);
+            send_arm(word, COND_EQ, NEVER, new_index());
+            held.push_back(word);
+          end
+          for (int slice = 0; slice < NUM_SLICES; slice++) begin
+            wait_refills(held[$ - slice], 1);
+            held_ids.push_back(rfq_id_of[held[$ - slice]]);
+          end
+        end
+      end
+
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        current[slice]         = new_word(slice, 160);
+        current_indices[slice] = new_index();
+        model.preload(current[slice], 64'h300 + slice);
+        host.hold(current[slice]);
+        send_arm(current[slice], COND_GE, 0, current_indices[slice]);
+      end
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        wait_refills(current[slice], 1);
+        foreach (held_ids[position]) begin
+          if (rfq_id_of[current[slice]] == held_ids[position]) begin
+            mismatch("rfq_id", $sformatf("an id other than %h, which a request of an earlier generation still holds",
+                                         held_ids[position]),
+                     $sformatf("%h for %h", rfq_id_of[current[slice]], current[slice]));
+          end
+        end
+      end
+      model.note($sformatf("%0d answers held, of ids %h to %h; current requests from %h", held.size(), held_ids[0],
+                           held_ids[$], rfq_id_of[current[0]]));
+
+      foreach (held[position]) begin
+        host.forced_data[held[position]] = STALE;
+        host.release_word(held[position]);
+      end
+      foreach (held[position]) wait_answers(held[position], 1);
+      for (int slice = 0; slice < NUM_SLICES; slice++) expect_silent(current_indices[slice], slice == 0 ? 60 : 0);
+
+      for (int slice = 0; slice < NUM_SLICES; slice++) host.release_word(current[slice]);
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        expect_outcome(current_indices[slice], NTF_FIRED, 64'h300 + slice, 1000);
+      end
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        again[slice] = new_index();
+        send_arm(current[slice], COND_EQ, 64'h300 + slice, again[slice]);
+      end
+      for (int slice = 0; slice < NUM_SLICES; slice++) expect_outcome(again[slice], NTF_FIRED, 64'h300 + slice, 300);
+      drain();
+      check_counters("after the held answers");
+    endtask
+
     // A write still in progress when a core reset acts is answered OKAY if
     // its register access came first, else SLVERR with no effect. One answered before is undone by the reset, and one
     // taken after the reset ends takes effect. The reset comes 0 to 5 cycles
@@ -3488,6 +3810,83 @@ package pws_bench_pkg;
       drain();
     endtask
 
+    // MERGES ONLY OF APPLIED ADDS
+    // A merge is an ADD applied to a VALID word that takes the value left by
+    // the operation before it on the word. An update of a word that is not
+    // cached or is FILLING is dropped, so ADDs in consecutive cycles to such
+    // a word count no merge and no hit, and MERGES never exceeds
+    // UPDATE_HITS. The same ADDs to a VALID word still merge, at least once
+    // a run.
+    task expect_hits_and_merges(int hits, int most_merges, int least_merges, string what);
+      logic [31:0] data;
+      axi_read(REG_UPDATE_HITS, data);
+      if (data !== 32'(hits)) begin
+        mismatch("s_axi_rdata", $sformatf("UPDATE_HITS = %0d after %s", hits, what), $sformatf("%0d", data));
+      end
+      axi_read(REG_MERGES, data);
+      if (data > 32'(most_merges) || data < 32'(least_merges)) begin
+        mismatch("s_axi_rdata", $sformatf("MERGES of %0d to %0d after %s", least_merges, most_merges, what),
+                 $sformatf("%0d", data));
+      end
+    endtask
+
+    task add_run(int slice, addr_t addr, bit both_ports, string what, int hits, int most_merges, int least_merges);
+      longint start;
+      axi_write(REG_UPDATE_HITS, 0);
+      axi_write(REG_MERGES, 0);
+      start = cycle + 4;
+      for (int step = 0; step < 4; step++) begin
+        send_update(both_ports ? 0 : slice % 2, 1'b1, addr, 1, start + step);
+        if (both_ports) send_update(1, 1'b1, addr, 1, start + step);
+      end
+      wait_inputs_idle();
+      tick(40);
+      for (int port = 0; port < 2; port++) begin
+        if ((both_ports || port == slice % 2) && port_accept_cycle[port] != start + 3) begin
+          mismatch($sformatf("upd%0d_ready", port), $sformatf("the last ADD of %s accepted at cycle %0d", what, start + 3),
+                   $sformatf("cycle %0d", port_accept_cycle[port]));
+        end
+      end
+      expect_hits_and_merges(hits, most_merges, least_merges, what);
+    endtask
+
+    task test_merges_of_applied_adds();
+      addr_t cold;
+      addr_t filling;
+      addr_t cached;
+      int    index;
+      string where;
+
+      model.note("MERGES and UPDATE_HITS for ADDs in consecutive cycles to words not cached, FILLING and VALID");
+      drain();
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        where = $sformatf(" of slice %0d", slice);
+        cold  = new_word(slice, 92);
+        add_run(slice, cold, 1'b0, {"four ADDs in a row to a word not cached", where}, 0, 0, 0);
+        add_run(slice, cold, 1'b1, {"four pairs of ADDs in a row to a word not cached", where}, 0, 0, 0);
+
+        filling = new_word(slice, 93);
+        index   = new_index();
+        host.hold(filling);
+        send_arm(filling, COND_EQ, NEVER, index);
+        wait_refills(filling, 1);
+        wait_inputs_idle();
+        tick(20);
+        add_run(slice, filling, 1'b0, {"four ADDs in a row to a FILLING word", where}, 0, 0, 0);
+        add_run(slice, filling, 1'b1, {"four pairs of ADDs in a row to a FILLING word", where}, 0, 0, 0);
+        host.release_word(filling);
+        wait_answers(filling, 2);
+        tick(40);
+
+        cached = new_word(slice, 94);
+        prepare_cached(cached);
+        add_run(slice, cached, 1'b0, {"four ADDs in a row to a VALID word", where}, 4, 4, 1);
+        add_run(slice, cached, 1'b1, {"four pairs of ADDs in a row to a VALID word", where}, 8, 8, 1);
+      end
+      drain();
+      check_counters("after the runs of ADDs");
+    endtask
+
     // LOAD AND EVENT IN ONE CYCLE
     // Only byte 3 is loaded, over a low byte of 0xFF (0xFE for two events).
     // Events counted before or after the load carry into byte 1, and only
@@ -3638,6 +4037,7 @@ package pws_bench_pkg;
             test_snoop_of_stalled_update(slice);
             test_arm_and_refill_at_one_fence(slice);
           end
+          test_update_rates();
         end
         "allocate": begin
           for (int slice = 0; slice < NUM_SLICES; slice++) begin
@@ -3688,6 +4088,8 @@ package pws_bench_pkg;
         "reset": begin
           test_refill_request_at_reset();
           test_core_reset();
+          test_answer_sixteen_resets_late();
+          test_answers_of_many_generations();
           test_write_cut_by_reset();
           test_axi_cut_by_reset();
         end
@@ -3708,6 +4110,7 @@ package pws_bench_pkg;
           test_counter_loads();
           test_counter_saturation();
           test_load_with_event();
+          test_merges_of_applied_adds();
         end
         "random": test_random();
         default: mismatch("plusargs", "a known +test name", test_name);
