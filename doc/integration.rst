@@ -339,9 +339,9 @@ least four cycles of its own clock.
    * - ``axi_aresetn``
      - Aborts the AXI transaction in progress with no response. The control
        registers and all traffic are left alone.
-     - The ``s_axi_`` ready and valid outputs are low from the third rising
-       edge of ``axi_aclk`` after ``axi_aresetn`` falls until the second
-       after it rises.
+     - Transfers at the first three rising edges of ``axi_aclk`` after
+       ``axi_aresetn`` falls may take place. From the fourth until the
+       second edge after it rises, no ``s_axi_`` transfer takes place.
 
 The bench of release 1.0 saw the core reset end 266 cycles after ``rst_n``
 rose. Further points for the integrator:
@@ -351,9 +351,12 @@ rose. Further points for the integrator:
   after a core reset ends is accepted, and so is an AXI transfer presented
   after the second ``axi_aclk`` edge that follows the rise of
   ``axi_aresetn``.
-* Refill data that answers a request issued before a core reset carries the
-  old generation and is accepted and dropped, so the host may go on
-  answering such requests across the reset.
+* Refill data that answers a request issued before a core reset carries
+  another generation than the current one and is accepted and dropped, so
+  the host may go on answering such requests across the reset. This holds
+  over any number of core resets as long as at each one at least one of the
+  15 other generation values has no request owed (*Interface*, section
+  *Resets*).
 * An AXI transaction in progress when a core reset acts completes with
   ``OKAY`` if its register access came before the reset acted, and with
   ``SLVERR`` and no effect otherwise. The registers hold their reset values
@@ -370,13 +373,14 @@ rose. Further points for the integrator:
 Snoop response bound
 --------------------
 
-With ``snp_rsp_ready`` high, the response to a snoop is valid at the pins
-at most 10 cycles after the cycle in which the snoop was accepted, whichever
-slice the word maps to and whether that slice is idle, clock-gated or busy.
-Responses leave in the order in which the snoops were accepted. The response
-path has the same fixed latency through each column, nine cycles
-(*Implementation plan*, section *Snoop bound*), and the worst case that the
-bench of release 1.0 saw was 9 cycles over 1,929 snoops (test ``gating``).
+With ``snp_rsp_ready`` high, the response to a snoop is transferred at the
+latest at the tenth rising edge of ``clk`` after the edge that accepted the
+snoop, whichever slice the word maps to and whether that slice is idle,
+clock-gated or busy. Responses leave in the order in which the snoops were
+accepted. The response path has the same fixed latency through each column,
+so the response leaves at the ninth edge (*Implementation plan*, section
+*Snoop bound*). The worst case that the bench of release 1.0 saw was 9
+cycles over 1,929 snoops (test ``gating``).
 
 The bound assumes this of the host side:
 
@@ -406,6 +410,10 @@ coherence agent keep these rules of *Interface* (section in brackets):
 * An update that the receive pipeline wrote after a processor's write to the
   same word is presented only once that write's snoop has been accepted
   (*Order*).
+* Updates of one word are presented in the order in which they were written
+  to host memory. A later one may be presented on ``upd1`` while an earlier
+  one waits on ``upd0``, but not on ``upd0`` while an earlier one waits on
+  ``upd1`` (*Order*).
 * Every accepted refill request is answered by exactly one transfer on
   ``rfd`` with the same id, in any order and after any delay (*Refills*).
 * Refill data is presented only after every update that it includes has
@@ -582,11 +590,12 @@ A view carries each clock pin separately, so skew between ``clk`` and
 Port bits without arcs
 ~~~~~~~~~~~~~~~~~~~~~~
 
-35 bits have no timing arc, because nothing in the block reads them or
-changes them. They are the 33 AXI inputs that no register reads
-(``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]`` and the bits of
-``s_axi_wdata`` other than 0, 8 and 9) and the two response bits that are always 0
-(``s_axi_bresp[0]`` and ``s_axi_rresp[0]``).
+Six bits have no timing arc, because nothing in the block reads them or
+changes them. They are the four AXI address bits below the word
+(``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]``) and the two response bits
+that are always 0 (``s_axi_bresp[0]`` and ``s_axi_rresp[0]``). A counter
+write loads every byte that ``wstrb`` selects, so all 32 bits of
+``s_axi_wdata`` are read and timed.
 
 Memory model
 ~~~~~~~~~~~~

@@ -228,10 +228,6 @@ during a refill may never fire. ``GE`` and ``MASKED`` suit counters and
 flags that only grow. A wait fires at most once: the armed bit is cleared and
 one ``FIRED`` notification carries its index and the value that met it.
 
-Release 1.2 met ``MASKED`` only when every bit of *w* was set in *v*,
-(*v* AND *w*) = *w*, so a zero operand was met at once. The other
-conditions and the points of evaluation are unchanged.
-
 Updates
 -------
 
@@ -257,14 +253,16 @@ ordered ahead of any later read of the word.
      - the update is dropped; updates never allocate
 
 Both ports sustain one transfer a cycle each when the addresses spread over
-the slices. The readies are registered and count the free places of every
-slice's request queue, so a port stalls (``ready`` low) when some slice
+the slices. Each slice has eight update entries in its column, all of them
+credits of the two ports. The readies are registered and count the free
+entries of every slice, so a port stalls (``ready`` low) when some slice
 could not take the worst case of the next cycle, not only when its own
-word's queue is full. Random addresses sustain about 1.8 updates a cycle.
-A slice takes one request a cycle, but an update that reads a way whose
-data memory is being written in that cycle waits one cycle, so updates that
-all fall in one way of a lightly filled cache run at about half a cycle
-each.
+word's slice is full. Random addresses sustain nearly two updates a cycle.
+A slice takes one update a cycle from either port or both, and so do the
+``ADD``\ s of one hot word, each of which takes the value left by the one
+before. An update that reads a way whose data memory is being written in
+that cycle waits one cycle, though, so updates that all fall in one way of
+a lightly filled cache take about two cycles each.
 
 Wait-arm
 --------
@@ -328,9 +326,10 @@ data or notifications.
 
 The response carries the snoop's id, ``hit`` (the word was ``VALID`` or
 ``FILLING``), ``armed`` and ``filling`` (both as before the snoop). With
-``snp_rsp_ready`` high, the response is valid at most 10 cycles after the
-cycle in which the snoop was accepted, whichever slice it maps to and whether
-that slice is idle, clock-gated or busy. Responses leave in the order in which
+``snp_rsp_ready`` high, the response is transferred at the latest at the
+tenth rising edge of ``clk`` after the edge that accepted the snoop,
+whichever slice it maps to and whether that slice is idle, clock-gated or
+busy. Responses leave in the order in which
 the snoops were accepted.
 
 Refills
@@ -357,8 +356,10 @@ When refill data is accepted:
 
    * - case
      - outcome
-   * - id of an earlier reset generation
-     - the data is dropped
+   * - id of another generation than the current one
+     - the data is dropped. Data owed to an earlier generation falls in
+       this case unless a core reset since its request found every other
+       value owed (see `Resets`_)
    * - entry not raced
      - the way becomes ``VALID`` with the data and the wait is evaluated on
        it; the entry is freed
@@ -372,8 +373,10 @@ When refill data is accepted:
 The limit is the ``RETRY_LIMIT`` field of ``CTRL`` (2 after reset; 0 acts
 as 1), read at each raced return, so traffic can hold a wait only for a
 bounded number of refills. A
-pending refetch is issued as soon as an entry is free, in any order among the
-pending sets.
+pending refetch is issued as soon as an entry is free and its set has no
+operation in flight, in any order among the pending sets. With no other
+traffic and ``rfq_ready`` high, its request leaves at most 26 cycles after
+the refill data that frees the entry is accepted.
 
 Order
 -----
@@ -382,18 +385,26 @@ Order
   which they were accepted at the engine's ports. Within one cycle the order
   is ``upd0``, ``upd1``, ``arm``, ``rfd``: an update accepted in the same
   cycle as refill data counts as earlier and marks that refill raced.
-* Snoops may overtake updates and arms accepted before them. Either order
-  gives one of the outcomes above, and both are allowed. An update or arm
-  accepted after a snoop, or in the same cycle, never overtakes it.
+* Snoops may overtake updates, arms and refill data accepted before them.
+  Either order gives one of the outcomes above, and both are allowed. An
+  update or arm accepted after a snoop, or in the same cycle, never
+  overtakes it.
 * The host side presents an update that the receive pipeline wrote after a
   processor's write to the same word only once that write's snoop has been
   accepted. Otherwise the update could reach a cached value that the
   processor's write has already replaced in host memory.
+* ``upd0`` can take an update while ``upd1`` waits, but ``upd1`` is never
+  accepted ahead of an update presented on ``upd0`` in the same or an
+  earlier cycle. The receive pipeline therefore presents the updates of one
+  word in the order in which it wrote them to host memory. A later one may be
+  presented on ``upd1`` while an earlier one waits on ``upd0``, but not on
+  ``upd0`` while an earlier one waits on ``upd1``.
 * An arm waits at the slice's intake until every earlier operation on its set
   has been evaluated, so ``SET_FULL`` reflects the set as every earlier
   update left it.
 * Across slices, and across different words of one slice, notifications and
-  refill requests leave in any order. For one wait, ``REPLACED`` or
+  refill requests leave in any order. Notifications of one word leave in the
+  order in which its slice made them. For one wait, ``REPLACED`` or
   ``RETRY`` ends it, and no later notification carries its index unless the
   host arms it again.
 * Two arms of one word in flight: the later replaces the earlier, with
@@ -421,20 +432,32 @@ on any port: at those edges ``upd0_ready``, ``upd1_ready``, ``arm_ready``,
 ``snp_rsp_valid`` are low, and so are ``s_axi_awready``, ``s_axi_wready`` and
 ``s_axi_arready`` at every edge of ``axi_aclk`` after the fifth edge of
 ``clk``. A transfer presented in the first cycle after the reset ends is
-accepted. Refill data for a request
-issued before the reset carries the old generation and is accepted and
-dropped. An AXI transaction in progress when a core reset acts is answered
+accepted. An AXI transaction in progress when a core reset acts is answered
 with ``OKAY`` if its register access was made before the reset acted, and
 with ``SLVERR`` and no effect otherwise. Either way the registers hold their
 reset values once the reset ends.
 
+The generation in ``rfq_id`` tells refill data owed to an earlier core reset
+from current data. For each of its 16 values the engine counts the requests
+issued with it that the host has not yet answered, and the core resets since
+the value was last left. None of this has a reset, and any power-up value
+serves. At the start of every core reset the generation moves to the nearest
+value after the current one of which no request is owed. Refill data owed to
+an earlier generation is therefore accepted and dropped after any number of
+core resets, as long as at each core reset one of the other 15 values has
+nothing owed. If every other value is owed, the generation takes the one
+that has gone longest without being current, counted up to 255 core resets,
+and forgets what it owed. Refill data still owed to that value could then be
+taken as current. A value whose count is above zero at power-up has never
+been left, so it is taken in this way before any value that holds requests.
+
 An AXI reset alone (``axi_aresetn`` low) aborts the AXI transaction in
 progress, with no response, and leaves the control registers and all traffic
 alone. A write whose address and data were both accepted before the reset may
-or may not take effect. The ``s_axi_`` ready and valid outputs are low from
-the third rising edge of ``axi_aclk`` after ``axi_aresetn`` falls until the
-second after it rises, and a transfer presented after that edge is
-accepted.
+or may not take effect. Transfers at the first three rising edges of
+``axi_aclk`` after ``axi_aresetn`` falls may take place. From the fourth
+until the second edge after it rises, no ``s_axi_`` transfer takes place,
+and a transfer presented after that edge is accepted.
 
 Control registers
 -----------------
@@ -464,7 +487,7 @@ bytes written.
      - RW
      - 0x0000_0201
      - [0] ``GATE_EN``: idle slices may have their clock stopped;
-       [9:8] ``RETRY_LIMIT``
+       [9:8] ``RETRY_LIMIT``. Other bits read 0 and ignore writes.
    * - 0x008
      - ``STATUS``
      - RO
@@ -485,7 +508,9 @@ bytes written.
      - ``MERGES``
      - RW
      - 0
-     - ``ADD``\ s forwarded from the one before
+     - ``ADD``\ s applied to a ``VALID`` word that take the value left by
+       the slice's previous operation, an update or refill of the same word,
+       rather than reading it, back to back or not
    * - 0x01C
      - ``FIRES``
      - RW
@@ -531,9 +556,6 @@ the write is lost. Requests are served one at a time, and a write and a read
 presented together are served write first, so the read returns the loaded
 value and any events counted after it. ``MERGES`` depends on timing and is
 for performance monitoring only.
-
-Release 1.2 let counters wrap at 2^32 and cleared a counter on any write,
-whatever its data and ``wstrb``.
 
 Slice partition ports
 ---------------------
@@ -606,7 +628,7 @@ registered at its boundary. Its ports lie on one edge, facing the spine.
      - 1 each
      - one-cycle event pulses: ``update_hit`` (applied to a ``VALID``
        word), ``update_miss`` (any update not applied), ``merge`` (an
-       ``ADD`` forwarded from the one before), ``fire``, ``set_full``,
+       ``ADD`` that ``MERGES`` counts), ``fire``, ``set_full``,
        ``retry``, ``refill`` (a request sent, reissues included),
        ``snoop_hit``
    * - ``idle``
@@ -617,8 +639,9 @@ registered at its boundary. Its ports lie on one edge, facing the spine.
 The column presents refill data to a slice only after every request accepted
 at the engine's ports in the same or an earlier cycle has been accepted by
 the slice. Inside the slice, refill data accepted in the same cycle as a
-request is therefore the earlier of the two. The generation is checked at
-the top, so the slice sees only current refill data.
+request is therefore the earlier of the two. A snoop is applied before a
+request or refill data presented in the same cycle. The generation is
+checked at the top, so the slice sees only current refill data.
 
 ``idle`` is high when the slice holds no operation in its intake or pipeline,
 no notification or refill request waits at its outputs, and no pending
