@@ -3,7 +3,7 @@ POPPY            ?= poppy
 POWER_SEED       ?= 1
 POWER_PERIOD_NS  ?= 1.2048
 POWER_PLUSARGS   ?= +test=workload
-# the folder that holds rtl/ and tb/: the project, or an ECO's patched copy
+# the folder that holds rtl/ and tb/
 POWER_SOURCE     ?= $(PROJECT_DIR)
 
 # $(call power_workload,NETLISTS,CELL_MODELS,FOLDER) runs the workload on

@@ -11,7 +11,7 @@ SIM_THREADS   ?= 2
 SIM_PERIOD_NS ?= 1.2048
 SIM_SEED      ?= 1
 SIM_CELLS     ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-# SIM_SOURCE holds rtl/ and tb/: the project, or the patched copy of an ECO.
+# SIM_SOURCE holds rtl/ and tb/.
 SIM_SOURCE    ?= .
 SIM_RTL       := $(SIM_SOURCE)/rtl/pws_pkg.sv $(filter-out $(SIM_SOURCE)/rtl/pws_pkg.sv,$(sort $(wildcard $(SIM_SOURCE)/rtl/*.sv)))
 SIM_BENCH     := $(shell cat tb/pws_engine_tb.f)
@@ -19,7 +19,7 @@ SIM_MODELS    := $(SIM_SOURCE)/tb/models/fakeram_256x64.sv $(SIM_SOURCE)/tb/mode
 
 # One entry a run; a comma stands for a space between plusargs.
 SIM_RUNS ?= test=workload test=order test=allocate test=snoop test=gating test=reset test=axi \
-            test=random,seed=1 test=random,seed=2
+            test=masked test=counters test=random,seed=1 test=random,seed=2
 
 # $(call sim_runs,COMMAND,LOGDIR) runs COMMAND +plusargs for each run, keeps
 # its log, and fails unless every log ends in BENCH PASS. The simulators' own
@@ -92,7 +92,6 @@ SCAN_STAGE        ?= 3_place
 SCAN_SLICE_BASE   ?= build/pws_slice/results/asap7/pws_slice/base
 SCAN_ENGINE_BASE  ?= build/pws_engine/results/asap7/pws_engine/base
 SCAN_SLICE_LEF    ?= build/pws_slice/views/pws_slice.lef
-# The chains of an ECO'd level are those of its start.
 SCAN_SLICE_CHAINS  ?= $(SCAN_SLICE_BASE)/scan_chains.txt
 SCAN_ENGINE_CHAINS ?= $(SCAN_ENGINE_BASE)/scan_chains.txt
 SCAN_LEFS         := $(SCAN_KIT)/lef/asap7_tech_1x_201209.lef \
