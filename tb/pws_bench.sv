@@ -81,6 +81,7 @@ package pws_bench_pkg;
   } core_drive_t;
 
   localparam longint WATCHDOG_CYCLES = 300000;
+  localparam int     GENERATIONS     = 1 << GEN_W;
   localparam word_t  NEVER           = 64'hDEAD_BEEF_0000_0000;   // operand of waits that must not fire
   localparam word_t  STALE           = 64'h0BAD_0BAD_0BAD_0BAD;   // refill data that must be dropped
   localparam word_t  HIGH_BITS       = 64'hA500_0000_0000_0000;   // bits that no generated value reaches
@@ -188,6 +189,18 @@ package pws_bench_pkg;
     refill_id_t last_rfq_id;
     refill_id_t rfq_id_of [addr_t];            // id of the last refill request for the word
     reset_request_t reset_requests [$];        // refill requests taken while a core reset starts or acts
+
+    // REFILL GENERATIONS
+    int                   requests_owed [int];            // requests taken from rfq and not answered, by id
+    bit [GENERATIONS-1:0] owed_at_reset;                  // generations of those when the last core reset acted
+    bit [GENERATIONS-1:0] owed_at_fall;                   // the same when rst_n fell
+    bit [GENERATIONS-1:0] generation_exact;               // values whose count in the engine is known
+    bit [GENERATIONS-1:0] generation_doubtful;            // possibly forgotten by the engine while owed
+    bit [GENERATIONS-1:0] free_at_reset;                  // known to have nothing owed through the last reset start
+    addr_t                generation_holds [GENERATIONS][$];   // held refills, by generation
+    bit                   fallback_allowed;               // every other value owed at the last core reset
+    int                   generation_left = -1;           // current before the last core reset, -1 if not seen
+    int                   generation_now = -1;            // seen since the last core reset, -1 if none
 
     // RESET STATE
     bit     core_reset_falling;                // rst_n low, the reset not acting yet
@@ -332,6 +345,7 @@ package pws_bench_pkg;
         core_reset_falling    = 1'b1;
         core_reset_fall_cycle = cycle;
         core_reset_fall_time  = $realtime;
+        owed_at_fall          = owed_generations();
       end
       if (core_reset_falling && cycle - core_reset_fall_cycle >= 4) begin
         core_reset_falling   = 1'b0;
@@ -342,6 +356,7 @@ package pws_bench_pkg;
         reset_valid_edges    = 0;
         core_resets++;
         model.core_reset();
+        generation_step();
       end
       if (!core_reset_active) return;
 
@@ -399,6 +414,103 @@ package pws_bench_pkg;
       end
     endfunction
 
+    // REFILL GENERATION CHECK
+    // When a core reset starts, the generation must move to a value of which
+    // no request taken from rfq is still owed, unless every other value is
+    // owed. Requests taken at the edges before the reset acts are owed too.
+    // The engine's counts start from any value, so only requests seen here
+    // are known to be owed. A value seen current after a later reset has a
+    // count equal to the requests seen owed, so the generation must not pass
+    // over such a value that has nothing owed.
+    function int generation_of(refill_id_t id);
+      return int'(id[RFD_ID_W-1 -: GEN_W]);
+    endfunction
+
+    function bit [GENERATIONS-1:0] owed_generations();
+      bit [GENERATIONS-1:0] owed;
+      int                   generation;
+      owed = '0;
+      // The index goes through a variable, because Verilator drops a
+      // bit-select write whose index is a function call.
+      foreach (requests_owed[id]) begin
+        generation = generation_of(refill_id_t'(id));
+        owed[generation] = 1'b1;
+      end
+      return owed;
+    endfunction
+
+    function void generation_step();
+      bit [GENERATIONS-1:0] owed;
+      bit [GENERATIONS-1:0] others;
+
+      // A fallback that no request showed may have taken any owed value.
+      if (generation_now < 0 && fallback_allowed) generation_doubtful |= owed_at_reset;
+
+      // The generation moves at an edge between the fall and now, so a value
+      // counts as free only if nothing was owed at either end.
+      owed = owed_generations();
+      generation_doubtful &= owed;
+      owed_at_reset = owed & ~generation_doubtful;
+      free_at_reset = generation_exact & ~(owed | owed_at_fall | generation_doubtful);
+
+      others = owed_at_reset;
+      if (generation_now >= 0) others[generation_now] = 1'b0;
+      fallback_allowed = $countones(others) >= GENERATIONS - 1;
+      generation_left  = generation_now;
+      generation_now   = -1;
+    endfunction
+
+    function void refill_request_generation(refill_id_t id);
+      int generation;
+      int distance;
+      int nearest;
+      int value;
+
+      generation = generation_of(id);
+      if (generation_now >= 0) begin
+        if (generation != generation_now) begin
+          mismatch("rfq_id", $sformatf("generation %0d, as in every request since the core reset", generation_now),
+                   $sformatf("generation %0d in request %h", generation, id));
+        end
+      end else begin
+        generation_now = generation;
+        if (trace) model.note($sformatf("generation %0d after the core reset, owed %b, free %b", generation,
+                                        owed_at_reset, free_at_reset));
+        nearest = 0;
+        distance = 0;
+        if (generation_left >= 0) begin
+          distance = (generation - generation_left + GENERATIONS) % GENERATIONS;
+          for (int step = GENERATIONS - 1; step >= 1; step--) begin
+            value = (generation_left + step) % GENERATIONS;
+            if (free_at_reset[value]) nearest = step;
+          end
+        end
+        if (generation == generation_left) begin
+          mismatch("rfq_id", $sformatf("a generation other than %0d, current before the core reset", generation_left),
+                   $sformatf("generation %0d again in request %h", generation, id));
+        end else if (owed_at_reset[generation] && !fallback_allowed) begin
+          mismatch("rfq_id", $sformatf("a generation with no request owed when the core reset acted (owed %b)",
+                                       owed_at_reset),
+                   $sformatf("generation %0d in request %h", generation, id));
+        end else if (nearest > 0 && distance > nearest) begin
+          mismatch("rfq_id", $sformatf("generation %0d, the nearest after %0d known to have nothing owed, or a nearer one",
+                                       (generation_left + nearest) % GENERATIONS, generation_left),
+                   $sformatf("generation %0d in request %h", generation, id));
+        end else if (owed_at_reset[generation]) begin
+          generation_doubtful[generation] = 1'b1;
+        end
+        // the first core reset may leave the power-up value in place
+        if (core_resets > 1) generation_exact[generation] = 1'b1;
+      end
+      requests_owed[int'(id)] = requests_owed.exists(int'(id)) ? requests_owed[int'(id)] + 1 : 1;
+    endfunction
+
+    function void refill_answer_generation(refill_id_t id);
+      if (!requests_owed.exists(int'(id))) return;
+      requests_owed[int'(id)]--;
+      if (requests_owed[int'(id)] == 0) requests_owed.delete(int'(id));
+    endfunction
+
     // TRANSFER MONITOR
     function void monitor_core(core_sample_t sample);
       bit    valid;
@@ -437,6 +549,7 @@ package pws_bench_pkg;
 
       if (sample.rfd_valid && sample.rfd_ready === 1'b1) begin
         if (trace) model.note($sformatf("rfd %h %h data %0d", host.rfd_id, host.rfd_addr, host.rfd_data));
+        refill_answer_generation(host.rfd_id);
         host.rfd_accepted(cycle);
         last_activity_cycle = cycle;
       end
@@ -478,6 +591,7 @@ package pws_bench_pkg;
       if (sample.rfq_valid === 1'b1 && sample.rfq_ready) begin
         if (trace) model.note($sformatf("rfq %h %h", sample.rfq_id, sample.rfq_addr));
         model.refill_request(sample.rfq_id, sample.rfq_addr);
+        refill_request_generation(sample.rfq_id);
         host.rfq_accepted(sample.rfq_id, sample.rfq_addr, cycle);
         last_rfq_id = sample.rfq_id;
         rfq_id_of[sample.rfq_addr] = sample.rfq_id;
@@ -3192,6 +3306,67 @@ package pws_bench_pkg;
       check_counters("after the held answers");
     endtask
 
+    // A request of the current generation, held by the host.
+    task hold_in_generation(output int generation);
+      addr_t word;
+      word = new_word(random_below(NUM_SLICES), random_below(256));
+      host.hold(word);
+      send_arm(word, COND_EQ, NEVER, new_index());
+      wait_refills(word, 1);
+      generation = generation_of(rfq_id_of[word]);
+      generation_holds[generation].push_back(word);
+    endtask
+
+    task release_generations(bit [GENERATIONS-1:0] which);
+      for (int generation = 0; generation < GENERATIONS; generation++) begin
+        if (!which[generation]) continue;
+        foreach (generation_holds[generation][position]) host.release_word(generation_holds[generation][position]);
+      end
+      for (int generation = 0; generation < GENERATIONS; generation++) begin
+        if (!which[generation]) continue;
+        foreach (generation_holds[generation][position]) wait_answers(generation_holds[generation][position], 1);
+        generation_holds[generation].delete();
+      end
+    endtask
+
+    // Each core reset is followed by a request that the host holds, so every
+    // reset has to take a new value, the unused ones by the fallback, until
+    // all 16 are owed. Then the held requests of one parity are answered,
+    // and each reset has to pass over a held value of the other parity to
+    // the next free one, which holds a request in turn. Then the parities
+    // change places.
+    localparam bit [GENERATIONS-1:0] EVEN_GENERATIONS = {(GENERATIONS / 2){2'b01}};
+
+    task test_held_generations_skipped();
+      bit [GENERATIONS-1:0] taken;
+      int                   generation;
+
+      model.note("a request held in every generation, then core resets passing over every other one");
+      drain();
+      taken = '0;
+      for (int reset = 0; reset < GENERATIONS + 8 && taken != '1; reset++) begin
+        if (reset > 0) reset_and_wait_ready();
+        hold_in_generation(generation);
+        taken[generation] = 1'b1;
+      end
+      if (taken != '1) model.note($sformatf("generations taken with requests held: %b", taken));
+
+      release_generations(EVEN_GENERATIONS);
+      for (int reset = 0; reset < GENERATIONS / 2; reset++) begin
+        reset_and_wait_ready();
+        hold_in_generation(generation);
+      end
+
+      release_generations(~EVEN_GENERATIONS);
+      for (int reset = 0; reset < GENERATIONS / 2; reset++) begin
+        reset_and_wait_ready();
+        hold_in_generation(generation);
+      end
+
+      release_generations('1);
+      drain();
+    endtask
+
     // A write still in progress when a core reset acts is answered OKAY if
     // its register access came first, else SLVERR with no effect. One answered before is undone by the reset, and one
     // taken after the reset ends takes effect. The reset comes 0 to 5 cycles
@@ -4090,6 +4265,7 @@ package pws_bench_pkg;
           test_core_reset();
           test_answer_sixteen_resets_late();
           test_answers_of_many_generations();
+          test_held_generations_skipped();
           test_write_cut_by_reset();
           test_axi_cut_by_reset();
         end
