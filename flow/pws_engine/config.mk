@@ -69,6 +69,9 @@ export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_repair.tcl
 # the routed extraction (clock_align.tcl). A slice's registers sit the
 # insertion of its views beyond its clock pin.
 export CTS_ALIGN_CLOCK        = axi_clk core_clk
+# The AXI clock enters the spine through a buffer below its pin, at this
+# height in um (cts_prepare.tcl).
+export CTS_SPINE_ENTRY        = axi_aclk 200.0
 export CTS_BLOCK_CLOCK        = clk core_clk
 export CTS_BLOCK_INSERTION    = slow $(SLICE_SLOW_INSERTION) fast $(SLICE_FAST_INSERTION)
 export HOLD_SLACK_MARGIN      = 10

@@ -26,3 +26,22 @@ foreach inst [$block getInsts] {
     $clock_pin disconnect
 }
 utl::info FLW 741 "took [llength $::memory_clocks] memory clock pins off their nets"
+
+# CLOCK ENTRY INTO THE SPINE
+# The AXI clock pin sits on the north edge over the channel between two
+# upper slices, where the tree builder places no cell, so it took the clock
+# round the upper row, about 1,070 um of wire. That tree came in early at SS
+# and 40 ps late at FF against the core tree, whose delay is mostly in
+# cells. One buffer in the spine straight below the pin lets the tree start
+# there, and the delay chain of clock_align.tcl at its root then matches
+# both corners.
+if {[info exists ::env(CTS_SPINE_ENTRY)]} {
+    lassign $::env(CTS_SPINE_ENTRY) port_name entry_y
+    set port [$block findBTerm $port_name]
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    set entry_x [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    insert_buffer -net [[$port getNet] getName] -buffer_cell BUFx16f_ASAP7_75t_R -location [list $entry_x $entry_y] \
+        -buffer_name ${port_name}_spine_entry -net_name ${port_name}_spine_entry_net
+    detailed_placement
+    utl::info FLW 745 "$port_name enters the spine through a buffer at ([format %.2f $entry_x], $entry_y) um"
+}
