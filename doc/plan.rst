@@ -212,9 +212,14 @@ bus bit fanned out to the request queues of all eight slices, and the
 repeater trees put about 4,000 nets across the middle of the spine, against
 about 900 bus bits (run engine-13). Every column adds the same cycle, so the
 streams keep their port order at every column. Each slice has a request
-queue of at least four entries in its column that takes both update ports
-and an arm in one cycle, so the update ports don't stall on collisions when
-addresses spread over the slices. Notifications and refill requests run
+queue of eight entries in its column that takes both update ports and an
+arm in one cycle, so the update ports don't stall on collisions when
+addresses spread over the slices. Every entry is a credit of the update
+ports, and a credit comes back five cycles after the transfer that used it
+(port register, column register, queue write, the slice's acceptance and
+the registered return). Four entries would therefore hold a stream into one
+slice to four updates in five cycles, and with eight it runs at the slice's
+own rate of one a cycle. Notifications and refill requests run
 east along a chain of one register stage per column, with round-robin
 arbitration at each stage.
 
@@ -223,18 +228,18 @@ Size
 
 The top's own logic was first estimated at 14,000 cells, with the request
 queues counted far too small (finding R12 of the design review,
-``design_review.rst``). Synthesis of the top in run engine-22 gives 27,015
-cells with 8,146 registers, or 27,007 cells without the eight slice
-instances, which is the figure that sign-off records. We now plan the top
-at 27,000 cells. Its sign-off limits keep the 28,000 cells set from the
-first estimate, and the size check allows 1.5 times that, 42,000 cells
-with buffers and ties left out (26,995 in engine-22).
+``design_review.rst``). With eight update entries a slice the queues have
+doubled, and synthesis of the top in release 1.4's build gives 36,689 cells
+with 11,995 registers. We now plan the top at 37,000 cells. Its sign-off limits
+keep the 28,000 cells set from the first estimate, and the size check
+allows 1.5 times that, 42,000 cells with buffers and ties left out
+(36,677 in release 1.4's sign-off).
 
 The breakdown below comes from ``tools/module_cells.tcl pws_engine
-build/pws_slice/views build/module_cells``, run on the RTL of engine-22 with the slice views of
-slice-15. It reads the same libraries, constraints and register rules as
+build/pws_slice/views build/module_cells``, run on the RTL of release 1.4
+with the slice views of its build. It reads the same libraries, constraints and register rules as
 the flow's synthesis, but builds every module in its own place with nothing
-optimised across module borders, so its total of 29,031 cells is 2,024
+optimised across module borders, so its total of 46,074 cells is 9,385
 above the flat netlist. Cells and registers count every instance, and a
 module's submodules are listed on their own rows.
 
@@ -249,46 +254,52 @@ module's submodules are listed on their own rows.
      - contents
    * - ``eng_request_queue``
      - 8
-     - 15,196
-     - 3,664
-     - four update entries of 110 bits, the fences of the arm and refill
+     - 28,344
+     - 7,216
+     - eight update entries of 110 bits, the fences of the arm and refill
        places, write selection for both update ports in one cycle
    * - ``eng_chain_stage``
      - 10
-     - 4,631
+     - 4,665
      - 1,196
      - notification and refill-request stages, two in each column and the
        two output stages of ``eng_host_if``
    * - ``eng_column``
      - 4
-     - 4,479
+     - 4,483
      - 2,096
      - broadcast registers of the two update ports, arm, snoop and refill
        data, slice clock-gate enables, snoop-response register
    * - ``eng_csr``
      - 1
-     - 1,740
+     - 2,369
      - 388
      - control registers and the 32-bit event counters
-   * - ``eng_host_if``, ``eng_generation``
+   * - ``eng_host_if``
      - 1
-     - 1,519
-     - 452
+     - 1,511
+     - 448
      - wait-arm, snoop routing and wake, refill data return and generation
        check
+   * - ``eng_generation``
+     - 1
+     - 3,153
+     - 264
+     - reset generation, and for each of its 16 values a count of owed
+       requests and an age in core resets
    * - ``eng_update_dist``
      - 1
-     - 998
-     - 264
+     - 1,078
+     - 272
      - update port registers, hash, broadcast
    * - ``eng_axi``
      - 1
-     - 384
+     - 385
      - 102
      - AXI4-Lite port in ``axi_clk``
    * - ``eng_clkrst``, ``sync_bit``
      - 1
-     - 44
+     - 46
      - 13
      - reset synchronizers and the reset state
    * - ``clock_gate``
@@ -303,8 +314,8 @@ module's submodules are listed on their own rows.
      - tie cells and two inverters
    * - total
      -
-     - 29,031
-     - 8,175
+     - 46,074
+     - 11,995
      -
 
 The request queues are more than half of the top, and with the broadcast

@@ -17,7 +17,8 @@ Resets and ``test_mode`` change while ``clk`` is low.
 The bench itself is a class in ``tb/pws_bench.sv``. It holds the queues of
 updates, arms and snoops to send, the directed tests, the traffic generators
 and the protocol checks (readies and valids during and after a reset,
-response order, the snoop latency bound). Three classes stand beside it:
+response order, the snoop latency bound, and the generation that each core
+reset moves to, against the refill requests still owed). Three classes stand beside it:
 
 * ``tb/pws_ref_model.sv``: the reference model. It keeps host memory, the
   value history of every word, the waits, the outstanding refills and the
@@ -42,14 +43,11 @@ Runs
 ----
 
 Each run is one ``+test`` argument. Times are for Verilator on one thread,
-and all nine runs of release 1.2 together take about 7 s. Release 1.3's
-bench is that of ``eco/eco1.patch``, which the build applies to a copy of
-``tb/``: it adds the runs ``masked`` and ``counters`` and holds the model,
-``order`` and ``axi`` to the new ``MASKED`` and counter rules, so it has
-eleven runs, about 5 s together under sign-off. The directed tests added for
+and all eleven runs together take about 7 s. The directed tests added for
 design review rows S4 and S5 and for slice mutants 12 and 106 also run
 alone, for every slice, as ``same_cycle_updates``, ``second_arm``,
-``refetch_beside_snoop`` and ``tag_writes_crowd``.
+``refetch_beside_snoop`` and ``tag_writes_crowd``. The cycles and times
+below are those of the bench at commit 13f7a72.
 
 .. list-table::
    :header-rows: 1
@@ -63,69 +61,76 @@ alone, for every slice, as ``same_cycle_updates``, ``second_arm``,
      - the measured load: both update ports at full rate over a working set
        of 48 words a slice, waits armed before the load, then an idle window
      - 5165
-     - 0.19
+     - 0.15
    * - ``order``
      - merged ADD runs crossing each condition, updates of one word on both
        ports in one cycle, updates behind refills, a stalled update port,
        floods of ADDs, arm and refill order, words sharing a tag, updates
-       stalled behind held notifications and snooped there, and refill
-       data and an arm held at one place of the column queue (every slice)
-     - 63383
-     - 0.79
+       stalled behind held notifications and snooped there, refill data
+       and an arm held at one place of the column queue (every slice), and
+       update rates: a hot word's ADDs, random words, words spread over the
+       slices and words in one way of a lightly filled cache
+     - 101158
+     - 1.64
    * - ``allocate``
      - full sets, arm after fire, ``REPLACED``, a second arm before the
        refill has left the slice, busy refill entries, every set, address
        strides
      - 51904
-     - 1.36
+     - 1.00
    * - ``snoop``
      - snoops around arms, fires, refills and updates, snoop pairs on one
        word, races up to ``RETRY``, snoops among the tag writes of firing
        updates, refetches inside runs of ADDs and SETs, snoops just after
        an arm stored in way 2, a refetch leaving the compare stage beside a
        second snoop of its set, tag writes of one way crowding the slots
-     - 213798
-     - 2.61
+     - 214724
+     - 1.81
    * - ``gating``
      - gated slices woken by a single transfer, snoop streams and storms,
        the same with ``test_mode`` high
-     - 27848
-     - 0.69
+     - 27841
+     - 0.36
    * - ``reset``
      - a refill request held at a core reset, core reset in mid-traffic,
-       AXI transactions cut by either reset
-     - 10690
-     - 0.49
+       AXI transactions cut by either reset, an answer held through sixteen
+       core resets beside a new request of its slice, answers of five
+       earlier generations held through twenty resets, and a request held
+       after every reset until all 16 generations are owed, so that later
+       resets must step over held values
+     - 33350
+     - 0.98
    * - ``axi``
      - register access, counters with and without gating, hit and merge
        counters, ``RETRY_LIMIT`` values, AXI reset alone
-     - 10362
-     - 0.29
-   * - ``masked`` (release 1.3)
+     - 10238
+     - 0.16
+   * - ``masked``
      - ``MASKED`` at an arm on a ``VALID`` word, at updates and at refills,
        a zero operand (never met, ended by ``REPLACED``), values with only
        other bits set, a merged run of ADDs that passes through the first
        value that meets the wait, and each of the 64 bits alone (every
        slice)
      - 41158
-     - 0.28
-   * - ``counters`` (release 1.3)
+     - 0.48
+   * - ``counters``
      - loads of every counter by byte lane and a write with no strobe, a
        clear by writing 0, a read presented with a write, saturation of
        counters preset near the top under one and two events a cycle and
        of all ten at once, and a load in the cycle of an event, swept over
-       32 cycles from a fixed phase of ``axi_aclk``
-     - 12714
-     - 0.10
+       32 cycles from a fixed phase of ``axi_aclk``, and runs of ADDs to
+       words that are not cached or are ``FILLING``, which count no merge
+     - 18176
+     - 0.21
    * - ``random`` seed 1
      - eight phases of random mixed traffic with random host stalls
-     - 7754
-     - 0.37
+     - 7712
+     - 0.18
    * - ``random`` seed 2
      - as seed 1, with snoop responses held back and a core reset in the
        fourth phase
-     - 8028
-     - 0.35
+     - 8042
+     - 0.29
 
 Figures
 -------
@@ -153,45 +158,78 @@ stimulus must stay as it is, or the recorded figures no longer apply.
      - 5165
      - clock cycles of the run (every run prints its own)
 
+The ``order`` run prints the update rates below, each the updates accepted
+a cycle over its window with every output ready, and fails below its
+threshold. Sign-off records them with the workload's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 15 45
+
+   * - figure
+     - value
+     - threshold
+     - stream
+   * - ``hot_word_updates_per_cycle``
+     - 1.0000
+     - 0.99
+     - ADD 1 to one ``VALID`` word on ``upd0`` at every edge, worst of the
+       eight slices
+   * - ``random_updates_per_cycle``
+     - 2.0000
+     - 1.72
+     - both ports at random words that are not cached
+   * - ``random_hit_updates_per_cycle``
+     - 1.9999
+     - 1.72
+     - both ports at random ``VALID`` words, sixteen in each slice
+   * - ``spread_updates_per_cycle``
+     - 2.0000
+     - 1.99
+     - both ports, the slices in turn
+   * - ``one_way_updates_per_cycle``
+     - 0.5045
+     - 0.49
+     - SETs on ``upd0`` to sixteen ``VALID`` words of one slice, all in
+       way 0 of sets that held nothing
+
 Mutation results
 ----------------
 
 The sign-off mutation check draws 30 mutants over all modules and 20 in
 control logic at each level, and the bars are 85 % and 70 %. The figures
-before this round are those of the round before it. The figures after it
-come from
-``signoff run signoff/pws_engine.toml --only lock,design,bench,coverage,mutants``
-and the same for ``pws_slice``.
+below come from the sign-off runs of release 1.4's build
+(``runs/release-1.4.rst``). A first build of that release, before the bench
+checked each reset's new generation, left two mutants of the generation's
+counts alive at the top (one in which a plain issue never counts, and one in
+which one value's count is written to another's place); both are killed
+now, from zero, all-ones and random starts.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 40 30 30
 
    * - level and draw
-     - before
-     - after
+     - release 1.3
+     - release 1.4
    * - ``pws_engine``, all
-     - 27 of 30 (90 %)
-     - 27 of 30 (90 %)
+     - 28 of 30 (93.3 %)
+     - 29 of 30 (96.7 %)
    * - ``pws_engine``, control
      - 18 of 20 (90 %)
      - 18 of 20 (90 %)
    * - ``pws_slice``, all
-     - 27 of 30 (90 %)
+     - 28 of 30 (93.3 %)
      - 28 of 30 (93.3 %)
    * - ``pws_slice``, control
-     - 17 of 20 (85 %)
+     - 18 of 20 (90 %)
      - 18 of 20 (90 %)
 
-Mutants are named below by their level and their number in the last
-draw. The numbers can shift between draws while the text stays, so each is
-also named by its change. The mutants below were applied by hand to a copy
-of the RTL and the bench was run on it. Each test named kills its mutant
-and passes on the real RTL. The sign-off check of this round also catches
-slice 12 and 106, both in run ``snoop``. The bench with these tests also
-passes at gate level on the netlists of release 1.0 (``--only gatesim`` at
-both levels); the whole sign-off runs of the release used the bench before
-them.
+Mutants are named below by their level and their number in the draw in
+which they survived, and by their change, since the numbers shift between
+draws. The mutants below survived the draws of releases 1.0 to 1.2. Each was
+applied by hand to a copy of the RTL and the bench was run on it, and each
+test named kills its mutant and passes on the real RTL.
 
 .. list-table::
    :header-rows: 1
@@ -295,15 +333,11 @@ Survivors
 ---------
 
 These mutants change nothing that the specification constrains at the
-engine's ports, or are hidden from the engine bench by design.
+engine's ports, or are hidden from the engine bench by design. The numbers
+are those of release 1.4's draw (engine 29, 97 and 104, slice 5, 22 and 95);
+engine 2 and slice 96 survived earlier draws and were not drawn this time.
 
-* Engine 17, the reset generation stepping by 9 instead of 1
-  (``eng_generation``). The mutant still changes the generation at every
-  core reset and still cycles through all 16 values, so refill data from any
-  of the last 15 generations is dropped as before. ``rfq_id`` carries a
-  different generation, but ``Interface``, section Resets, only requires that
-  it changes, and the power-up value is free.
-* Engine 28, ``!core_ready`` stuck at 0 when a read is taken in the idle
+* Engine 29, ``!core_ready`` stuck at 0 when a read is taken in the idle
   state (``eng_axi``). The read then passes through the request state, which
   sees the core not ready and answers at once. The response is the same
   ``SLVERR`` with zero data, one ``axi_aclk`` cycle later. ``Interface``,
@@ -330,7 +364,7 @@ engine's ports, or are hidden from the engine bench by design.
   write is of a word that is no longer cached, and a later refill writes the
   value again. We know of no order of ports that shows the difference, but
   this is an argument, not a proof.
-* Engine 96 and 103, ``chosen_state == LINE_VALID`` stuck at 1 in the write
+* Engine 97 and 104, ``chosen_state == LINE_VALID`` stuck at 1 in the write
   and read enables of the data memory (``slice_tag_lookup``). Both add a
   data access for an update or arm that hits a ``FILLING`` line. The
   refill that ends the fill reads the wait operand and writes the word, so

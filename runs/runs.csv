@@ -94,3 +94,9 @@ release-1.3-slice,2026-12-22,pws_slice,ECO sign-off,12.25,0,12.47,,0,3777.17,245
 release-1.3-engine,2026-12-22,pws_engine,ECO sign-off,21.85,0,10.57,,0,5700.77,35806,"release 1.3 build of 7799a8c: top ECO SIGNOFF PASS with --record (29 checks); flat timing FLAT PASS (+11.3 ps setup SS, +12.5 ps hold FF; AXI registers +14.7 ps against core registers at SS); idle power 10.6%; figures FAIL repair buffers 9,751; view timing FAIL on s_axi_wdata (24.7 ps setup pessimism, 19.1 ps hold optimism at SS); runs/signoff-pws_engine-eco1.txt"
 release-1.3-slice-release,2026-12-22,pws_slice,release sign-off,12.25,0,12.47,,0,3777.17,24539,"signoff run --release in the release build's clone after --record: SIGNOFF PASS (29 checks)"
 release-1.3-engine-release,2026-12-22,pws_engine,release sign-off,21.85,0,10.57,,0,5700.77,35806,"signoff run --release in the release build's clone after --record: SIGNOFF PASS (30 checks)"
+slice-40,2026-12-23,pws_slice,sign-off,21.18,0,12.91,,0,3767.98,24250,"first layout of release 1.4's slice RTL (merges of applied ADDs, memory checks derated), working tree: setup +21.2 ps with the memories' 55 ps setup check; whole sign-off 26 checks pass, coverage and gatesim FAIL on the order run's stalled-port test not yet repaired, record FAIL on the moved figures; runs/engine-40-41.rst"
+engine-40,2026-12-23,pws_engine,sign-off,17.79,0,12.80,,,,,"first layout of the top with eight update entries a slice and the first generation mend, working tree: synthesis 34,739 cells; --only slack,electrical PASS; whole sign-off stopped after routing with 24 checks passed and gatesim FAIL in the reset run from random and all-ones starts (the fallback forgot owed values); runs/engine-40-41.rst"
+release-1.4a-engine,2026-12-23,pws_engine,sign-off,22.06,0,15.95,,0,8259.77,50155,"clean-clone build of 581cad3 (generation falls back to its oldest value): SIGNOFF PASS for both levels (slice as slice-40, 27 checks; top 28 checks), flat timing FAIL on clock arrival at FF (AXI +40.3 ps, u_slice_1 -15.4 ps) from the AXI tree's detour round the upper slices; view timing PASS; repair buffers 10,203; runs/engine-40-41.rst"
+engine-41,2026-12-23,pws_engine,sign-off,16.98,0,15.60,,,,49883,"AXI clock enters the spine through a buffer below its pin, working tree: AXI tree 194 ps on 415 um, 13 root buffers; --only slack,electrical PASS; flat timing PASS in all four sessions, largest arrival offsets -12.2 ps at SS and +9.3 ps at FF; runs/engine-40-41.rst"
+release-1.4-slice,2026-12-23,pws_slice,sign-off,21.18,0,12.91,,0,3767.98,24250,"release 1.4 build of 0846bb4, clean clone, empty build folder: SIGNOFF PASS with --record (27 checks); runs/signoff-pws_slice.txt, runs/release-1.4.rst"
+release-1.4-engine,2026-12-23,pws_engine,sign-off,16.98,0,15.60,,0,8244.22,49883,"release 1.4 build of 0846bb4: SIGNOFF PASS with --record (28 checks); flat timing FLAT PASS (+20.9 ps setup SS, +12.9 ps hold FF; arrivals within 12.3 ps); idle power 13.6%; figures FAIL repair buffers 9,931; view timing FAIL on snp_rsp_ready (+5.2 ps at SS, limit 5); runs/signoff-pws_engine.txt, runs/release-1.4.rst"
