@@ -7,17 +7,10 @@ ASAP7 for an 830 MHz core clock. It is the top level with the eight
 specified in *Interface*, and these notes give what placing, powering and
 timing the block needs beyond that.
 
-Release 1.3 is release 1.2 with the functional ECO of ``runs/eco-1.rst``
-(``MASKED`` on any bit of the operand, saturating and loadable event
-counters). The ECO added cells in free sites and moved none, so the
-outline, the pins and their order, the abstract (the slice's LEF is byte
-for byte release 1.2's) and the clock trees stand as in release 1.2, and
-the hand-off set of ``make views`` is written from the ECO'd databases.
-Figures taken from the layout are those of release 1.2, the build of
-commit 8edc6af (runs slice-36 and engine-38, ``runs/release-1.2.rst``),
-unless a table names release 1.3 (``runs/release-1.3.rst``). Each stands
-in a table that names its run; the tables that name an earlier release
-were not measured again since.
+Release 1.4 is a new run of both levels from RTL, with the outline, the
+pins and the flow of release 1.3. Figures taken from the layout come from
+release 1.4's build of commit 0846bb4 (``runs/release-1.4.rst``), unless a
+table or sentence names an earlier release.
 
 Hand-off views
 --------------
@@ -63,23 +56,26 @@ fails when a view reads a port bit more than 5 ps better or 20 ps worse than
 the netlists. The clock ports are not compared, and neither are the two
 reset inputs, which the views misstate (see `Limits of the views`_).
 
-.. list-table:: View slack less netlist slack over the 719 timed port bits, release 1.2 (``runs/view-timing-release-1.2.txt``)
+.. list-table:: View slack less netlist slack over the 748 timed port bits, release 1.4 (``runs/view-timing-release-1.4.txt``)
    :header-rows: 1
 
    * - corner
      - setup (ps)
      - hold (ps)
    * - SS
-     - -5.8 to +0.7
-     - -2.7 to +5.0
+     - -5.7 to +5.2
+     - -3.8 to +4.8
    * - TT
-     - -5.3 to +1.3
-     - -1.3 to +4.6
+     - -5.0 to +2.0
+     - -2.1 to +4.2
    * - FF
-     - -4.1 to +0.5
-     - -0.4 to +3.6
+     - -4.1 to +1.1
+     - -1.2 to +3.4
 
-A positive figure means that the view is optimistic.
+A positive figure means that the view is optimistic. At SS the slow view
+reads the setup slack of ``snp_rsp_ready`` 5.2 ps better than the
+netlists, 0.2 ps past the limit, so the check fails on that one bit. Every
+other bit is within the limits at all three corners.
 
 Outline and pins
 ----------------
@@ -90,7 +86,7 @@ LEF). The eight slices stand in two rows of four about a horizontal spine
 of the spine, the host-side ports at its east end, and the AXI, clock, reset
 and test ports at the middle of the north edge. The south edge has no pins.
 
-.. list-table:: Signal pins (``flow/scripts/engine_pins.tcl``, final DEFs of releases 1.1 and 1.2, which place every pin alike)
+.. list-table:: Signal pins, release 1.4 (``flow/scripts/engine_pins.tcl``, final DEF ``build/pws_engine/results/asap7/pws_engine/base/6_final.def``)
    :header-rows: 1
    :widths: 9 39 8 10 24 10
 
@@ -152,7 +148,7 @@ Clocks
 
 ``clk`` carries ``core_clk`` at 830 MHz (1,204.8 ps). ``axi_aclk`` carries
 ``axi_clk`` at 415 MHz (2,409.6 ps) and clocks only the AXI4-Lite target
-(``u_axi``) and its reset synchronizer, the 75 flops of scan chain 8. The
+(``u_axi``) and its reset synchronizer, the 104 flops of scan chain 8. The
 two are timed together as related clocks. The control registers (``u_csr``,
 on ``core_clk``) and the AXI target exchange data over paths timed in one
 cycle of ``clk``, with no synchronizer between them.
@@ -184,7 +180,7 @@ The insertion that the integrator sees is in the timing views, as their
 count from the mean arrival at the block's port registers, which sign-off
 reports (``build/signoff/pws_engine/report.json``).
 
-.. list-table:: Clock insertion, rising edge, 20 ps input transition at the pin, release 1.2 (ps)
+.. list-table:: Clock insertion, rising edge, 20 ps input transition at the pin, release 1.4 (ps, tree from the timing views in ``build/handoff/``, means from ``build/signoff/pws_engine/report.json``)
    :header-rows: 1
 
    * - corner (view)
@@ -193,49 +189,56 @@ reports (``build/signoff/pws_engine/report.json``).
      - ``axi_aclk``, mean at the port registers
      - ``axi_aclk``, tree min to max
    * - SS (slow)
-     - 560.3
-     - 491.6 to 630.7
-     - 563.3
-     - 553.0 to 574.1
+     - 533.6
+     - 447.1 to 564.3
+     - 542.2
+     - 535.4 to 549.7
    * - TT (typical)
-     - 404.6
-     - 359.1 to 464.2
-     - 402.3
-     - 397.5 to 412.3
+     - 390.2
+     - 335.1 to 423.0
+     - 397.6
+     - 394.9 to 405.4
    * - FF (fast)
-     - 314.6
-     - 282.2 to 367.1
-     - 309.5
-     - 306.8 to 318.6
+     - 307.0
+     - 265.7 to 342.6
+     - 313.1
+     - 312.0 to 320.5
 
-The insertion rose by about 70 ps at SS from release 1.1, since most
-registers now sit behind clock gates that synthesis added, and the tree
-spreads wider for the same reason.
+Most registers on ``clk`` sit behind clock gates that synthesis added, so
+that tree spreads wider than the tree of ``axi_aclk``.
 
 Two figures are the starting point for the chip's clock plan. The block's
-registers sit about 600 ps of insertion behind the pins at SS (the table
-above, 491.6 to 630.7 ps on ``clk``), and the clock network draws 15.7 of
-the engine's 40.8 mW at full load and 2.3 of its 4.3 mW idle (``make
-power-breakdown`` on release 1.2, ``runs/release-1.2.rst``). A chip tree
-that reaches the pins late, or whose own power counts against the same
-budget, should plan with both. Release 1.3 leaves both trees as they were:
-its ECO adds 29 write data registers to the AXI tree's four leaves and no
-clock cell.
+registers sit 447.1 to 564.3 ps of insertion behind the ``clk`` pin at SS
+(the table above), and the clock network draws 15.7 of the engine's
+40.8 mW at full load and 2.3 of its 4.3 mW idle (``make power-breakdown``
+on release 1.2, ``runs/release-1.2.rst``). A chip tree that reaches the
+pins late, or whose own power counts against the same budget, should plan
+with both. The power breakdown was not measured again for release 1.4,
+whose idle power check gives 41.76 mW of standard-cell power at full load
+and 5.68 mW idle (``runs/release-1.4.rst``).
 
-.. list-table:: Pulse widths and the shift hop, release 1.2
+``axi_aclk`` enters the spine through a buffer placed below its pin. The
+delay at the root of its tree is a chain of 13 buffers, and the tree ends
+in four buffers, the entry buffer and three copies of it, which clock the
+104 ``axi_clk`` registers. In flat timing (``runs/flat-timing-release-1.4.txt``)
+these registers receive the clock 574.2 to 576.5 ps after the pin at SS
+and 330.1 to 332.9 ps at FF, against medians of 577.4 and 330.8 ps at the
+top's ``core_clk`` registers.
+
+.. list-table:: Pulse widths and the shift hop, release 1.4
    :header-rows: 1
 
    * - figure
      - value
      - source
    * - ``clk`` minimum high and low pulse at SS
-     - 142.1 ps and 175.4 ps
+     - 136.7 ps and 170.1 ps
      - ``pws_engine_slow.lib``, 20 ps transition
    * - ``axi_aclk`` minimum high and low pulse at SS
-     - 54.2 ps and 209.9 ps
+     - 42.3 ps and 210.3 ps
      - ``pws_engine_slow.lib``, 20 ps transition
    * - lockup latch to slice chain in ``shift`` at 50% duty, setup slack at SS
-     - 4.68 ns (``scan_lockup_6`` to ``u_slice_6/scan_in[0]``)
+     - 4.68 ns (``scan_lockup_3`` to ``u_slice_3/scan_in[0]``)
      - sign-off slack check (``build/signoff/pws_engine/timing/shift/SS/setup.rpt``)
 
 Port budgets
@@ -464,39 +467,34 @@ The specification allows 2.5% of static drop on each rail. We split it as
 split gives the block the whole 2.5% between the bump points and its cells,
 so the chip should plan with the figures below rather than with the limits.
 
-.. list-table:: Static IR drop at 0.7 V, typical corner, power of the bench workload
+.. list-table:: Static IR drop at 0.7 V, typical corner, power of the bench workload, release 1.4 (``report.json`` of each level's sign-off run under ``build/signoff/``)
    :header-rows: 1
-   :widths: 30 8 16 16 18 12
+   :widths: 34 9 18 18 21
 
    * - level
      - limit
      - ``VDD``
      - ``VSS``
      - power drawn
-     - run
    * - top, from the bump points to the slices' M6 pins and the top's cells
      - 1.7%
      - 1.42% (9.9 mV)
-     - 1.35% (9.4 mV)
-     - 249.7 mW, the whole block
-     - release 1.2 (engine-38)
+     - 1.34% (9.4 mV)
+     - 250.8 mW, the whole block
    * - each slice, from its M6 pins
      - 0.8%
-     - 0.27% (1.91 mV)
-     - 0.23% (1.60 mV)
-     - 30.47 mW, 28.0 mW of it in the memories
-     - release 1.2 (slice-36)
+     - 0.28% (1.97 mV)
+     - 0.30% (2.08 mV)
+     - 30.43 mW, 28.0 mW of it in the memories
    * - block, at most the sum
      - 2.5%
-     - 1.69%
-     - 1.58%
-     - 
+     - 1.70%
+     - 1.64%
      - 
    * - left for the chip
      - 
-     - 0.81% (5.7 mV)
-     - 0.92% (6.5 mV)
-     - 
+     - 0.80% (5.6 mV)
+     - 0.86% (6.0 mV)
      - 
 
 The memories' power is an estimate (see `Memory model`_).
@@ -513,26 +511,26 @@ through a segment of the top's flops and then, after a lockup latch, through
 the four chains of slice ``u_slice_n`` in series. Chain 8 holds the
 ``axi_clk`` flops alone, so no chain crosses between the two clocks.
 
-.. list-table:: Scan chains, release 1.2 (``scan_chains.txt`` of each level's results, written in the clock-tree stage)
+.. list-table:: Scan chains, release 1.4 (``scan_chains.txt`` of each level's results, written in the clock-tree stage)
    :header-rows: 1
 
    * - chain
      - clock
      - contents
      - flops
-   * - 0
+   * - 0, 2, 4, 5, 7
      - ``core_clk``
-     - 1,008 top flops, lockup latch, ``u_slice_0`` (1,203 + 1,203 + 1,203
+     - 1,486 top flops, lockup latch, ``u_slice_n`` (1,203 + 1,204 + 1,203
        + 1,204)
-     - 5,821
-   * - 1 to 7
+     - 6,300
+   * - 1, 3, 6
      - ``core_clk``
-     - 1,009 top flops, lockup latch, ``u_slice_n`` (4,813)
-     - 5,822
+     - 1,487 top flops, lockup latch, ``u_slice_n`` (4,814)
+     - 6,301
    * - 8
      - ``axi_clk``
-     - the top's 75 ``axi_clk`` flops
-     - 75
+     - the top's 104 ``axi_clk`` flops
+     - 104
 
 ASAP7's scan flop has only an inverted output, so a chain may invert. The
 chain files are written beside the databases and are not part of the
@@ -556,7 +554,7 @@ latency into its arcs, so it reads both inputs several hundred picoseconds
 better than the netlists, as the table shows. ``rst_n`` and ``axi_aresetn``
 must therefore be timed against the netlists.
 
-.. list-table:: Setup slack of the reset inputs, release 1.2 (``runs/view-timing-release-1.2.txt``, ps)
+.. list-table:: Setup slack of the reset inputs, release 1.4 (``runs/view-timing-release-1.4.txt``, ps)
    :header-rows: 1
 
    * - corner
@@ -565,20 +563,20 @@ must therefore be timed against the netlists.
      - ``axi_aresetn``, netlists
      - ``axi_aresetn``, view
    * - SS
-     - 1,065.9
-     - 1,574.5 (+508.6)
-     - 2,267.2
-     - 2,791.8 (+524.6)
+     - 1,011.1
+     - 1,493.5 (+482.4)
+     - 2,223.8
+     - 2,729.4 (+505.6)
    * - TT
-     - 1,100.4
-     - 1,463.7 (+363.3)
-     - 2,304.7
-     - 2,680.2 (+375.5)
+     - 1,066.8
+     - 1,423.2 (+356.4)
+     - 2,276.1
+     - 2,646.9 (+370.8)
    * - FF
-     - 1,121.0
-     - 1,401.1 (+280.1)
-     - 2,326.2
-     - 2,615.6 (+289.4)
+     - 1,097.2
+     - 1,379.8 (+282.6)
+     - 2,305.7
+     - 2,597.7 (+292.0)
 
 Paths between the clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~
