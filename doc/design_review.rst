@@ -11,10 +11,10 @@ and the test or run that covers it. Cases S4 to S6 were worked through the
 specification and the RTL and are already handled, so their severity is
 none and the fix column gives the reason. Testbench runs are named by their
 ``+test`` argument, and the protocol models by their file in ``model/``.
-Rows E1 to E8 work the two changes of release 1.3 (``MASKED`` on any bit
-of the operand, saturating and loadable counters) through the plan and the
-specification. Their tests are in the bench of ``eco/eco1.patch``, and the
-ECO'd netlists are also proved equal to the patched RTL.
+Rows E1 to E8 work the ``MASKED`` condition on any bit of the operand and
+the saturating, loadable counters through the plan and the specification.
+Their tests are in the runs ``masked`` and ``counters``, and both levels'
+netlists are proved equal to the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -269,12 +269,10 @@ ECO'd netlists are also proved equal to the patched RTL.
        test of the carry of a single increment would miss both, and the
        counters would wrap to 0 and 1.
      - medium
-     - A counter stops at 0xFFFF_FFFF whenever the sum passes it. Because
-       one cycle adds 15 at most, the ECO'd top detects this from bits 31
-       to 4 all set and a carry that clears bit 4, which the equivalence
-       proof against the patched RTL covers for every increment.
+     - A counter stops at 0xFFFF_FFFF whenever the 33-bit sum of the count
+       and the cycle's events carries out, for every increment.
      - ``counters``: presets near the top with one and with several events
-       a cycle; equivalence of the ECO'd top
+       a cycle; equivalence of the top
    * - E6
      - A write to ``UPDATES`` in the cycle that an update is counted. The
        counter could take the written value plus one, or the old count
@@ -289,12 +287,12 @@ ECO'd netlists are also proved equal to the patched RTL.
        data bits that ``CTRL`` reads, so the other 29 bits had no register
        to load from.
      - medium
-     - The ECO adds the 29 write data registers in the AXI domain, loaded
-       on the write data handshake as the kept ones are. They reach the
-       core domain only while the request is pending and held, as the
-       other request fields do.
+     - The AXI port keeps all 32 write data bits in registers of the AXI
+       domain, loaded on the write data handshake. They reach the core
+       domain only while the request is pending and held, as the other
+       request fields do.
      - ``counters``: partial ``wstrb`` loads and a clear by writing 0;
-       ``crossings`` and ``equiv`` of the ECO'd top
+       ``crossings`` and ``equiv`` of the top
    * - E8
      - A read of a counter presented with a write to it. Served in the
        other order, or in one cycle, the read would return the count from

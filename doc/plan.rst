@@ -470,8 +470,8 @@ is high.
 Flow
 ----
 
-Synthesis, scan, floorplan, power grid, placement, clock tree, routing and
-ECO run as the project's Tcl hooks in OpenROAD-flow-scripts. The slice is
+Synthesis, scan, floorplan, power grid, placement, clock tree and routing
+run as the project's Tcl hooks in OpenROAD-flow-scripts. The slice is
 built first, and its abstract (LEF and a Liberty view for each corner, each
 written in a session of its own) is placed eight times at the top. The
 assembled engine is then timed flat with extracted parasitics across both
