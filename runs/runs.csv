@@ -100,3 +100,5 @@ release-1.4a-engine,2026-12-23,pws_engine,sign-off,22.06,0,15.95,,0,8259.77,5015
 engine-41,2026-12-23,pws_engine,sign-off,16.98,0,15.60,,,,49883,"AXI clock enters the spine through a buffer below its pin, working tree: AXI tree 194 ps on 415 um, 13 root buffers; --only slack,electrical PASS; flat timing PASS in all four sessions, largest arrival offsets -12.2 ps at SS and +9.3 ps at FF; runs/engine-40-41.rst"
 release-1.4-slice,2026-12-23,pws_slice,sign-off,21.18,0,12.91,,0,3767.98,24250,"release 1.4 build of 0846bb4, clean clone, empty build folder: SIGNOFF PASS with --record (27 checks); runs/signoff-pws_slice.txt, runs/release-1.4.rst"
 release-1.4-engine,2026-12-23,pws_engine,sign-off,16.98,0,15.60,,0,8244.22,49883,"release 1.4 build of 0846bb4: SIGNOFF PASS with --record (28 checks); flat timing FLAT PASS (+20.9 ps setup SS, +12.9 ps hold FF; arrivals within 12.3 ps); idle power 13.6%; figures FAIL repair buffers 9,931; view timing FAIL on snp_rsp_ready (+5.2 ps at SS, limit 5); runs/signoff-pws_engine.txt, runs/release-1.4.rst"
+release-1.4-slice-release,2026-12-23,pws_slice,release sign-off,21.18,0,12.91,,0,3767.98,24250,"signoff run --release in the release build's clone after --record: SIGNOFF PASS (28 checks)"
+release-1.4-engine-release,2026-12-23,pws_engine,release sign-off,16.98,0,15.60,,0,8244.22,49883,"signoff run --release in the release build's clone after --record: SIGNOFF PASS (29 checks)"
