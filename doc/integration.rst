@@ -356,10 +356,15 @@ rose. Further points for the integrator:
   ``axi_aresetn``.
 * Refill data that answers a request issued before a core reset carries
   another generation than the current one and is accepted and dropped, so
-  the host may go on answering such requests across the reset. This holds
-  over any number of core resets as long as at each one at least one of the
-  15 other generation values has no request owed (*Interface*, section
-  *Resets*).
+  the host may go on answering such requests across any number of core
+  resets. The generation is held after every core reset until one of its 16
+  values has no request owed. Requests therefore wait after a core reset
+  only when every value has an answer owed, and then only until the host has
+  answered every request of one value.
+* A reset of both domains at once is a power-up reset and may clear the
+  engine's count of owed requests, so the host must answer none of the
+  requests that it accepted before it. At power-up both resets must be low
+  together for at least four cycles of ``axi_aclk``.
 * An AXI transaction in progress when a core reset acts completes with
   ``OKAY`` if its register access came before the reset acted, and with
   ``SLVERR`` and no effect otherwise. The registers hold their reset values

@@ -338,8 +338,8 @@ Refills
 Each slice has ``REFILL_DEPTH`` refill entries (8). A refill request carries
 the word's address and an id made of the reset generation, the slice and the
 entry. The host answers every request that it accepted with exactly one
-transfer on ``rfd`` with the same id, in any order and after any delay. The
-host presents refill data only after every update that the data includes has
+transfer on ``rfd`` with the same id, in any order and after any delay,
+unless a power-up reset comes first (see `Resets`_). The host presents refill data only after every update that the data includes has
 been accepted on ``upd0`` or ``upd1``. A refill issued after an update was
 accepted returns a value that includes that update.
 
@@ -356,10 +356,10 @@ When refill data is accepted:
 
    * - case
      - outcome
-   * - id of another generation than the current one
-     - the data is dropped. Data owed to an earlier generation falls in
-       this case unless a core reset since its request found every other
-       value owed (see `Resets`_)
+   * - id of another generation than the current one, or any id while
+       the generation is held (see `Resets`_)
+     - the data is dropped. Data owed to a request issued before a core
+       reset always falls in this case
    * - entry not raced
      - the way becomes ``VALID`` with the data and the wait is evaluated on
        it; the entry is freed
@@ -439,17 +439,31 @@ reset values once the reset ends.
 
 The generation in ``rfq_id`` tells refill data owed to an earlier core reset
 from current data. For each of its 16 values the engine counts the requests
-issued with it that the host has not yet answered, and the core resets since
-the value was last left. None of this has a reset, and any power-up value
-serves. At the start of every core reset the generation moves to the nearest
-value after the current one of which no request is owed. Refill data owed to
-an earlier generation is therefore accepted and dropped after any number of
-core resets, as long as at each core reset one of the other 15 values has
-nothing owed. If every other value is owed, the generation takes the one
-that has gone longest without being current, counted up to 255 core resets,
-and forgets what it owed. Refill data still owed to that value could then be
-taken as current. A value whose count is above zero at power-up has never
-been left, so it is taken in this way before any value that holds requests.
+issued with it that the host has not yet answered. The generation has no
+reset, and any power-up value serves. Every core reset holds the generation.
+While it is held, no refill request leaves and all refill data is accepted
+and dropped. The hold ends at the first rising edge of ``clk`` after the
+reset starts at which some value has nothing owed, and the generation then
+takes the nearest such value after the one it left, or the one it left if no
+other is free. A value is never current while a request issued with it
+before a core reset is still owed, so refill data owed to an earlier
+generation is dropped after any number of core resets.
+
+Refill requests wait only when a core reset finds requests owed under every
+one of the 16 values. They then wait until the host has answered every
+request that it owes under one value, and the first such value becomes
+current. Arms, updates and snoops are served meanwhile, as while
+``rfq_ready`` is low. An arm that misses is stored ``FILLING`` and its
+request waits in a refill entry, or as a pending refetch once its slice has
+no entry free.
+
+A reset of both domains at once is a power-up reset. Whenever ``rst_n`` and
+``axi_aresetn`` are low at the same time, the engine may clear its counts, so
+the host must answer none of the requests that it accepted before, and must
+not present refill data for them. At power-up, both resets must be low
+together for at least four cycles of ``axi_aclk``, which clears the counts.
+Without that, the counts start from any value, and a core reset can hold the
+generation for good.
 
 An AXI reset alone (``axi_aresetn`` low) aborts the AXI transaction in
 progress, with no response, and leaves the control registers and all traffic
@@ -614,7 +628,7 @@ registered at its boundary. Its ports lie on one edge, facing the spine.
    * - ``rfd_valid``, ``rfd_ready``, ``rfd_entry``, ``rfd_data``
      - in, out, in, in
      - 1, 1, 4, 64
-     - refill data for the current generation
+     - refill data for the current generation, never while it is held
    * - ``ntf_valid``, ``ntf_ready``, ``ntf_index``, ``ntf_status``, ``ntf_value``
      - out, in, out, out, out
      - 1, 1, 16, 2, 46

@@ -5,6 +5,7 @@ module eng_host_if
   input  logic                     clk,
   input  logic                     core_reset,
   input  logic                     reset_pending,
+  input  logic                     full_reset,      // both domains in reset
   input  logic                     ready_early,
 
   // WAIT-ARM PORT
@@ -139,13 +140,15 @@ module eng_host_if
   end
 
   // REFILL DATA PORT
-  // The generation is left out of the core reset and moved at the start of
-  // each one to a value of which no request is owed, so data for a request
-  // issued before the reset is recognised, accepted and dropped. Current
-  // data takes the refill place of its slice in the column and stays in the
-  // port register, as an arm does, and dropped data leaves the port register
-  // alone.
+  // The generation is left out of the core reset and moved after the start
+  // of each one to a value of which no request is owed, so data for a
+  // request issued before the reset is recognised, accepted and dropped.
+  // Until such a value exists the generation is held and all data is
+  // dropped. Current data takes the refill place of its slice in the column
+  // and stays in the port register, as an arm does, and dropped data leaves
+  // the port register alone.
   logic [GEN_W-1:0]      generation;
+  logic                  generation_held;
   logic                  rfd_ready_q;
   logic                  rfd_transfer;
   logic                  rfd_current;
@@ -157,14 +160,16 @@ module eng_host_if
   eng_generation u_generation (
     .clk               (clk),
     .step              (reset_pending & ~core_reset),
+    .clear             (full_reset),
     .issue             (rfq_valid_q & rfq_ready),
     .answer            (rfd_transfer),
     .answer_generation (rfd_id[RFD_ID_W-1 -: GEN_W]),
-    .generation        (generation)
+    .generation        (generation),
+    .held              (generation_held)
   );
 
   assign rfd_transfer = rfd_valid & rfd_ready_q;
-  assign rfd_current  = (rfd_id[RFD_ID_W-1 -: GEN_W] == generation);
+  assign rfd_current  = (rfd_id[RFD_ID_W-1 -: GEN_W] == generation) & ~generation_held;
 
   assign rfd_free_now = (rfd_free | rfd_return) & ~port_rfd_target;
 
@@ -357,8 +362,10 @@ module eng_host_if
   assign {ntf_index, ntf_status, ntf_value} = ntf_out_data;
 
   // REFILL REQUEST OUTPUT
-  // The output register empties at the edge that moves the generation, so
-  // a request issued before the reset never leaves with the new one.
+  // The output register empties when a core reset starts, and takes no
+  // request while the generation is held, so a request issued before the
+  // reset never leaves with the new generation and none leaves while it is
+  // held.
   logic [51:0] rfq_out_data;
   logic        rfq_output_reset;
 
@@ -370,7 +377,7 @@ module eng_host_if
   ) u_rfq_output (
     .clk        (clk),
     .core_reset (rfq_output_reset),
-    .in_valid   (rfq_chain_valid),
+    .in_valid   (rfq_chain_valid & ~generation_held),
     .in_ready   (rfq_chain_ready),
     .in_data    (rfq_chain_data),
     .out_valid  (rfq_valid_q),

@@ -242,6 +242,7 @@ module pws_engine
     .clk               (clk),
     .core_reset        (core_reset),
     .reset_pending     (reset_pending),
+    .full_reset        (reset_pending & axi_reset),
     .ready_early       (ready_early),
     .arm_valid         (arm_valid),
     .arm_ready         (arm_ready),
