@@ -191,16 +191,18 @@ package pws_bench_pkg;
     reset_request_t reset_requests [$];        // refill requests taken while a core reset starts or acts
 
     // REFILL GENERATIONS
-    int                   requests_owed [int];            // requests taken from rfq and not answered, by id
-    bit [GENERATIONS-1:0] owed_at_reset;                  // generations of those when the last core reset acted
-    bit [GENERATIONS-1:0] owed_at_fall;                   // the same when rst_n fell
+    int                   requests_owed [int][$];         // core resets before each request taken and not answered, by id
     bit [GENERATIONS-1:0] generation_exact;               // values whose count in the engine is known
-    bit [GENERATIONS-1:0] generation_doubtful;            // possibly forgotten by the engine while owed
-    bit [GENERATIONS-1:0] free_at_reset;                  // known to have nothing owed through the last reset start
+    bit [GENERATIONS-1:0] owed_since_fall [$];            // owed values at each edge from the fall of rst_n to the reset acting
+    bit [GENERATIONS-1:0] generation_choices;             // values that the first request after the last core reset may carry
+    bit                   generation_held;                // every value owed when the last core reset acted, none answered since
+    bit                   generation_open;                // the choice waits for a value to be answered
     addr_t                generation_holds [GENERATIONS][$];   // held refills, by generation
-    bit                   fallback_allowed;               // every other value owed at the last core reset
-    int                   generation_left = -1;           // current before the last core reset, -1 if not seen
+    int                   generation_left = -1;           // current before the last core reset, -1 if unknown
     int                   generation_now = -1;            // seen since the last core reset, -1 if none
+    int                   generation_current = -1;        // seen or known to be taken, -1 if unknown
+    int                   power_up_cycles;                // edges of clk with both resets low so far
+    bit [GENERATIONS-1:0] power_up_dropped;               // values owed while they were low
 
     // RESET STATE
     bit     core_reset_falling;                // rst_n low, the reset not acting yet
@@ -275,6 +277,7 @@ package pws_bench_pkg;
       model.cycle = cycle;
       track_core_reset(sample);
       monitor_core(sample);
+      track_power_up(sample);
       check_core(sample);
       if (sample.axi_aclk === 1'b1) axi_step(sample);
       drive_core();
@@ -345,8 +348,9 @@ package pws_bench_pkg;
         core_reset_falling    = 1'b1;
         core_reset_fall_cycle = cycle;
         core_reset_fall_time  = $realtime;
-        owed_at_fall          = owed_generations();
+        owed_since_fall.delete();
       end
+      if (core_reset_falling) owed_since_fall.push_back(owed_generations());
       if (core_reset_falling && cycle - core_reset_fall_cycle >= 4) begin
         core_reset_falling   = 1'b0;
         core_reset_active    = 1'b1;
@@ -415,56 +419,91 @@ package pws_bench_pkg;
     endfunction
 
     // REFILL GENERATION CHECK
-    // When a core reset starts, the generation must move to a value of which
-    // no request taken from rfq is still owed, unless every other value is
-    // owed. Requests taken at the edges before the reset acts are owed too.
-    // The engine's counts start from any value, so only requests seen here
-    // are known to be owed. A value seen current after a later reset has a
-    // count equal to the requests seen owed, so the generation must not pass
-    // over such a value that has nothing owed.
+    // Every core reset holds the generation until some value has nothing
+    // owed, and it then takes the nearest such value after the one it left.
+    // A reset that finds all 16 owed lets no request leave until the host has
+    // answered every request owed under one value, and that value is taken.
+    // Requests taken at the four edges before the reset acts carry the old
+    // value and are owed from before the reset. The choice may fall at any of
+    // those edges, so the owed values of each give one possible choice.
     function int generation_of(refill_id_t id);
       return int'(id[RFD_ID_W-1 -: GEN_W]);
     endfunction
 
-    function bit [GENERATIONS-1:0] owed_generations();
+    // Values with a request owed, or with one owed from before the last core reset.
+    function bit [GENERATIONS-1:0] owed_generations(bit before_reset = 1'b0);
       bit [GENERATIONS-1:0] owed;
       int                   generation;
+      int                   resets [$];
       owed = '0;
       // The index goes through a variable, because Verilator drops a
       // bit-select write whose index is a function call.
       foreach (requests_owed[id]) begin
         generation = generation_of(refill_id_t'(id));
-        owed[generation] = 1'b1;
+        resets     = requests_owed[id];
+        foreach (resets[position]) if (!before_reset || resets[position] < core_resets) owed[generation] = 1'b1;
       end
       return owed;
     endfunction
 
+    // The value left is taken again only if no other is free.
+    function int nearest_free(bit [GENERATIONS-1:0] owed, int left);
+      int value;
+      for (int step = 1; step <= GENERATIONS; step++) begin
+        value = (left + step) % GENERATIONS;
+        if (!owed[value]) return value;
+      end
+      return -1;
+    endfunction
+
+    function int only_value(bit [GENERATIONS-1:0] values);
+      if ($countones(values) != 1) return -1;
+      for (int value = 0; value < GENERATIONS; value++) if (values[value]) return value;
+      return -1;
+    endfunction
+
+    function string generation_list(bit [GENERATIONS-1:0] values);
+      string text;
+      text = "";
+      for (int value = 0; value < GENERATIONS; value++) begin
+        if (values[value]) text = {text, text == "" ? "" : " ", $sformatf("%0d", value)};
+      end
+      return text == "" ? "none" : text;
+    endfunction
+
     function void generation_step();
-      bit [GENERATIONS-1:0] owed;
-      bit [GENERATIONS-1:0] others;
+      bit [GENERATIONS-1:0] later;
+      int                   choice;
 
-      // A fallback that no request showed may have taken any owed value.
-      if (generation_now < 0 && fallback_allowed) generation_doubtful |= owed_at_reset;
+      generation_left    = generation_current;
+      generation_current = -1;
+      generation_now     = -1;
+      generation_choices = '0;
 
-      // The generation moves at an edge between the fall and now, so a value
-      // counts as free only if nothing was owed at either end.
-      owed = owed_generations();
-      generation_doubtful &= owed;
-      owed_at_reset = owed & ~generation_doubtful;
-      free_at_reset = generation_exact & ~(owed | owed_at_fall | generation_doubtful);
-
-      others = owed_at_reset;
-      if (generation_now >= 0) others[generation_now] = 1'b0;
-      fallback_allowed = $countones(others) >= GENERATIONS - 1;
-      generation_left  = generation_now;
-      generation_now   = -1;
+      // Only the value left gains requests before the reset acts, and one
+      // taken late rules it out at the earlier edges too.
+      later = '0;
+      for (int position = owed_since_fall.size() - 1; position >= 0; position--) begin
+        later |= owed_since_fall[position];
+        if (later == '1) continue;
+        if (generation_left < 0) begin
+          generation_choices |= ~later;
+        end else begin
+          choice = nearest_free(later, generation_left);
+          generation_choices[choice] = 1'b1;
+        end
+      end
+      generation_held = owed_since_fall[$] == '1;
+      generation_open = generation_held;
+      if (generation_exact == '1) generation_current = only_value(generation_choices);
+      if (trace) model.note($sformatf("core reset leaves generation %0d, owed %s, may take %s", generation_left,
+                                      generation_list(owed_since_fall[$]),
+                                      generation_held ? "the first value answered" : generation_list(generation_choices)));
     endfunction
 
     function void refill_request_generation(refill_id_t id);
-      int generation;
-      int distance;
-      int nearest;
-      int value;
+      bit [GENERATIONS-1:0] owed_before;
+      int                   generation;
 
       generation = generation_of(id);
       if (generation_now >= 0) begin
@@ -473,42 +512,84 @@ package pws_bench_pkg;
                    $sformatf("generation %0d in request %h", generation, id));
         end
       end else begin
-        generation_now = generation;
-        if (trace) model.note($sformatf("generation %0d after the core reset, owed %b, free %b", generation,
-                                        owed_at_reset, free_at_reset));
-        nearest = 0;
-        distance = 0;
-        if (generation_left >= 0) begin
-          distance = (generation - generation_left + GENERATIONS) % GENERATIONS;
-          for (int step = GENERATIONS - 1; step >= 1; step--) begin
-            value = (generation_left + step) % GENERATIONS;
-            if (free_at_reset[value]) nearest = step;
-          end
-        end
-        if (generation == generation_left) begin
-          mismatch("rfq_id", $sformatf("a generation other than %0d, current before the core reset", generation_left),
-                   $sformatf("generation %0d again in request %h", generation, id));
-        end else if (owed_at_reset[generation] && !fallback_allowed) begin
-          mismatch("rfq_id", $sformatf("a generation with no request owed when the core reset acted (owed %b)",
-                                       owed_at_reset),
+        owed_before = owed_generations(1'b1);
+        if (trace) model.note($sformatf("generation %0d after the core reset, owed from before it %s", generation,
+                                        generation_list(owed_before)));
+        if (generation_held) begin
+          mismatch("rfq_valid", $sformatf("no refill request before the host answers every request of one generation value, all 16 owed since the core reset acted at cycle %0d",
+                                          core_reset_act_cycle),
+                   $sformatf("request %h with generation %0d", id, generation));
+        end else if (owed_before[generation]) begin
+          mismatch("rfq_id", $sformatf("a generation with no request owed from before the core reset (owed %s)",
+                                       generation_list(owed_before)),
                    $sformatf("generation %0d in request %h", generation, id));
-        end else if (nearest > 0 && distance > nearest) begin
-          mismatch("rfq_id", $sformatf("generation %0d, the nearest after %0d known to have nothing owed, or a nearer one",
-                                       (generation_left + nearest) % GENERATIONS, generation_left),
+        end else if (generation_exact == '1 && !generation_choices[generation]) begin
+          mismatch("rfq_id", $sformatf("generation %s, the %s after %0d", generation_list(generation_choices),
+                                       owed_since_fall[$] == '1 ? "first value answered in full" : "nearest value with nothing owed",
+                                       generation_left),
                    $sformatf("generation %0d in request %h", generation, id));
-        end else if (owed_at_reset[generation]) begin
-          generation_doubtful[generation] = 1'b1;
         end
-        // the first core reset may leave the power-up value in place
-        if (core_resets > 1) generation_exact[generation] = 1'b1;
+        generation_now     = generation;
+        generation_current = generation;
+        generation_held    = 1'b0;
+        generation_open    = 1'b0;
+        // a value taken had nothing owed in the engine either
+        generation_exact[generation] = 1'b1;
       end
-      requests_owed[int'(id)] = requests_owed.exists(int'(id)) ? requests_owed[int'(id)] + 1 : 1;
+      requests_owed[int'(id)].push_back(core_resets);
     endfunction
 
+    // During a hold, the first value whose requests are all answered is taken.
     function void refill_answer_generation(refill_id_t id);
+      bit [GENERATIONS-1:0] owed_before;
+      int                   generation;
+
       if (!requests_owed.exists(int'(id))) return;
-      requests_owed[int'(id)]--;
-      if (requests_owed[int'(id)] == 0) requests_owed.delete(int'(id));
+      void'(requests_owed[int'(id)].pop_front());
+      if (requests_owed[int'(id)].size() == 0) requests_owed.delete(int'(id));
+
+      generation  = generation_of(id);
+      owed_before = owed_generations(1'b1);
+      if (!generation_open || owed_before[generation]) return;
+      generation_choices[generation] = 1'b1;
+      generation_held = 1'b0;
+      if (generation_exact[generation]) generation_open = 1'b0;
+      if (generation_exact == '1) generation_current = generation;
+      if (trace) model.note($sformatf("generation %0d answered in full during the hold", generation));
+    endfunction
+
+    // POWER-UP RESET
+    // Whenever both resets are low the engine may clear its counts, so the
+    // host drops every request taken up to then. Low together for four AXI
+    // cycles, they clear the counts.
+    localparam int POWER_UP_CYCLES = 8;             // edges of clk, four AXI cycles
+
+    function void track_power_up(core_sample_t sample);
+      int choice;
+      if (sample.rst_n === 1'b1 || sample.axi_aresetn === 1'b1) begin
+        // a shorter overlap may leave a count owed for good
+        if (power_up_cycles > 0 && power_up_cycles < POWER_UP_CYCLES) generation_exact &= ~power_up_dropped;
+        power_up_cycles = 0;
+        return;
+      end
+      if (power_up_cycles == 0) power_up_dropped = '0;
+      power_up_cycles++;
+      power_up_dropped |= owed_generations();
+      requests_owed.delete();
+      host.power_up_reset();
+      model.power_up_reset();
+      foreach (generation_holds[generation]) generation_holds[generation].delete();
+      if (generation_open) begin
+        if (generation_left < 0) begin
+          generation_choices = '1;
+        end else begin
+          choice = nearest_free('0, generation_left);
+          generation_choices[choice] = 1'b1;
+        end
+        generation_held = 1'b0;
+        generation_open = 1'b0;
+      end
+      if (power_up_cycles == POWER_UP_CYCLES) generation_exact = '1;
     endfunction
 
     // TRANSFER MONITOR
@@ -1115,6 +1196,17 @@ package pws_bench_pkg;
       rst_n_level = 1'b0;
       tick(low_cycles + 1);
       rst_n_level = 1'b1;
+      tick(3);
+      while (in_core_reset()) tick();
+    endtask
+
+    // Both resets low together, as at power-up, for at least this many AXI cycles.
+    task power_up_reset(int axi_cycles = 4);
+      rst_n_level       = 1'b0;
+      axi_aresetn_level = 1'b0;
+      tick(2 * axi_cycles + 1);
+      rst_n_level       = 1'b1;
+      axi_aresetn_level = 1'b1;
       tick(3);
       while (in_core_reset()) tick();
     endtask
@@ -3307,14 +3399,18 @@ package pws_bench_pkg;
     endtask
 
     // A request of the current generation, held by the host.
-    task hold_in_generation(output int generation);
-      addr_t word;
-      word = new_word(random_below(NUM_SLICES), random_below(256));
+    task hold_word_in_generation(addr_t word, logic [1:0] cond, word_t operand, int index, output int generation);
       host.hold(word);
-      send_arm(word, COND_EQ, NEVER, new_index());
+      send_arm(word, cond, operand, index);
       wait_refills(word, 1);
       generation = generation_of(rfq_id_of[word]);
       generation_holds[generation].push_back(word);
+    endtask
+
+    task hold_in_generation(output int generation);
+      addr_t word;
+      word = new_word(random_below(NUM_SLICES), random_below(256));
+      hold_word_in_generation(word, COND_EQ, NEVER, new_index(), generation);
     endtask
 
     task release_generations(bit [GENERATIONS-1:0] which);
@@ -3329,27 +3425,138 @@ package pws_bench_pkg;
       end
     endtask
 
-    // Each core reset is followed by a request that the host holds, so every
-    // reset has to take a new value, the unused ones by the fallback, until
-    // all 16 are owed. Then the held requests of one parity are answered,
-    // and each reset has to pass over a held value of the other parity to
-    // the next free one, which holds a request in turn. Then the parities
-    // change places.
+    // A core reset that finds every value owed. The word's arm misses and
+    // its request must wait. With probe, an update and a snoop are served
+    // meanwhile, and the snoop finds the word FILLING. The host then answers
+    // the held requests of one value, and the request must carry that value.
+    task reset_with_every_value_owed(addr_t word, logic [1:0] cond, word_t operand, int index, int answered, bit probe,
+                                     output int generation);
+      bit [GENERATIONS-1:0] which;
+      int                   responses;
+
+      reset_and_wait_ready();
+      responses = responses_for.exists(word) ? responses_for[word] : 0;
+      host.hold(word);
+      send_arm(word, cond, operand, index);
+      if (probe) send_update(0, 1'b0, new_word((hash_slice(word) + 1) % NUM_SLICES, random_below(256)), 5);
+      wait_inputs_idle();
+      tick(100);
+      if (probe) begin
+        send_snoop(word);
+        wait_response(word, responses + 1);
+        if (!snoop_result.exists(word) || snoop_result[word] !== 3'b111) begin
+          mismatch("snp_rsp", $sformatf("hit, armed and filling for %h, whose request waits", word),
+                   snoop_result.exists(word) ? $sformatf("hit %b armed %b filling %b", snoop_result[word][2],
+                                                         snoop_result[word][1], snoop_result[word][0]) : "none");
+        end
+      end
+      tick(100);
+      if (refill_count(word) != 0) begin
+        mismatch("rfq_valid", $sformatf("no refill request for %h while all 16 generation values are owed", word),
+                 $sformatf("request %h", rfq_id_of[word]));
+      end
+
+      which = '0;
+      which[answered] = 1'b1;
+      release_generations(which);
+      wait_refills(word, 1, 300);
+      generation = refill_count(word) > 0 ? generation_of(rfq_id_of[word]) : -1;
+      if (generation >= 0) generation_holds[generation].push_back(word);
+      if (generation != answered) begin
+        mismatch("rfq_id", $sformatf("generation %0d, the first value answered in full, in the request for %h", answered, word),
+                 refill_count(word) > 0 ? $sformatf("request %h", rfq_id_of[word]) : "no request");
+      end
+    endtask
+
+    // After a power-up reset, each of sixteen core resets is followed by an
+    // NE wait on a new word of slice 6 whose refill the host holds, so the
+    // seventeenth reset finds every value owed. The word armed then keeps
+    // its request until the host answers the first word's. That answer may
+    // carry the id that the new request takes next, and it is dropped: the
+    // wait stays armed through it and through the word's own refill.
+    task test_every_generation_owed();
+      addr_t                words [GENERATIONS + 1];
+      int                   generations [GENERATIONS];
+      bit [GENERATIONS-1:0] taken;
+      int                   generation;
+      int                   last;
+
+      model.note("a core reset that finds a request of slice 6 owed in every generation value");
+      drain();
+      power_up_reset();
+      taken = '0;
+      for (int word = 0; word < GENERATIONS; word++) begin
+        reset_and_wait_ready();
+        words[word] = new_word(6, 70 + word);
+        model.preload(words[word], 1000 + word);
+        hold_word_in_generation(words[word], COND_NE, 1000 + word, word + 1, generation);
+        generations[word] = generation;
+        taken[generation] = 1'b1;
+        if (refill_count(words[word]) != 1) begin
+          mismatch("rfq", $sformatf("one refill request for %h", words[word]), $sformatf("%0d", refill_count(words[word])));
+        end
+      end
+      model.note($sformatf("held requests %h to %h", rfq_id_of[words[0]], rfq_id_of[words[GENERATIONS - 1]]));
+      if (taken != '1) begin
+        mismatch("rfq_id", "the 16 held requests in all 16 generation values", $sformatf("values %s", generation_list(taken)));
+      end
+
+      last = GENERATIONS;
+      words[last] = new_word(6, 70 + last);
+      model.preload(words[last], 64'h3F8);
+      reset_with_every_value_owed(words[last], COND_NE, 64'h3F8, last + 1, generations[0], 1'b0, generation);
+      model.note($sformatf("request %h after the answer to %h", rfq_id_of[words[last]], rfq_id_of[words[0]]));
+      expect_silent(last + 1, 60);
+
+      // its own answer leaves the NE wait unmet, and an update meets it
+      host.release_word(words[last]);
+      wait_answers(words[last], 1);
+      expect_silent(last + 1, 60);
+      send_snoop(words[last]);
+      wait_response(words[last], 2);
+      if (!snoop_result.exists(words[last]) || snoop_result[words[last]] !== 3'b110) begin
+        mismatch("snp_rsp", $sformatf("hit and armed, not filling, for %h after its own refill", words[last]),
+                 snoop_result.exists(words[last]) ? $sformatf("%b", snoop_result[words[last]]) : "none");
+      end
+      send_update(0, 1'b0, words[last], 64'h3F9);
+      expect_outcome(last + 1, NTF_FIRED, 64'h3F9, 300);
+      release_generations('1);
+      drain();
+    endtask
+
+    // After a drain every count is zero, so each core reset followed by a
+    // request that the host holds takes the next value, until all 16 are
+    // owed. A further reset then takes the first value answered in full,
+    // first the third after the one it left, then the one it left. Then the
+    // held requests of one parity are answered, and each reset has to pass
+    // over a held value of the other parity to the next free one, which
+    // holds a request in turn. Then the parities change places.
     localparam bit [GENERATIONS-1:0] EVEN_GENERATIONS = {(GENERATIONS / 2){2'b01}};
 
     task test_held_generations_skipped();
       bit [GENERATIONS-1:0] taken;
       int                   generation;
+      int                   answered;
 
       model.note("a request held in every generation, then core resets passing over every other one");
       drain();
       taken = '0;
-      for (int reset = 0; reset < GENERATIONS + 8 && taken != '1; reset++) begin
+      for (int reset = 0; reset < GENERATIONS; reset++) begin
         if (reset > 0) reset_and_wait_ready();
         hold_in_generation(generation);
         taken[generation] = 1'b1;
       end
-      if (taken != '1) model.note($sformatf("generations taken with requests held: %b", taken));
+      if (taken != '1) begin
+        mismatch("rfq_id", "a held request in all 16 generation values after 15 core resets",
+                 $sformatf("values %s", generation_list(taken)));
+      end
+
+      answered = (generation + 3) % GENERATIONS;
+      reset_with_every_value_owed(new_word(random_below(NUM_SLICES), random_below(256)), COND_EQ, NEVER, new_index(),
+                                  answered, 1'b1, generation);
+      answered = generation;
+      reset_with_every_value_owed(new_word(random_below(NUM_SLICES), random_below(256)), COND_EQ, NEVER, new_index(),
+                                  answered, 1'b1, generation);
 
       release_generations(EVEN_GENERATIONS);
       for (int reset = 0; reset < GENERATIONS / 2; reset++) begin
@@ -3364,6 +3571,57 @@ package pws_bench_pkg;
       end
 
       release_generations('1);
+      drain();
+    endtask
+
+    // A request is held in every generation value, then both resets fall
+    // together. The host answers none of them, and the counts are clear, so
+    // the power-up reset and the core resets after it each take the next
+    // value and let a request leave at once.
+    task test_power_up_with_answers_held();
+      bit [GENERATIONS-1:0] taken;
+      int                   generation;
+      int                   left;
+      int                   index;
+      addr_t                word;
+
+      model.note("power-up reset with a request held in every generation value");
+      drain();
+      taken = '0;
+      for (int reset = 0; reset < GENERATIONS; reset++) begin
+        if (reset > 0) reset_and_wait_ready();
+        hold_in_generation(generation);
+        taken[generation] = 1'b1;
+      end
+      if (taken != '1) begin
+        mismatch("rfq_id", "a held request in all 16 generation values", $sformatf("values %s", generation_list(taken)));
+      end
+
+      for (int reset = 0; reset < 3; reset++) begin
+        left = generation;
+        if (reset == 0) begin
+          power_up_reset();
+          if (host.outstanding() != 0) begin
+            mismatch("host", "no refill answer owed after the power-up reset", $sformatf("%0d", host.outstanding()));
+          end
+        end else begin
+          reset_and_wait_ready();
+        end
+        word  = new_word(random_below(NUM_SLICES), random_below(256));
+        index = new_index();
+        send_arm(word, COND_GE, 0, index);
+        wait_inputs_idle();
+        wait_refills(word, 1, 60);
+        generation = refill_count(word) > 0 ? generation_of(rfq_id_of[word]) : -1;
+        model.note($sformatf("%s: request %h after the arm at cycle %0d", reset == 0 ? "power-up reset" : "core reset",
+                             rfq_id_of[word], arm_accept_cycle[index]));
+        if (generation != (left + 1) % GENERATIONS) begin
+          mismatch("rfq_id", $sformatf("generation %0d, the next after %0d with every count clear, in the request for %h",
+                                       (left + 1) % GENERATIONS, left, word),
+                   generation >= 0 ? $sformatf("generation %0d", generation) : "no request");
+        end
+        expect_outcome(index, NTF_FIRED, 0, 300);
+      end
       drain();
     endtask
 
@@ -4264,8 +4522,10 @@ package pws_bench_pkg;
           test_refill_request_at_reset();
           test_core_reset();
           test_answer_sixteen_resets_late();
+          test_every_generation_owed();
           test_answers_of_many_generations();
           test_held_generations_skipped();
+          test_power_up_with_answers_held();
           test_write_cut_by_reset();
           test_axi_cut_by_reset();
         end

@@ -110,6 +110,14 @@ package pws_host_pkg;
       requests.push_back(request);
     endfunction
 
+    // No request taken before a power-up reset is answered, and no answer
+    // already chosen is presented.
+    function void power_up_reset();
+      requests.delete();
+      forced_data.delete();
+      rfd_valid = 1'b0;
+    endfunction
+
     function void rfd_accepted(longint cycle);
       model.refill_answered(rfd_id);
       answer_cycle[rfd_addr] = cycle;

@@ -203,7 +203,6 @@ package pws_ref_model_pkg;
     int      epoch;
     bit      generation_known;
     int      generation;
-    int      generation_before_reset;
 
     // SNOOPS
     typedef struct {
@@ -497,9 +496,6 @@ package pws_ref_model_pkg;
       if (!generation_known) begin
         generation_known = 1'b1;
         generation = id_generation;
-        if (epoch > 1 && generation == generation_before_reset) begin
-          mismatch("rfq_id", "a new generation after the core reset", $sformatf("generation %0d again", id_generation));
-        end
       end else if (id_generation != generation) begin
         mismatch("rfq_id", $sformatf("generation %0d", generation), $sformatf("%0d", id_generation));
       end
@@ -518,6 +514,10 @@ package pws_ref_model_pkg;
 
     function void refill_answered(refill_id_t id);
       refills.delete(int'(id));
+    endfunction
+
+    function void power_up_reset();
+      refills.delete();
     endfunction
 
     // SNOOPS
@@ -613,7 +613,6 @@ package pws_ref_model_pkg;
       foreach (pending_snoop_writes[addr]) pending_snoop_writes[addr] = 0;
       armed_since_reset.delete();
       epoch++;
-      generation_before_reset = generation;
       generation_known = 1'b0;
       retry_limit = 2;
       clear_counts();
