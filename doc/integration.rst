@@ -329,7 +329,8 @@ least four cycles of its own clock.
    * - ``rst_n``
      - Clears every line, wait, refill entry, pending refetch and queue,
        every notification and refill request not yet sent, and the control
-       registers, and starts a new reset generation. After ``rst_n`` rises
+       registers, and starts a new reset generation once one with nothing
+       owed is found. After ``rst_n`` rises
        each slice sweeps its 256 sets to ``INVALID``, and the reset ends
        with the sweep, at most 270 cycles after ``rst_n`` rises.
        ``STATUS.READY`` reads 1 once it has ended.

@@ -419,10 +419,10 @@ least four cycles of its own clock.
 
 A core reset alone (``rst_n`` low) clears every line, wait, refill entry,
 pending refetch and queue, every notification and refill request not yet
-sent, and the control registers, and it changes the reset generation. The
-tag memories are SRAM, so after ``rst_n`` rises every slice sweeps its 256
-sets to ``INVALID``. The reset ends when the sweep ends, at most 270 cycles
-after ``rst_n`` rises.
+sent, and the control registers, and it holds the reset generation until a
+value with nothing owed is chosen. The tag memories are SRAM, so after
+``rst_n`` rises every slice sweeps its 256 sets to ``INVALID``. The reset
+ends when the sweep ends, at most 270 cycles after ``rst_n`` rises.
 
 The reset acts once its synchronizer has passed it on. Transfers at the
 first four rising edges of ``clk`` after ``rst_n`` falls may take place and

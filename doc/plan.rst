@@ -229,17 +229,17 @@ Size
 The top's own logic was first estimated at 14,000 cells, with the request
 queues counted far too small (finding R12 of the design review,
 ``design_review.rst``). With eight update entries a slice the queues have
-doubled, and synthesis of the top in release 1.4's build gives 36,689 cells
-with 11,995 registers. We now plan the top at 37,000 cells. Its sign-off limits
+doubled, and synthesis of the top in release 1.5's build gives 34,881 cells
+with 11,864 registers. We plan the top at 37,000 cells. Its sign-off limits
 keep the 28,000 cells set from the first estimate, and the size check
 allows 1.5 times that, 42,000 cells with buffers and ties left out
-(36,677 in release 1.4's sign-off).
+(34,861 in release 1.5's sign-off).
 
 The breakdown below comes from ``tools/module_cells.tcl pws_engine
-build/pws_slice/views build/module_cells``, run on the RTL of release 1.4
-with the slice views of its build. It reads the same libraries, constraints and register rules as
+build/pws_slice/views build/module_cells``, run on the RTL of release 1.5
+with the slice views of release 1.4's build. It reads the same libraries, constraints and register rules as
 the flow's synthesis, but builds every module in its own place with nothing
-optimised across module borders, so its total of 46,074 cells is 9,385
+optimised across module borders, so its total of 44,316 cells is 9,435
 above the flat netlist. Cells and registers count every instance, and a
 module's submodules are listed on their own rows.
 
@@ -254,52 +254,52 @@ module's submodules are listed on their own rows.
      - contents
    * - ``eng_request_queue``
      - 8
-     - 28,344
+     - 28,360
      - 7,216
      - eight update entries of 110 bits, the fences of the arm and refill
        places, write selection for both update ports in one cycle
    * - ``eng_chain_stage``
      - 10
-     - 4,665
+     - 4,768
      - 1,196
      - notification and refill-request stages, two in each column and the
        two output stages of ``eng_host_if``
    * - ``eng_column``
      - 4
-     - 4,483
+     - 4,487
      - 2,096
      - broadcast registers of the two update ports, arm, snoop and refill
        data, slice clock-gate enables, snoop-response register
    * - ``eng_csr``
      - 1
-     - 2,369
+     - 2,341
      - 388
      - control registers and the 32-bit event counters
    * - ``eng_host_if``
      - 1
-     - 1,511
+     - 1,506
      - 448
      - wait-arm, snoop routing and wake, refill data return and generation
        check
    * - ``eng_generation``
      - 1
-     - 3,153
-     - 264
-     - reset generation, and for each of its 16 values a count of owed
-       requests and an age in core resets
+     - 1,313
+     - 133
+     - reset generation, its hold, and for each of its 16 values a count
+       of owed requests
    * - ``eng_update_dist``
      - 1
-     - 1,078
+     - 1,069
      - 272
      - update port registers, hash, broadcast
    * - ``eng_axi``
      - 1
-     - 385
+     - 386
      - 102
      - AXI4-Lite port in ``axi_clk``
    * - ``eng_clkrst``, ``sync_bit``
      - 1
-     - 46
+     - 45
      - 13
      - reset synchronizers and the reset state
    * - ``clock_gate``
@@ -309,13 +309,13 @@ module's submodules are listed on their own rows.
      - five stream gates and two slice gates in each column
    * - ``pws_engine``
      - 1
-     - 12
+     - 13
      - 0
      - tie cells and two inverters
    * - total
      -
-     - 46,074
-     - 11,995
+     - 44,316
+     - 11,864
      -
 
 The request queues are more than half of the top, and with the broadcast

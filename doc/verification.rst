@@ -18,7 +18,8 @@ The bench itself is a class in ``tb/pws_bench.sv``. It holds the queues of
 updates, arms and snoops to send, the directed tests, the traffic generators
 and the protocol checks (readies and valids during and after a reset,
 response order, the snoop latency bound, and the generation that each core
-reset moves to, against the refill requests still owed). Three classes stand beside it:
+reset moves to, against the refill requests still owed, with no request
+while every value is owed). Three classes stand beside it:
 
 * ``tb/pws_ref_model.sv``: the reference model. It keeps host memory, the
   value history of every word, the waits, the outstanding refills and the
@@ -47,7 +48,8 @@ and all eleven runs together take about 7 s. The directed tests added for
 design review rows S4 and S5 and for slice mutants 12 and 106 also run
 alone, for every slice, as ``same_cycle_updates``, ``second_arm``,
 ``refetch_beside_snoop`` and ``tag_writes_crowd``. The cycles and times
-below are those of the bench at commit 13f7a72.
+below are those of the bench at commit 13f7a72, and for ``reset`` at
+commit fc6a6ae.
 
 .. list-table::
    :header-rows: 1
@@ -95,11 +97,13 @@ below are those of the bench at commit 13f7a72.
      - a refill request held at a core reset, core reset in mid-traffic,
        AXI transactions cut by either reset, an answer held through sixteen
        core resets beside a new request of its slice, answers of five
-       earlier generations held through twenty resets, and a request held
-       after every reset until all 16 generations are owed, so that later
-       resets must step over held values
-     - 33350
-     - 0.98
+       earlier generations held through twenty resets, a request held after
+       every reset until all 16 generations are owed, then one more core
+       reset with the held answer of the reused id given first, a hold ended
+       by the third value after the one left, and a power-up reset with
+       sixteen answers held
+     - 45986
+     - 0.87
    * - ``axi``
      - register access, counters with and without gating, hit and merge
        counters, ``RETRY_LIMIT`` values, AXI reset alone
@@ -198,22 +202,18 @@ Mutation results
 
 The sign-off mutation check draws 30 mutants over all modules and 20 in
 control logic at each level, and the bars are 85 % and 70 %. The figures
-below come from the sign-off runs of release 1.4's build
-(``runs/release-1.4.rst``). A first build of that release, before the bench
-checked each reset's new generation, left two mutants of the generation's
-counts alive at the top (one in which a plain issue never counts, and one in
-which one value's count is written to another's place); both are killed
-now, from zero, all-ones and random starts.
+below come from the sign-off runs of release 1.5's build
+(``runs/release-1.5.rst``).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - level and draw
-     - release 1.3
      - release 1.4
+     - release 1.5
    * - ``pws_engine``, all
-     - 28 of 30 (93.3 %)
+     - 29 of 30 (96.7 %)
      - 29 of 30 (96.7 %)
    * - ``pws_engine``, control
      - 18 of 20 (90 %)
@@ -334,10 +334,10 @@ Survivors
 
 These mutants change nothing that the specification constrains at the
 engine's ports, or are hidden from the engine bench by design. The numbers
-are those of release 1.4's draw (engine 29, 97 and 104, slice 5, 22 and 95);
-engine 2 and slice 96 survived earlier draws and were not drawn this time.
+are those of release 1.5's draw (engine 30, 97 and 104, slice 5, 22, 95 and
+96); engine 2 survived earlier draws and was not drawn this time.
 
-* Engine 29, ``!core_ready`` stuck at 0 when a read is taken in the idle
+* Engine 30, ``!core_ready`` stuck at 0 when a read is taken in the idle
   state (``eng_axi``). The read then passes through the request state, which
   sees the core not ready and answers at once. The response is the same
   ``SLVERR`` with zero data, one ``axi_aclk`` cycle later. ``Interface``,
@@ -404,3 +404,22 @@ stood:
   the port at most every other cycle and every other cycle lands one write
   of each way, so we doubt it can happen. ``test_writes_under_snoops``
   puts a write into slot 2 while two others wait, and does not kill it.
+
+Gaps
+----
+
+These cases of the reset rules are not exercised by the bench:
+
+* During a generation hold each test makes one arm that misses. A request
+  that waits as a pending refetch during a hold, once its slice has no
+  entry free, is not tested.
+* The bench tracks a core reset only if ``rst_n`` stays low for five cycles
+  or more, so no core reset in the bench is as short as the four cycles
+  that ``Interface`` allows.
+* A power-up reset with the two resets low together for less than four
+  AXI cycles, and an AXI transaction in flight during a power-up reset in
+  mid-run, are not tested.
+* The interface does not fix the edge between the fall of ``rst_n`` and
+  the reset acting at which the generation is chosen, so the check accepts
+  the nearest free value of any of those edges. The entry that a request
+  uses is not checked either.
