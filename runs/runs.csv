@@ -102,3 +102,7 @@ release-1.4-slice,2026-12-23,pws_slice,sign-off,21.18,0,12.91,,0,3767.98,24250,"
 release-1.4-engine,2026-12-23,pws_engine,sign-off,16.98,0,15.60,,0,8244.22,49883,"release 1.4 build of 0846bb4: SIGNOFF PASS with --record (28 checks); flat timing FLAT PASS (+20.9 ps setup SS, +12.9 ps hold FF; arrivals within 12.3 ps); idle power 13.6%; figures FAIL repair buffers 9,931; view timing FAIL on snp_rsp_ready (+5.2 ps at SS, limit 5); runs/signoff-pws_engine.txt, runs/release-1.4.rst"
 release-1.4-slice-release,2026-12-23,pws_slice,release sign-off,21.18,0,12.91,,0,3767.98,24250,"signoff run --release in the release build's clone after --record: SIGNOFF PASS (28 checks)"
 release-1.4-engine-release,2026-12-23,pws_engine,release sign-off,16.98,0,15.60,,0,8244.22,49883,"signoff run --release in the release build's clone after --record: SIGNOFF PASS (29 checks)"
+engine-42,2026-12-23,pws_engine,sign-off,28.45,0,14.04,,,,,"generation held after a core reset until a value has nothing owed, working tree of 693337b on release 1.4's slice views: synthesis 34,881 cells (36,689 before), flow 5 min from synthesis to GDS; --only slack,electrical PASS"
+release-1.5-slice,2026-12-23,pws_slice,sign-off,21.18,0,12.91,,0,3767.98,24250,"release 1.5 build of fc6a6ae, clean clone, empty build folder: SIGNOFF PASS with --record (27 checks), figures identical to release 1.4; runs/signoff-pws_slice.txt, runs/release-1.5.rst"
+release-1.5-engine,2026-12-23,pws_engine,sign-off,28.45,0,14.04,,0,8006.24,47768,"release 1.5 build of fc6a6ae: SIGNOFF PASS with --record (28 checks); flat timing FLAT PASS (+20.9 ps setup SS, +12.9 ps hold FF; arrivals within 12.2 ps); idle power 12.7%; figures FAIL repair buffers 9,913; view timing PASS; runs/signoff-pws_engine.txt, runs/release-1.5.rst"
+release-1.5-slice-release,2026-12-23,pws_slice,release sign-off,21.18,0,12.91,,0,3767.98,24250,"signoff run --release in the release build's clone after --record: SIGNOFF PASS (28 checks)"

@@ -10,19 +10,19 @@ pws_engine,bench_random_hit_updates_per_cycle,1.9999
 pws_engine,bench_random_updates_per_cycle,2
 pws_engine,bench_spread_updates_per_cycle,2
 pws_engine,bench_update_gups,1.66
-pws_engine,cell_area_um2,8244.22
+pws_engine,cell_area_um2,8006.24
 pws_engine,core_area_um2,252504
 pws_engine,die_area_um2,254812
 pws_engine,excepted_endpoints,8
 pws_engine,exceptions,6
-pws_engine,hold_slack_ns,0.015599
+pws_engine,hold_slack_ns,0.014037
 pws_engine,max_delays_ns,13.6144
 pws_engine,period_ns,1.2048
-pws_engine,power_mw,250.783
-pws_engine,setup_slack_ns,0.016979
-pws_engine,synth_cells,36689
-pws_engine,timed_endpoints,54184
-pws_engine,wire_length_um,1.00607e+06
+pws_engine,power_mw,250.34
+pws_engine,setup_slack_ns,0.028445
+pws_engine,synth_cells,34873
+pws_engine,timed_endpoints,53660
+pws_engine,wire_length_um,983526
 pws_engine-eco1,bench_cycles,5165
 pws_engine-eco1,bench_idle_end_ns,6222.62
 pws_engine-eco1,bench_idle_start_ns,4776.62

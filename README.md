@@ -8,29 +8,27 @@ eight hardened copies of one partition, `pws_slice`. Each slice caches 1,024
 words in four ways of 256 sets, in eight SRAM macros, so the engine holds
 8,192 words in 64 macros.
 
-![Routed top of release 1.4: eight slices in two rows about the spine, update ports west, host ports east, AXI north](runs/pws_engine.png)
+![Routed top of release 1.5: eight slices in two rows about the spine, update ports west, host ports east, AXI north](runs/pws_engine.png)
 
-The picture is the routed top of release 1.4 (713.88 x 356.94 um), with the
+The picture is the routed top of release 1.5 (713.88 x 356.94 um), with the
 eight slices as their abstracts; `runs/pws_slice.png` shows the routed slice
 (148.5 um square).
 
-Release 1.4 is commit 0846bb4. It is a new run of both levels from RTL,
-with the outline, floorplan and flow settings of release 1.3 and one change
-to the top's clock tree: the AXI clock enters the spine through a buffer
-below its pin (`runs/engine-40-41.rst`). It differs from release 1.3 in
-four points:
+Release 1.5 is commit fc6a6ae. It is a new run of both levels from RTL,
+with the outline, floorplan and flow settings of release 1.4. Only the
+top's RTL changed: after every core reset the refill generation is held,
+with no refill request sent and all refill data dropped, until one of its
+16 values has no request owed, and the generation then takes that value.
+Refill data owed to a request issued before a core reset is therefore
+dropped after any number of core resets, however many values hold answers.
+A reset of both domains at once is a power-up reset and clears the counts
+of owed requests (`doc/interface.rst`, sections Refills and Resets, give
+the rule and when requests wait).
 
-* Refill data owed to a request issued before a core reset is dropped
-  after any number of core resets: at each one the generation moves to a
-  value of which no request is owed (`doc/interface.rst`, section Resets,
-  gives the rule and its one limit).
-* `MERGES` and the slice's `stat_merge` count only `ADD`s applied to a
-  `VALID` word, so `MERGES` never exceeds `UPDATE_HITS`.
-* Each slice has eight update entries in its column queue, so one slice
-  takes one update a cycle and random addresses two a cycle.
-* The memories' setup and hold checks carry the 10% that the plan gives
-  the typical-only memory view, in the slice's constraints and in flat
-  timing.
+Release 1.4 (commit 0846bb4) brought the generation's counts, `MERGES`
+counted only for `ADD`s applied to a `VALID` word, eight update entries a
+slice and the 10% derate of the memories' setup and hold checks
+(`runs/release-1.4.rst`).
 
 Release 1.3's counter loads and `MASKED` rule now stand in `rtl/` and `tb/`
 themselves. Its ECO scripts, patch and configurations (`eco/eco1.patch`,
@@ -40,96 +38,98 @@ themselves. Its ECO scripts, patch and configurations (`eco/eco1.patch`,
 part of the build or of CI, and they run at commit 1fdafc9, where `make
 signoff` rebuilt release 1.2 and made the ECO on it.
 
-On a clean clone of 0846bb4, with an empty build folder, `make -k signoff
+On a clean clone of fc6a6ae, with an empty build folder, `make -k signoff
 views SIGNOFF_FLAGS="--record -j 12"` built both levels from RTL, signed
-both off and wrote the hand-off set; the record is `runs/release-1.4.rst`.
-The commits after 0846bb4 hold the figures and records of that build and
-change no RTL, constraint or layout script.
+both off and wrote the hand-off set; the record is `runs/release-1.5.rst`.
+The commits after fc6a6ae hold the figures and records of that build and
+change no RTL, testbench, constraint or layout script.
 
 ## Targets and results
 
-The figures come from the release build of 0846bb4 unless a row names
-another run, each beside release 1.3's (`runs/release-1.3.rst`). The
+The figures come from the release build of fc6a6ae unless a row names
+another run, each beside release 1.4's (`runs/release-1.4.rst`). The
 memories have only a typical view, so power and drop that include them are
 estimates. The sign-off command does not measure every target as the
 specification states it, and those stand in the project's own checks: the
 floorplan check holds the starting utilization, the figures check the
 repair buffers and the power, and flat timing the clock arrival.
 
-| target | limit | pws_slice, 1.4 (1.3) | pws_engine, 1.4 (1.3) |
+| target | limit | pws_slice, 1.5 (1.4) | pws_engine, 1.5 (1.4) |
 |---|---|---|---|
 | sign-off verdict, release build | SIGNOFF PASS | PASS (27 checks); PASS with the release bars (28 checks, record included) | PASS (28 checks, DRC, LVS and `levels` included); PASS with the release bars (29 checks, record included) |
 | equivalence with the RTL's synthesis | proved | PASS | PASS |
-| core clock, setup at SS with 5% OCV | 830 MHz, slack >= 0 | +21.2 ps (+12.3), with the memories' setup check derated by 10% | +17.0 ps (+21.9) |
-| hold at FF | slack >= 0 | +12.9 ps (+12.5) | +15.6 ps (+10.6) |
-| flat timing across both levels, SS and FF, both modes | slack >= 0 at every placement | | +20.9 ps setup at SS, worst inside a slice; +12.9 ps hold at FF (+11.3, +12.5); `runs/flat-timing-release-1.4.txt` |
-| clock arrival of each slice's registers and of the AXI registers against the top's core registers (medians) | within 15 ps at SS and FF | | slices -12.3 to -5.4 ps at SS and -5.5 to +9.2 ps at FF; AXI registers -2.2 and +1.1 ps (+14.7 at SS) |
-| starting utilization | 53% within half a point, frozen outline | 52.9% at floorplan (52.8%), 55.6% placed | |
-| engine standard-cell power, bench workload windows, typical corner | idle at most 15% of full load | | 41.76 mW (40.86), idle 5.68 mW (4.31), 13.6% (10.6%) |
-| repair buffers at the top | at most 6,000 | | **9,931** (9,751); `signoff/pending` |
+| core clock, setup at SS with 5% OCV | 830 MHz, slack >= 0 | +21.2 ps (+21.2), with the memories' setup check derated by 10% | +28.4 ps (+17.0) |
+| hold at FF | slack >= 0 | +12.9 ps (+12.9) | +14.0 ps (+15.6) |
+| flat timing across both levels, SS and FF, both modes | slack >= 0 at every placement | | +20.9 ps setup at SS, worst inside a slice; +12.9 ps hold at FF (+20.9, +12.9); `runs/flat-timing-release-1.5.txt` |
+| clock arrival of each slice's registers and of the AXI registers against the top's core registers (medians) | within 15 ps at SS and FF | | slices -10.8 to +1.3 ps at SS and at worst -12.2 ps at FF; AXI registers -2.0 and -6.4 ps (-2.2 and +1.1) |
+| starting utilization | 53% within half a point, frozen outline | 52.9% at floorplan (52.9%), 55.6% placed | |
+| engine standard-cell power, bench workload windows, typical corner | idle at most 15% of full load | | 41.31 mW (41.76), idle 5.24 mW (5.68), 12.7% (13.6%) |
+| repair buffers at the top | at most 6,000 | | **9,913** (9,931); `signoff/pending` |
 | slice port budgets | set once from the worst flat context | 19 rows, `doc/budget.rst`, not measured again | exceeded by the top at 6 least-delay rows in release 1.2, covered by flat timing |
-| cells after synthesis | planned 20,000 (slice) and 37,000 (top, `doc/plan.rst`); at most 1.5 times the locked 48,000 and 28,000 | 20,016 (19,869) | 36,689 (23,905): the request queues at eight entries a slice and the generation's counts and ages |
-| SLVT share | <= 25% of cells | 5.3% of the final netlist's 24,250 | 1.8% of the top's 49,883 placed cells; 4.6% of the whole engine's 243,883 (figures check) |
+| cells after synthesis | planned 20,000 (slice) and 37,000 (top, `doc/plan.rst`); at most 1.5 times the locked 48,000 and 28,000 | 20,016 (20,016) | 34,881 (36,689): the request queues at eight entries a slice and the generation's counts |
+| SLVT share | <= 25% of cells | 5.3% of the final netlist's 24,250 | 1.6% of the top's 47,768 cells; 4.6% of the whole engine's 241,768 (figures check) |
 | update throughput | >= 1.66 G/s | 1.66 (bench workload) | 1.66 |
-| update rates (bench `order` run) | one a cycle into one slice, about 1.8 a cycle at random addresses | 1.000 a hot word's ADDs, 2.000 random (0.800, 1.62) | same bench |
+| update rates (bench `order` run) | one a cycle into one slice, about 1.8 a cycle at random addresses | 1.000 a hot word's ADDs, 2.000 random (same) | same bench |
 | snoop response | <= 10 cycles | | 9 cycles at worst (bench, every snoop) |
-| static IR drop | 0.8% slice, 1.7% top | 0.30% (0.27%) | 1.42% (1.42%) |
+| static IR drop | 0.8% slice, 1.7% top | 0.30% (0.30%) | 1.42% (1.42%) |
 | DRC, LVS, routing | clean | clean | clean (0 DRC, 0 router violations, LVS by trace) |
 | outline | near-square, at most 22,100 um2; 2:1, at most 255,000 um2 | 148.5 x 148.5 um (22,052 um2) | 713.88 x 356.94 um (254,812 um2) |
 | channels between slices | <= 12 um | | 11.77 um |
-| coverage | 90% lines and branches | 99.9%, 99.7% (99.9%, 99.7%) | 99.6%, 98.6% (99.7%, 99.2%) |
-| mutants | 85% of 30, 70% of 20 control | 93.3%, 90% (93.3%, 90%) | 96.7%, 90% (93.3%, 90%) |
+| coverage | 90% lines and branches | 99.9%, 99.7% (99.9%, 99.7%) | 99.7%, 99.2% (99.6%, 98.6%) |
+| mutants | 85% of 30, 70% of 20 control | 93.3%, 90% (93.3%, 90%) | 96.7%, 90% (96.7%, 90%) |
 
 ## What is closed and what is open
 
-Closed in release 1.4:
+Closed in release 1.5:
 
-* The three functional faults are mended, each with bench tests that fail
-  on release 1.3's RTL and pass now (`doc/verification.rst`): an answer
-  held through sixteen core resets and answers of five generations held
-  through twenty are dropped; ADDs to words that are not cached or are
-  `FILLING` count no merge; a hot word's ADDs run at one a cycle and random
-  words at two. In every run the bench checks that each core reset moves
-  the generation to a value of which nothing is owed.
-* The memories' setup and hold checks are derated by 10% in the slice's
-  constraints and in flat timing: the slice's sign-off report gives the
-  memory's setup check as 55 ps (50 ps in the typical view). The testbench
-  cannot see timing, so this mend has no bench test, and no project check
-  was written that fails without the derate.
+* Refill data owed to a request issued before a core reset is never taken
+  as current, however many generation values hold answers: the bench holds
+  answers of all sixteen values, makes one more core reset and gives the
+  held answer of the reused id first, and this case fails on release 1.4's
+  RTL and passes now (`doc/verification.rst`). In every run the bench
+  checks that no request leaves while every value is owed, that no id still
+  owed is issued again, and that each core reset takes the nearest value
+  with nothing owed.
 * Both levels pass sign-off from a clean build, and the project's checks
   pass: flat timing in all four sessions, clock arrival at both corners,
-  idle power, the scan shift through every chain and the four-state reset
-  check.
+  idle power (12.7%), the scan shift through every chain and the
+  four-state reset check.
 * The hand-off views agree with the netlists within the limits at every
-  port bit but one, `s_axi_wdata` included (`runs/view-timing-release-1.4.txt`),
-  and the write data registers are on the AXI scan chain (104 registers).
-* The AXI clock enters the spine through a buffer below its pin, so its
-  tree is short and meets the core tree within 2.2 ps at both corners
-  (`runs/engine-40-41.rst`).
+  port bit (`runs/view-timing-release-1.5.txt`), so `make views` passes.
+
+Closed in release 1.4 and still true: `MERGES` counts only `ADD`s applied
+to a `VALID` word, a hot word's ADDs run at one a cycle and random words at
+two, the memories' setup and hold checks are derated by 10% (the slice's
+sign-off report gives the memory's setup check as 55 ps), and the AXI clock
+enters the spine through a buffer below its pin (`runs/engine-40-41.rst`).
 
 Open:
 
-* The view timing check fails on one bit: the top's view reads
-  `snp_rsp_ready` 5.2 ps better for setup at SS than the netlists do,
-  against a limit of 5 ps (1.6 ps at TT, 0.2 ps at FF), so `make views` ends
-  with an error. The cause was not analysed; time that bit against the
-  netlists and SPEF.
-* The top keeps 9,931 repair buffers against the aim of 6,000
+* The rule for refill data now asks two things of the host and the
+  integrator (`doc/interface.rst`, Resets). After a core reset that finds
+  requests owed under all 16 generation values, refill requests wait until
+  the host has answered every request of one value. A reset of both domains
+  at once is a power-up reset, after which the host must answer no earlier
+  request, and at power-up both resets must be low together for four AXI
+  cycles. The counts have no other reset, so without that power-up reset
+  they start from any value and a core reset could hold the generation for
+  good.
+* The 10% derate of the memories' checks has no bench test, since the
+  bench cannot see timing, and no project check was written that fails
+  without it.
+* The top keeps 9,913 repair buffers against the aim of 6,000
   (`signoff/pending`). Release 1.2's analysis still describes them: the
   placement repair buffers the spine's long nets for load and slew (5,959),
   and the port registers take hold buffers against the 0 ps least input
   delay (1,678 of the 2,330 hold buffers serve paths from an input port).
-* The generation drops data owed to an earlier generation after any number
-  of core resets only as long as, at each core reset, one of the other 15
-  values has nothing owed. If every other value is owed, the value that has
-  gone longest without being current is forgotten, and data still owed to
-  it could be taken as current. Ages saturate at 255 resets, so a value
-  whose answers are held longer than that can be forgotten before a value
-  that has never been used since power-up (`doc/interface.rst`, Resets).
-* Idle power is 13.6% of full load, up from 10.6%, with the queues'
-  registers doubled; the limit is 15%.
-* The slice budgets and the six least delays that the top exceeds were not
-  measured again for release 1.4 (`doc/budget.rst`).
+* Idle power is 12.7% of full load, against 10.6% before the queues'
+  registers were doubled in release 1.4; the limit is 15%.
+* The slice budgets, the six least delays that the top exceeds and the
+  power breakdown by group were not measured again for releases 1.4 and
+  1.5 (`doc/budget.rst`).
+* The bench leaves some cases of the reset rules untested, among them a
+  request that waits as a pending refetch during a generation hold
+  (`doc/verification.rst`, section Gaps).
 * Two bench tests of release 1.2 kill their mutants only at exact cycle
   offsets (`doc/verification.rst`).
 * `ntf_ready` and `rfq_ready` are not registered at the slice boundary; the
