@@ -7,9 +7,9 @@ ASAP7 for an 830 MHz core clock. It is the top level with the eight
 specified in *Interface*, and these notes give what placing, powering and
 timing the block needs beyond that.
 
-Release 1.4 is a new run of both levels from RTL, with the outline, the
-pins and the flow of release 1.3. Figures taken from the layout come from
-release 1.4's build of commit 0846bb4 (``runs/release-1.4.rst``), unless a
+Release 1.5 is a new run of both levels from RTL, with the outline, the
+pins and the flow of release 1.4. Figures taken from the layout come from
+release 1.5's build of commit fc6a6ae (``runs/release-1.5.rst``), unless a
 table or sentence names an earlier release.
 
 Hand-off views
@@ -56,26 +56,27 @@ fails when a view reads a port bit more than 5 ps better or 20 ps worse than
 the netlists. The clock ports are not compared, and neither are the two
 reset inputs, which the views misstate (see `Limits of the views`_).
 
-.. list-table:: View slack less netlist slack over the 748 timed port bits, release 1.4 (``runs/view-timing-release-1.4.txt``)
+.. list-table:: View slack less netlist slack over the 748 timed port bits, release 1.5 (``runs/view-timing-release-1.5.txt``)
    :header-rows: 1
 
    * - corner
      - setup (ps)
      - hold (ps)
    * - SS
-     - -5.7 to +5.2
-     - -3.8 to +4.8
+     - -4.7 to +0.4
+     - -1.9 to +3.9
    * - TT
-     - -5.0 to +2.0
-     - -2.1 to +4.2
+     - -4.3 to +0.8
+     - -1.0 to +3.4
    * - FF
-     - -4.1 to +1.1
-     - -1.2 to +3.4
+     - -3.7 to +0.4
+     - -0.8 to +2.9
 
-A positive figure means that the view is optimistic. At SS the slow view
-reads the setup slack of ``snp_rsp_ready`` 5.2 ps better than the
-netlists, 0.2 ps past the limit, so the check fails on that one bit. Every
-other bit is within the limits at all three corners.
+A positive figure means that the view is optimistic. Every bit is within
+the limits at all three corners, so the check passes. The views are at
+most 0.8 ps optimistic (setup of ``scan_out[2]`` at TT) and at most 4.7 ps
+pessimistic (setup of ``snp_addr[32]`` at SS), and they read
+``snp_rsp_ready`` within 0.2 ps of the netlists at every corner.
 
 Outline and pins
 ----------------
@@ -86,7 +87,7 @@ LEF). The eight slices stand in two rows of four about a horizontal spine
 of the spine, the host-side ports at its east end, and the AXI, clock, reset
 and test ports at the middle of the north edge. The south edge has no pins.
 
-.. list-table:: Signal pins, release 1.4 (``flow/scripts/engine_pins.tcl``, final DEF ``build/pws_engine/results/asap7/pws_engine/base/6_final.def``)
+.. list-table:: Signal pins, release 1.5 (``flow/scripts/engine_pins.tcl``, final DEF ``build/pws_engine/results/asap7/pws_engine/base/6_final.def``)
    :header-rows: 1
    :widths: 9 39 8 10 24 10
 
@@ -180,7 +181,7 @@ The insertion that the integrator sees is in the timing views, as their
 count from the mean arrival at the block's port registers, which sign-off
 reports (``build/signoff/pws_engine/report.json``).
 
-.. list-table:: Clock insertion, rising edge, 20 ps input transition at the pin, release 1.4 (ps, tree from the timing views in ``build/handoff/``, means from ``build/signoff/pws_engine/report.json``)
+.. list-table:: Clock insertion, rising edge, 20 ps input transition at the pin, release 1.5 (ps, tree from the timing views in ``build/handoff/``, means from ``build/signoff/pws_engine/report.json``)
    :header-rows: 1
 
    * - corner (view)
@@ -189,56 +190,57 @@ reports (``build/signoff/pws_engine/report.json``).
      - ``axi_aclk``, mean at the port registers
      - ``axi_aclk``, tree min to max
    * - SS (slow)
-     - 533.6
-     - 447.1 to 564.3
-     - 542.2
-     - 535.4 to 549.7
+     - 567.1
+     - 478.3 to 600.9
+     - 575.3
+     - 566.8 to 583.7
    * - TT (typical)
-     - 390.2
-     - 335.1 to 423.0
-     - 397.6
-     - 394.9 to 405.4
+     - 414.1
+     - 355.2 to 442.8
+     - 417.2
+     - 413.2 to 425.9
    * - FF (fast)
-     - 307.0
-     - 265.7 to 342.6
-     - 313.1
-     - 312.0 to 320.5
+     - 325.0
+     - 276.6 to 356.3
+     - 325.0
+     - 322.8 to 332.9
 
 Most registers on ``clk`` sit behind clock gates that synthesis added, so
 that tree spreads wider than the tree of ``axi_aclk``.
 
 Two figures are the starting point for the chip's clock plan. The block's
-registers sit 447.1 to 564.3 ps of insertion behind the ``clk`` pin at SS
+registers sit 478.3 to 600.9 ps of insertion behind the ``clk`` pin at SS
 (the table above), and the clock network draws 15.7 of the engine's
 40.8 mW at full load and 2.3 of its 4.3 mW idle (``make power-breakdown``
 on release 1.2, ``runs/release-1.2.rst``). A chip tree that reaches the
 pins late, or whose own power counts against the same budget, should plan
-with both. The power breakdown was not measured again for release 1.4,
-whose idle power check gives 41.76 mW of standard-cell power at full load
-and 5.68 mW idle (``runs/release-1.4.rst``).
+with both. The power breakdown was not measured for releases 1.4 and 1.5.
+The idle power check of release 1.5 gives 41.31 mW of standard-cell power
+at full load and 5.24 mW idle, 12.7% of full load
+(``runs/release-1.5.rst``).
 
 ``axi_aclk`` enters the spine through a buffer placed below its pin. The
-delay at the root of its tree is a chain of 13 buffers, and the tree ends
-in four buffers, the entry buffer and three copies of it, which clock the
-104 ``axi_clk`` registers. In flat timing (``runs/flat-timing-release-1.4.txt``)
-these registers receive the clock 574.2 to 576.5 ps after the pin at SS
-and 330.1 to 332.9 ps at FF, against medians of 577.4 and 330.8 ps at the
+delay at the root of its tree is a chain of 14 buffers, and the tree ends
+in six buffers, the entry buffer and five copies of it, which clock the
+104 ``axi_clk`` registers. In flat timing (``runs/flat-timing-release-1.5.txt``)
+these registers receive the clock 609.2 to 612.2 ps after the pin at SS
+and 342.0 to 346.0 ps at FF, against medians of 613.8 and 351.4 ps at the
 top's ``core_clk`` registers.
 
-.. list-table:: Pulse widths and the shift hop, release 1.4
+.. list-table:: Pulse widths and the shift hop, release 1.5
    :header-rows: 1
 
    * - figure
      - value
      - source
    * - ``clk`` minimum high and low pulse at SS
-     - 136.7 ps and 170.1 ps
+     - 141.7 ps and 177.7 ps
      - ``pws_engine_slow.lib``, 20 ps transition
    * - ``axi_aclk`` minimum high and low pulse at SS
-     - 42.3 ps and 210.3 ps
+     - 41.2 ps and 217.4 ps
      - ``pws_engine_slow.lib``, 20 ps transition
    * - lockup latch to slice chain in ``shift`` at 50% duty, setup slack at SS
-     - 4.68 ns (``scan_lockup_3`` to ``u_slice_3/scan_in[0]``)
+     - 4.67 ns (``scan_lockup_6`` to ``u_slice_6/scan_in[0]``)
      - sign-off slack check (``build/signoff/pws_engine/timing/shift/SS/setup.rpt``)
 
 Port budgets
@@ -473,7 +475,7 @@ The specification allows 2.5% of static drop on each rail. We split it as
 split gives the block the whole 2.5% between the bump points and its cells,
 so the chip should plan with the figures below rather than with the limits.
 
-.. list-table:: Static IR drop at 0.7 V, typical corner, power of the bench workload, release 1.4 (``report.json`` of each level's sign-off run under ``build/signoff/``)
+.. list-table:: Static IR drop at 0.7 V, typical corner, power of the bench workload, release 1.5 (``report.json`` of each level's sign-off run under ``build/signoff/``)
    :header-rows: 1
    :widths: 34 9 18 18 21
 
@@ -486,7 +488,7 @@ so the chip should plan with the figures below rather than with the limits.
      - 1.7%
      - 1.42% (9.9 mV)
      - 1.34% (9.4 mV)
-     - 250.8 mW, the whole block
+     - 250.3 mW, the whole block
    * - each slice, from its M6 pins
      - 0.8%
      - 0.28% (1.97 mV)
@@ -517,22 +519,18 @@ through a segment of the top's flops and then, after a lockup latch, through
 the four chains of slice ``u_slice_n`` in series. Chain 8 holds the
 ``axi_clk`` flops alone, so no chain crosses between the two clocks.
 
-.. list-table:: Scan chains, release 1.4 (``scan_chains.txt`` of each level's results, written in the clock-tree stage)
+.. list-table:: Scan chains, release 1.5 (``scan_chains.txt`` of each level's results, written in the clock-tree stage)
    :header-rows: 1
 
    * - chain
      - clock
      - contents
      - flops
-   * - 0, 2, 4, 5, 7
+   * - 0 to 7
      - ``core_clk``
-     - 1,486 top flops, lockup latch, ``u_slice_n`` (1,203 + 1,204 + 1,203
+     - 1,470 top flops, lockup latch, ``u_slice_n`` (1,203 + 1,204 + 1,203
        + 1,204)
-     - 6,300
-   * - 1, 3, 6
-     - ``core_clk``
-     - 1,487 top flops, lockup latch, ``u_slice_n`` (4,814)
-     - 6,301
+     - 6,284
    * - 8
      - ``axi_clk``
      - the top's 104 ``axi_clk`` flops
@@ -560,7 +558,7 @@ latency into its arcs, so it reads both inputs several hundred picoseconds
 better than the netlists, as the table shows. ``rst_n`` and ``axi_aresetn``
 must therefore be timed against the netlists.
 
-.. list-table:: Setup slack of the reset inputs, release 1.4 (``runs/view-timing-release-1.4.txt``, ps)
+.. list-table:: Setup slack of the reset inputs, release 1.5 (``runs/view-timing-release-1.5.txt``, ps)
    :header-rows: 1
 
    * - corner
@@ -569,20 +567,20 @@ must therefore be timed against the netlists.
      - ``axi_aresetn``, netlists
      - ``axi_aresetn``, view
    * - SS
-     - 1,011.1
-     - 1,493.5 (+482.4)
-     - 2,223.8
-     - 2,729.4 (+505.6)
+     - 1,070.8
+     - 1,588.9 (+518.1)
+     - 2,257.0
+     - 2,794.7 (+537.7)
    * - TT
-     - 1,066.8
-     - 1,423.2 (+356.4)
-     - 2,276.1
-     - 2,646.9 (+370.8)
+     - 1,109.7
+     - 1,492.7 (+383.0)
+     - 2,302.6
+     - 2,693.1 (+390.5)
    * - FF
-     - 1,097.2
-     - 1,379.8 (+282.6)
-     - 2,305.7
-     - 2,597.7 (+292.0)
+     - 1,130.7
+     - 1,434.1 (+303.4)
+     - 2,327.0
+     - 2,631.7 (+304.7)
 
 Paths between the clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~
