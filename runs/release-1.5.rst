@@ -52,7 +52,7 @@ What was run
    * - ``signoff run signoff/pws_slice.toml --release -j 6``
      - SIGNOFF PASS pws_slice, 28 checks, 10:36 to 10:49
    * - ``signoff run signoff/pws_engine.toml --release -j 12``
-     - ENGINE_RELEASE_RESULT
+     - SIGNOFF PASS pws_engine, 29 checks, 13:27 to 14:04
 
 Verdicts
 --------
@@ -62,7 +62,7 @@ Verdicts
    SIGNOFF PASS pws_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS pws_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
    SIGNOFF PASS pws_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-   ENGINE_RELEASE_VERDICT
+   SIGNOFF PASS pws_engine: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 The first two are the build's runs with ``--record``, the last two the
 release runs after it in the same clone. The lock check is not applicable

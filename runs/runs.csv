@@ -106,3 +106,4 @@ engine-42,2026-12-23,pws_engine,sign-off,28.45,0,14.04,,,,,"generation held afte
 release-1.5-slice,2026-12-23,pws_slice,sign-off,21.18,0,12.91,,0,3767.98,24250,"release 1.5 build of fc6a6ae, clean clone, empty build folder: SIGNOFF PASS with --record (27 checks), figures identical to release 1.4; runs/signoff-pws_slice.txt, runs/release-1.5.rst"
 release-1.5-engine,2026-12-23,pws_engine,sign-off,28.45,0,14.04,,0,8006.24,47768,"release 1.5 build of fc6a6ae: SIGNOFF PASS with --record (28 checks); flat timing FLAT PASS (+20.9 ps setup SS, +12.9 ps hold FF; arrivals within 12.2 ps); idle power 12.7%; figures FAIL repair buffers 9,913; view timing PASS; runs/signoff-pws_engine.txt, runs/release-1.5.rst"
 release-1.5-slice-release,2026-12-23,pws_slice,release sign-off,21.18,0,12.91,,0,3767.98,24250,"signoff run --release in the release build's clone after --record: SIGNOFF PASS (28 checks)"
+release-1.5-engine-release,2026-12-23,pws_engine,release sign-off,28.45,0,14.04,,0,8006.24,47768,"signoff run --release in the release build's clone after --record: SIGNOFF PASS (29 checks)"
