@@ -364,10 +364,12 @@ rose. Further points for the integrator:
   values has no request owed. Requests therefore wait after a core reset
   only when every value has an answer owed, and then only until the host has
   answered every request of one value.
-* A reset of both domains at once is a power-up reset and may clear the
+* A reset of both domains at once is a power-up reset. Both resets are low
+  together for at least four cycles of ``axi_aclk``, which clears the
   engine's count of owed requests, so the host must answer none of the
-  requests that it accepted before it. At power-up both resets must be low
-  together for at least four cycles of ``axi_aclk``.
+  requests that it accepted before it. Shorter overlaps are not allowed, and
+  neither is a fall of ``rst_n`` before the second ``axi_aclk`` edge after
+  ``axi_aresetn`` rises.
 * An AXI transaction in progress when a core reset acts completes with
   ``OKAY`` if its register access came before the reset acted, and with
   ``SLVERR`` and no effect otherwise. The registers hold their reset values

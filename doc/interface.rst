@@ -457,13 +457,15 @@ current. Arms, updates and snoops are served meanwhile, as while
 request waits in a refill entry, or as a pending refetch once its slice has
 no entry free.
 
-A reset of both domains at once is a power-up reset. Whenever ``rst_n`` and
-``axi_aresetn`` are low at the same time, the engine may clear its counts, so
-the host must answer none of the requests that it accepted before, and must
-not present refill data for them. At power-up, both resets must be low
-together for at least four cycles of ``axi_aclk``, which clears the counts.
-Without that, the counts start from any value, and a core reset can hold the
-generation for good.
+A reset of both domains at once is a power-up reset. Both resets are then
+low together for at least four cycles of ``axi_aclk``, which clears the
+counts. The host answers none of the requests that it accepted before, and
+presents no refill data for them. Both resets must be low together in this
+way at power-up, since without it the counts start from any value and a
+core reset can hold the generation for good. Resets that are low together
+for less time are not allowed, and neither is a fall of ``rst_n`` after
+``axi_aresetn`` rises and before the second rising edge of ``axi_aclk``
+that follows. Every other sequence of the two resets keeps the counts.
 
 An AXI reset alone (``axi_aresetn`` low) aborts the AXI transaction in
 progress, with no response, and leaves the control registers and all traffic

@@ -416,9 +416,12 @@ These cases of the reset rules are not exercised by the bench:
 * The bench tracks a core reset only if ``rst_n`` stays low for five cycles
   or more, so no core reset in the bench is as short as the four cycles
   that ``Interface`` allows.
-* A power-up reset with the two resets low together for less than four
-  AXI cycles, and an AXI transaction in flight during a power-up reset in
-  mid-run, are not tested.
+* An AXI transaction in flight during a power-up reset in mid-run is not
+  tested.
+* No test places the two resets near the limits that ``Interface`` sets on
+  them (the overlap of four AXI cycles, and the earliest fall of ``rst_n``
+  after ``axi_aresetn`` rises), and the bench does not flag a sequence
+  outside those limits.
 * The interface does not fix the edge between the fall of ``rst_n`` and
   the reset acting at which the generation is chosen, so the check accepts
   the nearest free value of any of those edges. The entry that a request

@@ -23,7 +23,7 @@ Refill data owed to a request issued before a core reset is therefore
 dropped after any number of core resets, however many values hold answers.
 A reset of both domains at once is a power-up reset and clears the counts
 of owed requests (`doc/interface.rst`, sections Refills and Resets, give
-the rule and when requests wait).
+the rule, when requests wait and the limits on the two resets).
 
 Release 1.4 (commit 0846bb4) brought the generation's counts, `MERGES`
 counted only for `ADD`s applied to a `VALID` word, eight update entries a
@@ -105,15 +105,9 @@ enters the spine through a buffer below its pin (`runs/engine-40-41.rst`).
 
 Open:
 
-* The rule for refill data now asks two things of the host and the
-  integrator (`doc/interface.rst`, Resets). After a core reset that finds
-  requests owed under all 16 generation values, refill requests wait until
-  the host has answered every request of one value. A reset of both domains
-  at once is a power-up reset, after which the host must answer no earlier
-  request, and at power-up both resets must be low together for four AXI
-  cycles. The counts have no other reset, so without that power-up reset
-  they start from any value and a core reset could hold the generation for
-  good.
+* The rule for refill data places limits on the host and on the two
+  resets (`doc/interface.rst`, Resets). Why the resets have limits is
+  recorded in `runs/reset-limits-1.5.rst`.
 * The 10% derate of the memories' checks has no bench test, since the
   bench cannot see timing, and no project check was written that fails
   without it.
